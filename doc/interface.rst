@@ -1,0 +1,413 @@
+.. =============================================================================
+.. interface.rst    Ports, packets and register behaviour of the engine
+.. =============================================================================
+
+=========================================
+Point Grouping Engine: Interface
+=========================================
+
+This document gives everything that is seen at the ports of ``pge_top`` and
+``pge_bank`` and the register behaviour behind them. It is written so that a
+testbench and a reference model can be built from it alone. All ports are
+synchronous to ``clk`` and sampled on its rising edge. Bit 0 is the least
+significant bit of every field, and signed fields are two's complement.
+
+1 Top Level Ports
+=================
+
+The ports of ``pge_top`` are listed in the table below.
+
+==================  =====  =====  ==========================================
+Port                Dir    Width  Function
+==================  =====  =====  ==========================================
+``clk``             in     1      Core clock, 1.0 GHz
+``rst_n``           in     1      Synchronous reset, active low
+``ingest_data``     in     130    Ingest beat (section 3)
+``ingest_valid``    in     1      Ingest beat valid
+``ingest_ready``    out    1      Ingest beat accepted when valid is high
+``query_data``      in     44     Query beat (section 5)
+``query_valid``     in     1      Query beat valid
+``query_ready``     out    1      Query beat accepted when valid is high
+``group_data``      out    145    Output row (section 6)
+``group_valid``     out    1      Output row valid
+``group_ready``     in     1      Output row taken when valid is high
+``scan_en``         in     1      Scan shift enable, 0 in functional mode
+``scan_in``         in     36     Scan chain inputs
+``scan_out``        out    36     Scan chain outputs
+==================  =====  =====  ==========================================
+
+Every stream port uses a valid and ready handshake. A beat is transferred in
+each cycle in which valid and ready are both high. Once valid is raised, the
+sender holds valid and data unchanged until the beat is transferred. Ready
+may rise and fall in any cycle, and the engine never waits for valid before
+raising ready. ``group_valid`` and ``group_data`` follow the same rule as an
+output.
+
+Chains 4b to 4b+3 of ``scan_in`` and ``scan_out`` belong to ``u_bank_b``.
+Chains 32 to 35 belong to the top level's own registers.
+
+2 Phases
+========
+
+The engine is always in one of three phases, listed below.
+
+=======  ====================================================================
+Phase    Behaviour
+=======  ====================================================================
+EMPTY    No frame is stored. Queries are not accepted.
+LOAD     A frame is being loaded. VOXEL and POINT beats are stored.
+QUERY    The frame is complete. Queries are accepted until the last one.
+=======  ====================================================================
+
+Reset puts the engine in EMPTY. The transitions are as follows.
+
+* A FRAME start beat is accepted in EMPTY and LOAD. It clears every bucket
+  table and enters LOAD. A FRAME start in LOAD abandons the frame being
+  loaded.
+* A FRAME end beat is accepted only in LOAD. In EMPTY it is consumed with no
+  effect. After a FRAME end, no further ingest beat is accepted until every
+  bank has stored every beat before it. The engine then enters QUERY, or
+  EMPTY when bit 1 of the FRAME end payload (no queries follow) is set.
+* In QUERY the query port is open until it accepts a query whose last flag is
+  set. A FRAME or CONFIG beat that arrives in QUERY waits at the head of the
+  ingest stream until that query has been accepted and the engine holds no
+  query, neighbour or row anywhere (query buffer, dispatcher, lanes, crossbar,
+  collector and output buffer). The engine then enters EMPTY and applies the
+  beat.
+* VOXEL and POINT beats outside LOAD are consumed and dropped.
+
+A query therefore always runs against the frame loaded before it, with the
+weights and parameters that were in force when that frame ended, and no bank
+is read while it is written.
+
+3 Ingest Beats
+==============
+
+An ingest beat is 130 bits wide. Bits 129:128 give its type, and bits 127:0
+its payload. The types are listed below.
+
+=====  ======  ==============================================================
+Type   Name    Payload
+=====  ======  ==============================================================
+0      POINT   Point record (section 3.1)
+1      VOXEL   Voxel key (section 3.2)
+2      CONFIG  Configuration word (section 3.3)
+3      FRAME   Bit 0 is 0 for frame start, 1 for frame end. Bit 1 of a frame
+               end means that no queries follow. Other bits are ignored.
+=====  ======  ==============================================================
+
+3.1 Point record
+----------------
+
+The point record is stored and returned by the banks as it arrives. Its
+fields are listed below.
+
+========  ==========  ======================================================
+Bits      Field       Meaning
+========  ==========  ======================================================
+9:0       x           Grid coordinate, unsigned
+19:10     y           Grid coordinate, unsigned
+29:20     z           Grid coordinate, unsigned
+31:30     flags       Stored, not used by the engine
+127:32    f0 to f11   Signed INT8 features, feature i in bits 32+8i+7:32+8i
+========  ==========  ======================================================
+
+3.2 Voxel key and hash
+----------------------
+
+A VOXEL payload holds the voxel key, vx in bits 7:0, vy in bits 15:8 and vz
+in bits 23:16. Other bits are ignored. The key of a point or query is its
+coordinate shifted right by the voxel shift, on each axis.
+
+The hash maps the 24-bit key to a bank, a row and a tag. It is a bijection,
+so the three fields identify the voxel exactly, and the face neighbours of a
+voxel never share its bank. With ``seed`` the frame's hash seed:
+
+.. code-block:: text
+
+   k    = {vz, vy, vx} ^ seed          kx = k[7:0], ky = k[15:8], kz = k[23:16]
+   bank = kx[2:0] ^ {ky[1:0], ky[2]} ^ {kz[0], kz[2:1]}
+   row  = {ky[3:0] ^ kz[7:4], kx[6:3] ^ kz[3:0]}
+   tag  = {kz[7:0], ky[7:4], kx[7]}
+
+3.3 Configuration words
+-----------------------
+
+A CONFIG payload holds the word index in bits 4:0 and the value in bits
+127:8 (value bit v is payload bit 8+v). The words are listed below. Words 18
+to 31 are consumed with no effect.
+
+=========  ============================================  =====================
+Word       Value fields                                  Takes effect
+=========  ============================================  =====================
+0 to 15    Weight row c = word: signed bytes W[c][j],    At once
+           j = 0 to 14, W[c][j] in bits 8j+7:8j
+16         seed 23:0, voxel shift 26:24, grid maximum    At the next frame
+           x 39:32, y 47:40, z 55:48                     start
+17         squared radius 15:0, K 21:16, scale 47:32     At once
+           (unsigned), requantization shift 52:48
+=========  ============================================  =====================
+
+A voxel shift below 2 is taken as 2 and one above 5 as 5. K is taken as 1
+when 0 and as 32 when above 32. The values after reset are all zero, except
+for the voxel shift (2), the grid maxima (255 on each axis) and K (1).
+
+4 Load
+======
+
+4.1 Steering
+------------
+
+The decoder hashes every VOXEL key with the seed of the current frame and
+sends the beat to its bank, with the row in payload bits 7:0 and the tag in
+bits 20:8. The POINT beats that follow go to the same bank unchanged. A POINT
+before the first VOXEL of a frame is dropped. CONFIG and FRAME beats go to
+every bank.
+
+4.2 Storage
+-----------
+
+Each bank keeps a write pointer (0 to 1,024) and the voxel being loaded, with
+its row, tag, start, count and a lost flag. A VOXEL closes the voxel being
+loaded (section 4.3) and opens a new one at the write pointer with a count of
+zero. A POINT is stored at the write pointer, which then advances, and the
+count increments. A POINT that arrives when the count is 127 or the write
+pointer is 1,024 is not stored and sets the lost flag. A FRAME end closes the
+voxel being loaded. A FRAME start discards it, returns the write pointer to
+0 and writes zero to all 256 rows of the bucket table.
+
+Bucket row r holds way 0 in bits 31:0 and way 1 in bits 63:32. Each way has
+the fields below. The overflow bit of way 0 is the row's overflow bit. That
+of way 1 is always 0.
+
+========  ==========  =======================================================
+Bits      Field       Meaning
+========  ==========  =======================================================
+31        valid       The way holds a voxel
+30        overflow    Row overflow (way 0 only)
+29:17     tag         Voxel tag
+16:7      start       Address of the voxel's first point
+6:0       count       Number of stored points, 0 to 127
+========  ==========  =======================================================
+
+Point address a lies in word a[7:0] of point macro a[9:8].
+
+4.3 Closing a voxel
+-------------------
+
+Closing reads the voxel's row and writes it back as follows.
+
+1. If a valid way holds the same tag, the voxel is a duplicate and is
+   dropped.
+2. Otherwise the voxel is written to way 0 if way 0 is not valid, else to
+   way 1 if way 1 is not valid. If both are valid the voxel is dropped.
+3. A dropped voxel takes no space. The write pointer returns to its start,
+   and only points of kept voxels count toward the 1,024.
+4. The row's overflow bit is set if the voxel was dropped or its lost flag is
+   set, and otherwise keeps its value.
+
+A voxel with no points is kept like any other.
+
+5 Queries
+=========
+
+5.1 Query beat
+--------------
+
+A query beat holds the fields listed below.
+
+========  ==========  ======================================================
+Bits      Field       Meaning
+========  ==========  ======================================================
+9:0       x           Grid coordinate
+19:10     y           Grid coordinate
+29:20     z           Grid coordinate
+30        flag 0      Returned in the row
+31        last        Returned in the row. Closes the frame's queries.
+43:32     id          Query ID, returned in the row
+========  ==========  ======================================================
+
+5.2 Walk
+--------
+
+The lane walks the 27 voxels around the query's voxel in the order below,
+given as offsets (dx, dy, dz) from the query's key. A voxel whose key lies
+outside 0 to the grid maximum on any axis is skipped.
+
+=======  =============================================================
+Index    Offsets
+=======  =============================================================
+0        (0,0,0)
+1 to 6   (-1,0,0) (+1,0,0) (0,-1,0) (0,+1,0) (0,0,-1) (0,0,+1)
+7 to 10  (-1,-1,0) (+1,-1,0) (-1,+1,0) (+1,+1,0)
+11 to 14 (-1,0,-1) (+1,0,-1) (-1,0,+1) (+1,0,+1)
+15 to 18 (0,-1,-1) (0,+1,-1) (0,-1,+1) (0,+1,+1)
+19 to 26 (-1,-1,-1) (+1,-1,-1) (-1,+1,-1) (+1,+1,-1)
+         (-1,-1,+1) (+1,-1,+1) (-1,+1,+1) (+1,+1,+1)
+=======  =============================================================
+
+For each voxel in the grid the lane looks up its row. The voxel hits when a
+valid way holds its tag, and its points are then read in storage order, from
+start to start + count - 1. The row's overflow bit is taken whether or not
+the voxel hits.
+
+5.3 Selection
+-------------
+
+With ``shift`` the frame's voxel shift, the squared radius in use is
+min(squared radius, 4^shift). A point is accepted when
+(px-qx)^2 + (py-qy)^2 + (pz-qz)^2 is at most that value, computed exactly.
+The group is the first K accepted points in walk order and storage order.
+
+5.4 Transform, pooling and requantization
+-----------------------------------------
+
+Each accepted point gives an input vector of 15 signed bytes: sat8(px-qx),
+sat8(py-qy), sat8(pz-qz), then f0 to f11. Here sat8 limits a value to -128 to
+127. For each channel c from 0 to 15 the engine forms
+acc[c] = sum over j of W[c][j] x[j], exactly. Pooling keeps the maximum
+acc[c] over the group. The output byte of channel c is
+
+.. code-block:: text
+
+   y[c] = sat8((pool[c] * scale + round) >>> shift)   round = shift ? 2^(shift-1) : 0
+
+where >>> is an arithmetic shift right, and the product and sum are exact.
+
+6 Output Row
+============
+
+The row of a query is 145 bits wide, with the fields below.
+
+========  ==========  ======================================================
+Bits      Field       Meaning
+========  ==========  ======================================================
+127:0     features    y[c] in bits 8c+7:8c. Zero when the row is empty.
+139:128   id          Query ID
+141:140   flags       Query bits 31:30
+142       empty       No point was accepted
+143       truncated   K points were accepted
+144       partial     An overflowed row was probed before the group closed
+========  ==========  ======================================================
+
+The partial bit is the OR of the row overflow bits of the walked voxels in
+the grid, from the first voxel up to and including the voxel that holds the
+Kth accepted point. When fewer than K points are accepted it covers every
+walked voxel in the grid. It therefore depends on the frame and the query
+alone, never on traffic.
+
+Rows leave in the order in which their queries complete, which is not the
+order of the queries. The ID identifies each row. All rows of a frame leave
+before any query of the next frame is accepted.
+
+7 Partition Ports
+=================
+
+The ports of ``pge_bank`` are listed below. Every input except ``clk`` and
+``scan_in`` goes straight into a register, and every output except
+``scan_out`` comes straight from one.
+
+=======================  =====  =====  =====================================
+Port                     Dir    Width  Function
+=======================  =====  =====  =====================================
+``clk``                  in     1      Core clock
+``rst_n``                in     1      Reset from the top, active low
+``load_valid``           in     1      Load beat for this bank
+``load_data``            in     130    Load beat (sections 3 and 4.1)
+``load_credit``          out    1      One load beat processed
+``lane_query_valid``     in     1      Query for this lane
+``lane_query_data``      in     44     Query beat (section 5.1)
+``lane_query_credit``    out    1      One query slot freed
+``lane_row_valid``       out    1      Row from this lane
+``lane_row_data``        out    145    Row (section 6)
+``lane_row_credit``      in     1      One collector entry freed
+``lane_req_valid``       out    1      Request from this lane
+``lane_req_data``        out    32     Request (section 8)
+``lane_req_credit``      in     1      One crossbar queue entry freed
+``lane_rsp_valid``       in     1      Response to this lane
+``lane_rsp_data``        in     130    Response (section 8)
+``bank_req_valid``       in     1      Request to this bank
+``bank_req_data``        in     32     Request (section 8)
+``bank_rsp_valid``       out    1      Response from this bank
+``bank_rsp_data``        out    130    Response (section 8)
+``scan_en``              in     1      Scan shift enable
+``scan_in``              in     4      Scan chain inputs
+``scan_out``             out    4      Scan chain outputs
+=======================  =====  =====  =====================================
+
+Every credit is a one-cycle pulse that returns one unit. After reset the
+holders start with the credits listed below.
+
+=====================  ==============  =======  =============================
+Credit                 Held by         Initial  Returned when
+=====================  ==============  =======  =============================
+load                   top, per bank   4        The bank has processed a beat
+lane query             top, per lane   2        The lane has sent the row
+lane row               lane            2        The collector frees an entry
+lane request           lane            4        The crossbar queue frees an
+                                                entry, at its grant
+=====================  ==============  =======  =============================
+
+A bank processes load beats in order. It returns the credit of a FRAME start
+when its clear walk is done, and that of a FRAME end when the closing write
+of its last voxel is done. The lane sees CONFIG and FRAME beats in the same
+order as the bank processes them.
+
+8 Crossbar Requests and Responses
+=================================
+
+A request is 32 bits wide, with the fields below.
+
+========  ==========  ======================================================
+Bits      Field       Meaning
+========  ==========  ======================================================
+2:0       bank        Target bank
+3         kind        0 point read, 1 lookup
+13:4      address     Point address (point read)
+11:4      row         Bucket row (lookup)
+24:12     tag         Voxel tag (lookup)
+30:25     zero        Sent as 0
+31        mark        Returned in response bit 129
+========  ==========  ======================================================
+
+A response is 130 bits wide. For a point read, bits 127:0 hold the record.
+For a lookup, bit 0 is hit, bit 1 the row's overflow bit, bits 11:2 the
+start and bits 18:12 the count of the matching way (zero on a miss), and bits
+127:19 are zero. Bit 128 is the request's kind and bit 129 its mark.
+
+A request passes the registers below. The lane request register is cycle 0,
+and the response reaches the lane's input register in cycle 8, for every
+bank, when no other request is ahead of it.
+
+=====  ======================================  ============================
+Cycle  Register                                Place
+=====  ======================================  ============================
+0      Lane request register                   Partition i, at its pins
+1      Crossbar queue, 4 entries per lane      Top, spine centre
+2      Bank request register, after arbiter    Top, spine centre
+3      Bank input register                     Partition j, at its pins
+4      SRAM address and enables                Partition j
+5      Bank response register                  Partition j, at its pins
+6      Response input register                 Top, spine centre
+7      Lane response register, after the mux   Top, spine centre
+8      Lane input register                     Partition i, at its pins
+=====  ======================================  ============================
+
+Each lane's queue is served in order. The arbiter of each bank grants one
+queue head per cycle among those addressed to it, in round-robin order
+starting after the lane granted last. Requests of different lanes to one
+bank are therefore served in an order that depends on traffic, while the
+responses of one lane always return in the order of its requests.
+
+9 Reset
+=======
+
+``rst_n`` is synchronous and active low, and must be held low for at least
+16 cycles. It is registered twice in the top and twice more in each
+partition. While any register of the engine is in reset, and until every
+partition has left reset, ``ingest_ready`` and ``query_ready`` are low and
+``group_valid`` is low. Reset returns every phase, credit, queue and
+configuration register to its initial value. It does not clear the SRAMs,
+whose contents are unused until a FRAME start has cleared the bucket tables.
+A beat offered in the first cycle after reset is accepted as soon as ready
+rises.
