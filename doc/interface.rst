@@ -303,9 +303,11 @@ before any query of the next frame is accepted.
 7 Partition Ports
 =================
 
-The ports of ``pge_bank`` are listed below. Every input except ``clk`` and
-``scan_in`` goes straight into a register, and every output except
-``scan_out`` comes straight from one.
+The ports of ``pge_bank`` are listed below. Every input except ``clk``,
+``scan_en`` and ``scan_in`` goes straight into a register, and every output
+except ``scan_out`` comes straight from one. ``scan_en`` drives the test
+enables of the clock gates and the scan flops directly, because a register on
+it would itself shift during scan.
 
 =======================  =====  =====  =====================================
 Port                     Dir    Width  Function

@@ -1,0 +1,86 @@
+{
+  "top": "pge_top",
+  "files": [
+    "rtl/pge_pkg.sv",
+    "rtl/pge_hash.sv",
+    "rtl/pge_clock_gate.sv",
+    "rtl/pge_sram_256x128.sv",
+    "rtl/pge_sram_256x64.sv",
+    "rtl/pge_fifo.sv",
+    "rtl/pge_bank_fifo.sv",
+    "rtl/pge_bank_load.sv",
+    "rtl/pge_bank_read.sv",
+    "rtl/pge_bank_store.sv",
+    "rtl/pge_lane_config.sv",
+    "rtl/pge_probe.sv",
+    "rtl/pge_mac_array.sv",
+    "rtl/pge_pool.sv",
+    "rtl/pge_lane.sv",
+    "rtl/pge_bank.sv",
+    "rtl/pge_skid_buffer.sv",
+    "rtl/pge_reset_pipeline.sv",
+    "rtl/pge_decoder.sv",
+    "rtl/pge_dispatcher.sv",
+    "rtl/pge_crossbar.sv",
+    "rtl/pge_collector.sv",
+    "rtl/pge_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "pge_tb",
+    "files": [
+      "tb/pge_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=basic +seed=1",
+      "+test=edges +seed=2",
+      "+test=limits +seed=3",
+      "+test=phases +seed=4",
+      "+test=dense +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=hotbank +seed=7",
+      "+test=partial +seed=8",
+      "+test=reset +seed=9",
+      "+test=workload +seed=10"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/pge_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "pge_bank"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pge_top/config.mk",
+    "sdc": [
+      "constraints/pge_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_throughput_ratio",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,119 @@
+.. =============================================================================
+.. design_review.rst    Review findings, fixes and the runs covering them
+.. =============================================================================
+
+=========================================
+Point Grouping Engine: Design Review
+=========================================
+
+1 Review
+========
+
+The specification was reviewed before any design work, against the
+requirements alone. Each finding was shown with a concrete case worked through
+the specification step by step, and the specification was corrected before
+the RTL was written. Findings R1 to R11 come from that review. Findings S1 to
+S4 come from a second review of the specification together with Point Grouping
+Engine: Interface. No finding eased a requirement.
+
+The figures that held up under review are the eight-cycle stage table with its
+longest hop (about 280 um, about 315 ps at SS), the query port's 320 ps to its
+first register, the spine's track capacity, the partition's 665 pins on one
+edge, the fit of the macros and the 20-bit accumulators. The read latency of
+every bank is measured by ``scripts/bank_latency.sh``.
+
+2 Findings
+==========
+
+Severity is high where the engine gives wrong rows, hangs or misses a goal in
+normal operation. It is medium where that happens only in a corner case or
+where a budget has no margin, and low for a count or an open point that has a
+plain fix. The last column names the bench run or script that covers the
+finding, as described in Point Grouping Engine: Specification, section 12. Its
+state stays planned until the run has been made, and then becomes the result
+with the run record that shows it.
+
+The findings are listed below.
+
+===  ====================================  ========  ====================================  ======================
+ID   Finding and failing case              Severity  Fix, or reason for none               Covered by
+===  ====================================  ========  ====================================  ======================
+R1   A FRAME or CONFIG beat queued behind  high      A query's last flag closes the        phases run (planned)
+     a frame end was applied before the              frame's queries. FRAME and CONFIG
+     frame's first query, so every query             wait until it is accepted and the
+     ran against the next frame without              engine is empty.
+     an error.
+
+R2   Queries opened before the banks had   high      A FRAME credit returns only when the  phases and reset runs
+     loaded. A short frame's lookup met              clear walk or last entry write is     (planned)
+     the clear walk or preceded the last             done. QUERY opens with every credit
+     entry write, and a frame end after              home, and a frame end is taken only
+     reset exposed power-up contents.                in LOAD.
+
+R3   The drain left out the query front    medium    The drain covers the query skid       phases run (planned)
+     end. A query taken with a frame                 buffer, dispatcher, query bus, lane
+     start waited in the skid buffer,                credits, crossbar, collector and
+     then probed tables being cleared.               output buffer.
+
+R4   The probe fell short of one           high      Lookups run ahead of reads without    workload run, ratio at
+     neighbour per 15 cycles. Reads                  FIFO reservation, the walk goes       most 1.05, and dense
+     waited 9 cycles for each lookup and             nearest first, and the FIFO has 16    run (planned)
+     FIFO reservations held entries, so a            entries.
+     lane took about 21.
+
+R5   The in-order crossbar saturates near  high      Walking nearest first cuts a dense    workload and hotbank
+     0.62 requests per cycle per lane. At            query to 2 to 4 requests per          runs (planned)
+     one point in eight accepted, eight              neighbour. The fallback is a queue
+     lanes offered 0.58 and queueing                 per bank and a reorder buffer.
+     broke the rate.
+
+R6   Seed and voxel shift shared a word    medium    Seed and shift moved to word 16,      basic run (planned)
+     with radius and K. A radius change              taken at frame start. The squared
+     in QUERY moved the shift under a                radius is clamped to the squared
+     stored frame, and rows came out                 voxel edge.
+     empty without a flag.
+
+R7   A duplicate VOXEL header, or a POINT  medium    The insert compares the tag with      limits run (planned)
+     before any VOXEL, made two ways                 both ways and sets overflow on a
+     match one tag, and points were lost             match. A POINT with no VOXEL is
+     without the partial bit.                        dropped.
+
+R8   One scan chain per partition held     low       Four chains per partition and four    scan flush, floorplan
+     about 5,000 flops, twice the limit.             in the top, 36 in all.                check (planned)
+
+R9   With one source point per bump the    medium    Shares of 0.5% and 2.5%, and each     signoff ir at both
+     top read about 2.1% of IR drop                  bump feeds the M9 straps under its    levels (planned)
+     against a share of 2.0%.                        16 um pad.
+
+R10  Utilization was planned at            medium    54% within 2 points holds on the      utilization check on
+     placement, but cell area grows 8 to             routed database, and the outline is   the routed partition
+     24% by routing, so the routed                   derived from the first placed run     (planned)
+     partition would read 56 to 60%.                 plus that growth.
+
+R11  The top's cell estimate was low.      low       The specification carries 20,000      top's first synthesis,
+     Registers, muxes and repeaters for              beside 17,000.                        run record (planned)
+     about 3,300 long wires come to about
+     20,000 cells.
+
+S1   The partial bit depended on traffic.  medium    Partial covers only the voxels up to  partial run (planned)
+     Lookups run ahead, so an overflowed             the one holding the Kth accepted
+     row past the Kth point's voxel was              point (Interface, section 6).
+     seen or not with contention.
+
+S2   query_ready has 320 ps, the clock     high      Budgets count from the mean clock     signoff timing of the
+     enters on the south edge and the                arrival at the registers (signoff's   top, flat timing
+     port is on the north edge. Counted              rule), skid buffer registers drive    (planned)
+     from the clk pin, the insertion                 the ports, and the skew check holds
+     delay takes most of it.                         port registers near the mean. The
+                                                     SoC must clock its port registers at
+                                                     that arrival and keep to the 650 ps
+                                                     budgets.
+
+S3   A frame with no queries left the      high      The frame end's no-queries bit        phases run (planned)
+     engine in QUERY, and ingest stayed              returns the engine to EMPTY
+     blocked until reset.                            (Interface, sections 2 and 3).
+
+S4   Whether a dropped voxel's points      low       A dropped voxel takes no space, and   limits run (planned)
+     used bank space was open, so the                the write pointer returns to its
+     model and the RTL could differ.                 start (Interface, section 4.3).
+===  ====================================  ========  ====================================  ======================

@@ -1,0 +1,153 @@
+.. =============================================================================
+.. integration.rst    Views, ports and hook-up for chip integration
+.. =============================================================================
+
+=========================================
+Point Grouping Engine: Integration Notes
+=========================================
+
+1 Design
+========
+
+The engine is delivered as one hard block, ``pge_top``, 614 um by 382 um in
+ASAP7, with eight copies of the hardened partition ``pge_bank`` inside it. It
+has one clock, one synchronous reset, three valid and ready streams and 36
+scan chains. Its ports and their behaviour are given in Point Grouping Engine:
+Interface, and its floorplan, clocking and budgets in Point Grouping Engine:
+Specification. Every stream port is registered inside the block, so no path
+runs from an input to an output through logic alone.
+
+2 Deliverables
+==============
+
+The views below are built by the Makefile from a clean checkout, from the
+routed database of each level.
+
+=====================  ===============  ===========  ============================
+View                   Levels           Corners      Content
+=====================  ===============  ===========  ============================
+GDS                    partition, top                Layout, the top's merged
+                                                     with the partition's
+LEF                    partition, top                Outline, pins and
+                                                     obstructions
+Liberty                partition, top   SS, TT, FF   Timing model, written in one
+                                                     session per corner
+Netlist                partition, top                Routed netlist with scan
+SPEF                   partition, top                Extracted parasitics
+SDC                    partition, top                One file per mode, ``func``
+                                                     and ``shift``
+Port budgets           partition, top                Section 4, and the
+                                                     partition's derived budgets
+Pin order              partition, top                Pin positions on each edge
+Flat timing database   both             SS, FF       Both netlists, the parasitics
+                                                     of each copy, the SDC and
+                                                     the script that times them
+=====================  ===============  ===========  ============================
+
+The SRAMs have only a typical view, so a model's figures through a macro is an
+estimate.
+
+3 Clock and Reset
+=================
+
+``clk`` is the only clock. It runs at 1.0 GHz in the functional mode and at
+100 MHz in the shift mode, and only its rising edge is used. It enters on the
+south edge at the centre channel and drives the block's tree. The Liberty
+models carry the insertion delay of that tree in their arcs. Clock jitter must
+stay within the 30 ps setup and 8 ps hold uncertainty of the constraints.
+
+``rst_n`` is synchronous to ``clk`` and active low. The SoC drives it from a
+register clocked by ``clk`` and holds it low for at least 16 cycles. While it
+is low, and for a few cycles after it rises until every partition has left
+reset, ``ingest_ready``, ``query_ready`` and ``group_valid`` are low. A beat
+may be offered in the first cycle after reset and is taken when ready rises.
+Reset returns the engine to EMPTY and drops each frame, query and row held in
+it, so the next frame must start with a frame start (Interface, sections 2 and
+9).
+
+4 Port Budgets
+==============
+
+The budgets count from the mean clock arrival at the block's registers, not
+from its ``clk`` pin, which is signoff's rule. An input budget is the latest
+time after that arrival at which the SoC presents the input at the pin. An
+output budget is the time the SoC needs from the pin to its capturing
+register, setup included. The SoC's registers on these ports should be clocked
+at that mean arrival, and the block keeps its port registers close to it. The
+budgets in ``func`` are listed below.
+
+=======================================  =====  ======  ======  ============
+Ports                                    Edge   Input   Output  Engine share
+=======================================  =====  ======  ======  ============
+``ingest_data``, ``_valid``, ``_ready``  west   450 ps  450 ps  520 ps
+``query_data``, ``_valid``, ``_ready``   north  650 ps  650 ps  320 ps
+``group_data``, ``_valid``, ``_ready``   east   500 ps  500 ps  470 ps
+=======================================  =====  ======  ======  ============
+
+The engine's share is the 1,000 ps period less the budget and 30 ps of
+uncertainty. Each port has a skid buffer that registers its data and its
+ready. The budgets of ``rst_n`` and the scan ports are those of the delivered
+constraints.
+
+5 Power
+=======
+
+The block has one supply, ``VDD``, and its ground, ``VSS``, with no power
+domain of its own. The specification's static IR drop limit is 3% per rail,
+counted from the bumps to the cells and shared as 0.5% in the partitions and
+2.5% in the top. Drop in the package and above the bumps is the SoC's.
+
+The SoC places bumps for each rail on a 50 um pitch over the whole block, each
+on a 16 um pad over the top's M9 supply straps. The grid inside the block runs
+from those straps down through M8 and M7 to each partition's M6 supply pins.
+Each partition draws about 24 mW at the workload, 13.8 mW of it in its five
+SRAMs read every cycle, so the eight draw about 190 mW. These are estimates,
+and the top's own power is to be taken from the workload run.
+
+6 Scan
+======
+
+The block has full scan with 36 chains on ``scan_in[35:0]`` and
+``scan_out[35:0]``. They shift at 100 MHz with ``scan_en`` at 1, which also
+enables all clock gates. Capture runs in the functional mode with ``scan_en``
+at 0. The chains are mapped as below.
+
+===============  ==========================  ========================
+Chains           Owner                       Flops a chain, estimate
+===============  ==========================  ========================
+4b to 4b+3       ``u_bank_b``, b = 0 to 7    about 1,400
+32 to 35         ``pge_top``                 about 2,000
+===============  ==========================  ========================
+
+No chain holds more than 2,500 flops. The scan flop has only an inverting
+output, so a chain inverts once for each flop it holds. There is one clock and
+one edge, so the chains have no lockup latches. The flop order of each chain
+is that of the delivered netlist.
+
+7 Routing Layers
+================
+
+Each level owns the layers listed below.
+
+========  ====================================  ================================
+Layers    Partition                             Top
+========  ====================================  ================================
+M1 to M6  Signals, rails on M1 and M2, straps   Signals in the spine and
+          on M5 and M6, signal pins on M5,      channels
+          supply pins on M6
+M7        Not used                              Vertical signals over the
+                                                partitions, power grid
+M8, M9    Not used                              Power only
+========  ====================================  ================================
+
+Every layer is in use inside the block's outline, so the SoC routes no signal
+across it. The ingest port is on the west edge of the spine, the query port on
+the north edge at the centre channel, the output port on the east edge of the
+spine, and the clock, reset and scan ports on the south edge at the centre
+channel (Specification, section 5.3).
+
+8 Open Items
+============
+
+Known limitations are added here as they are found. The README carries the
+current list, with each figure still pending at sign-off.

@@ -1,0 +1,484 @@
+.. =============================================================================
+.. spec.rst    Design, floorplan and clocking of the engine
+.. =============================================================================
+
+=========================================
+Point Grouping Engine: Specification
+=========================================
+
+1 Design
+========
+
+The point grouping engine groups the points of one lidar frame around query
+points. For each query it takes the first K points, in a fixed walk order,
+that lie within the configured radius, applies a shared 16 x 15 INT8 layer to
+each of them, and max-pools the results into one row of 16 channels. A frame
+holds up to 8,192 points in eight banks. Each bank sits in a hardened
+partition together with one lane, which serves the queries given to it, and
+the lanes reach all banks through an 8 x 8 crossbar in the top level. The
+ports and the behaviour seen at them are given in Point Grouping Engine:
+Interface.
+
+The design has the two levels listed below.
+
+=========  ============  ======  ================  ==========================
+Level      Module        Copies  Cells, estimate   Macros in each copy
+=========  ============  ======  ================  ==========================
+partition  ``pge_bank``  8       26,000            4 ``fakeram_256x128``,
+                                                   1 ``fakeram_256x64``
+top        ``pge_top``   1       17,000 to 20,000  8 ``pge_bank``
+=========  ============  ======  ================  ==========================
+
+The engine has about 225,000 placed cells and 40 SRAMs. The top's own logic is
+17,000 cells by the specification's estimate and about 20,000 by a count of
+its registers, multiplexers and repeaters, and its first synthesis decides.
+
+The partition contains the bank store (bucket table, 1,024 point records, load
+logic and read port) and the lane (probe, neighbour FIFO, MAC array with its
+weights, pooling). Nothing in it depends on its bank number, so one netlist
+without parameters serves all eight slots, ``u_bank_0`` to ``u_bank_7``. The
+top contains the skid buffers of the three ports, the decoder with load
+steering, the dispatcher, the crossbar and the collector.
+
+The engine runs on one clock, ``clk``, at 1.0 GHz, with one synchronous reset,
+``rst_n``. The crossbar is a fixed-latency pipeline that serves each lane in
+order and has no retry. The MAC array's size is ``MACS_PER_LANE`` in
+``pge_pkg``, planned at 16 and arranged as 16 output channels by 1 input
+(``OUT_PAR`` by ``IN_PAR``).
+
+2 Operation
+===========
+
+2.1 Phases and load
+-------------------
+
+The engine is EMPTY after reset, in LOAD while a frame is stored and in QUERY
+while queries run against it. A frame start enters LOAD and clears the eight
+bucket tables. A frame end enters QUERY once all banks have returned the
+credits of the beats before it, or EMPTY when its no-queries bit is set. A
+FRAME or CONFIG beat that arrives in QUERY waits until the query with the last
+flag is accepted and the engine holds no query, neighbour or row. Loads and
+queries therefore never overlap, so a bank is not read while it is written,
+and weights do not change under a running query.
+
+The decoder hashes each voxel key with the frame's seed into a bank, a row and
+a tag. The hash is a bijection on 24 bits, and face neighbours never share a
+bank. A VOXEL beat and the POINT beats after it go to that bank over the load
+bus, with four credits for each bank, and the bank writes the voxel's entry
+into a free way of its bucket row when the voxel is closed. The phase, storage
+and overflow rules are given in Point Grouping Engine: Interface, sections 2
+to 4.
+
+2.2 Query
+---------
+
+The dispatcher gives each query to the next lane, in round-robin order, that
+has a free slot. Each lane holds two queries, so that the walk of the next
+query overlaps the MAC work of the current one. The probe walks the 27 voxels
+around the query's voxel nearest first (Interface, section 5.2). Bucket
+lookups run ahead of the point reads, up to the whole walk, and their results
+wait in order in a small table, so the reads of a voxel do not wait for its
+lookup. Accepted points enter a neighbour FIFO of 16 entries. Point reads in
+flight are limited to its free entries, so no accepted point is lost, and
+lookups take no entry. The increment of the accepted count, the compare with K
+and the gate on the next issue are done in one cycle, to avoid issuing reads
+that would only be discarded. Responses return to a lane in issue order, so
+the group is the first K accepted points in walk order under any crossbar
+traffic.
+
+2.3 MAC and pooling
+-------------------
+
+Each accepted point gives 15 signed bytes, the three saturated offsets and the
+12 features. The MAC array forms the 240 products of a neighbour in
+240/``MACS_PER_LANE`` cycles into 20-bit accumulators. A channel sums 15
+products of at most 2^14 in magnitude, which stays below 2^18, so 20 bits hold
+it exactly. Pooling keeps the largest accumulator of each channel, and each
+channel is requantized once when the query ends. This equals pooling
+requantized values, because with an unsigned scale the requantization keeps
+the order of its inputs. The arithmetic and the row of 145 bits are given in
+Interface, sections 5.4 and 6. Rows leave in completion order. The collector
+holds two rows for each lane, and each lane holds two row credits.
+
+3 Memory Path
+=============
+
+A lane reads through the crossbar with 32-bit requests, each a bucket lookup
+or a point read, and 130-bit responses. The eight register stages from the
+lane's request register to its input register are placed as given in Point
+Grouping Engine: Interface, section 8. The hops between them are listed below
+with the longest wire of each.
+
+======  =====================  =====================  ======  =============================
+Cycles  From                   To                     Wire    Logic on the way
+======  =====================  =====================  ======  =============================
+0 to 1  Lane request, pins i   Crossbar queue         280 um  None
+1 to 2  Crossbar queue         Bank request           Local   Arbiter and request mux
+2 to 3  Bank request           Bank input, pins j     280 um  None
+3 to 4  Bank input, pins j     SRAM address           220 um  Address and enable select
+4 to 5  SRAM output            Bank response, pins j  220 um  Lookup compare, macro select
+5 to 6  Bank response, pins j  Response input         280 um  None
+6 to 7  Response input         Lane response          Local   Response mux
+7 to 8  Lane response          Lane input, pins i     280 um  None
+======  =====================  =====================  ======  =============================
+
+For an outer column the farthest crossbar pin lies about 234 um from the spine
+centre along the spine and 50 um across it, so the longest hop is about
+280 um. Buffered on M4 and M6 it takes about 315 ps at SS, which leaves about
+650 ps of the 970 ps after setup uncertainty for clock-to-output, setup and
+derates. The two hops inside partition j run between its pins and the macros,
+whose address pins sit near their top and read data pins near their bottom.
+They are timed with the macros' typical-only view (218 ps from clock to data,
+50 ps setup and hold) and a 10% derate, so their slack is an estimate.
+
+All banks have the same latency of eight cycles without contention, which is
+the specification's limit. A lane reaches its own bank through the crossbar
+like the other seven, with no bypass. Each bank's path has the same stages at
+the same places, and the longest hop fits in one cycle, so no column needs an
+extra stage. The response mux takes its select from the grant of cycle 2
+through a fixed shift register. Under contention a request waits in its lane's
+queue while another lane holds its bank, or behind an older request of its own
+lane. A queue entry is freed at its grant and its credit returns through one
+more register, so four entries for each lane sustain one request per cycle.
+
+4 Throughput
+============
+
+A lane retires one neighbour every 240/``MACS_PER_LANE`` cycles whenever its
+neighbour FIFO holds one. The accepted sizes give the rates below, with two to
+four requests per neighbour, lookups included.
+
+=================  ================  ====================  ==================
+``MACS_PER_LANE``  OUT_PAR x IN_PAR  Cycles per neighbour  Requests per cycle
+=================  ================  ====================  ==================
+8                  8 x 1             30                    0.07 to 0.13
+10                 2 x 5             24                    0.08 to 0.17
+12                 4 x 3             20                    0.10 to 0.20
+15                 1 x 15            16                    0.13 to 0.25
+16                 16 x 1            15                    0.13 to 0.27
+20                 4 x 5             12                    0.17 to 0.33
+24                 8 x 3             10                    0.20 to 0.40
+=================  ================  ====================  ==================
+
+A dense query reads mostly its own voxel and the six face voxels, where most
+points are accepted. An 8 x 8 crossbar with in-order queues saturates near
+0.62 requests per cycle for each lane with random banks, because a request at
+the head of a queue blocks the ones behind it. Eight lanes at 16 MACs load it
+to under half of that, and at 24 MACs to about two thirds. A bank serves one
+request per cycle, so when all lanes read the same bank each lane gets at most
+0.125 requests per cycle and slows down. The hotbank run records that rate.
+
+The specification's goal is a sustained rate within 5% of
+240/``MACS_PER_LANE`` cycles per neighbour. The workload run measures
+``lane_cycles_per_neighbor`` x ``macs_per_lane`` / 240, which must be at most
+1.05. If it is missed, the crossbar queue is split per bank, with a reorder
+buffer in the lane.
+
+5 Floorplan
+===========
+
+5.1 Partition outline
+---------------------
+
+The specification's utilization for the partition is 54%, within 2 points,
+counted on the routed database as standard cells (taps and buffers included,
+fill and decap excluded) and macros over the core. Cell area grows by 8 to 24%
+from the scan netlist to the routed database, through the clock tree, timing
+repair and the hold buffers at the macro inputs. The planned outline is
+derived from the estimates below, at the upper end of that growth.
+
+===================================  ======  ==============  =========
+Item                                 Count   Area each, um²  Area, um²
+===================================  ======  ==============  =========
+``fakeram_256x128``, 16.72 x 84.0    4       1,404.5         5,618
+``fakeram_256x64``, 16.72 x 42.0     1       702.2           702
+Scan flops (``SDFHx1``)              5,500   0.365           2,005
+Other cells                          20,500  about 0.09      1,845
+Cells after 24% growth                                       4,774
+Total                                                        11,094
+===================================  ======  ==============  =========
+
+At 54% this needs 20,540 um² of core. The width is set by the row of five
+macros of 16.72 um along the north edge and three logic columns. A column
+carries about 400 vertical wires (the read data of two macros, the shared
+write data and the address), which take about 40% of the M3 and M5 tracks in
+21 um. Five macros and three columns give 146 um, and the height is then
+20,540 / 146 = 141 um. Of that, 84 um hold the macros and 57 um the lane band
+and the keep-out below them. The aspect is 1.04, within the specification's
+1.5.
+
+The scan netlist's cell area is to be taken from the first placed run and the
+growth from the first routed run. The outline is then derived again, keeping
+the width. At a growth of 8% the planned outline would read 51%, outside the
+tolerance.
+
+5.2 Partition pins and macros
+-----------------------------
+
+All signal pins sit on the crossbar edge, which is south in R0, on M5 with M3
+where needed. From west to east in R0 the pins are load, query, row, clock,
+reset and scan, and then the crossbar group in the east half, which faces the
+die centre in all eight slots (section 5.3). The pins are counted below.
+
+===============  ===================================================  =====
+Group            Ports                                                Pins
+===============  ===================================================  =====
+Load             ``load_*``                                           132
+Query            ``lane_query_*``                                     46
+Row              ``lane_row_*``                                       147
+Clock, reset     ``clk``, ``rst_n``                                   2
+Scan             ``scan_en``, ``scan_in``, ``scan_out``               9
+Crossbar         ``lane_req_*``, ``lane_rsp_*``, ``bank_req_*``,      329
+                 ``bank_rsp_*``
+Total                                                                 665
+===============  ===================================================  =====
+
+M5 has a pitch of 48 nm, so the edge holds about 3,040 tracks, and each half
+uses about one track in four or five.
+
+The five macros stand upright along the north edge, with their pins on the
+west edge in R0, on M4. The four point macros are paired face to face, one in
+MY and one in R0, across two logic columns, and the bucket macro faces a
+third. The columns hold the macro select, the write data and the hold buffers
+of the macro inputs, which need about 50 ps of hold at every corner. A band
+about 50 um deep along the south edge holds the lane (probe, neighbour FIFO,
+MAC array, weights) and the bank's input and response registers next to the
+pins.
+
+The partition routes on M1 to M6. Its grid has rails on M1 and M2, straps on
+M5 and M6, and M5 straps over the macros to reach their M4 supply pins. Its
+``VDD`` and ``VSS`` pins are on M6.
+
+5.3 Top
+-------
+
+The top is two rows of four partitions facing a horizontal spine, which holds
+all of the top's own logic. The die is 4 x 146 + 3 x 10 = 614 um wide and
+2 x 141 + 100 = 382 um high, an aspect of 1.61 against the specification's
+1.6:1. The slots are listed below, and their corners move with the partition
+outline.
+
+====================  ===============  ===========  ======================
+Instance              Row, column      Orientation  Lower left, um
+====================  ===============  ===========  ======================
+``u_bank_0``, ``_1``  north, 0 and 1   R0           (0, 241), (156, 241)
+``u_bank_2``, ``_3``  north, 2 and 3   MY           (312, 241), (468, 241)
+``u_bank_4``, ``_5``  south, 0 and 1   MX           (0, 0), (156, 0)
+``u_bank_6``, ``_7``  south, 2 and 3   R180         (312, 0), (468, 0)
+====================  ===============  ===========  ======================
+
+The orientations turn each partition's pin edge toward the spine and its
+crossbar half toward the die centre. The channels between the partitions of a
+row are 10 um wide, within the specification's 12 um, and hold only wires and
+repeaters. The centre channels carry the 46 wires of the query port and the 75
+of the clock, reset and scan ports, against about 200 M5 tracks in 10 um.
+
+The spine holds, from west to east, the ingest skid buffer, the decoder and
+the root of the load bus, a tap on the load, query and row buses for each
+column, the dispatcher and the crossbar at the centre, and the collector with
+the output skid buffer. Its height is set by the wires that run along it,
+counted below where they reach the centre from one side.
+
+======================================================  ===========
+Wires                                                   Count
+======================================================  ===========
+Crossbar groups of four partitions, 4 x 329             1,316
+Rows of four lanes, with valids and credits, 4 x 147    588
+Load bus to the far columns, with valids and credits    about 140
+Query bus, with valids and credits                      about 50
+Total                                                   about 2,100
+======================================================  ===========
+
+M4 and M6, at pitches of 48 nm and 64 nm, give about 2,080 and 1,560 tracks in
+100 um, about 3,600 in all. The wires take under 60% of them, and M2 stays
+with the cells. The top's cells fill under a tenth of the spine (estimate), so
+the spine is sized by its tracks. The top routes on M1 to M7 and reaches over
+the partitions only on M7, which is vertical. M8 and M9 carry power.
+
+The ingest port is on the west edge of the spine and the output port on its
+east edge. The query port is on the north edge at the centre channel, and its
+skid buffer sits where that channel meets the spine, about 141 um from the
+pins. The clock, reset and scan ports are on the south edge at the centre
+channel.
+
+6 Clock
+=======
+
+The engine has one clock, ``clk``, at 1.0 GHz at SS (0.63 V, 100 C). In the
+shift mode the same port runs at 100 MHz. Only the rising edge is used. The
+clock enters on the south edge at the centre channel.
+
+The top's tree drives the spine's registers and the clock pin of each
+partition. Each partition's pin is driven early by the partition's own
+insertion delay, taken from its abstract, so that the registers at both ends
+of each crossbar hop see the same arrival. The insertion delays are to be
+taken from the first clock tree runs of both levels.
+
+Port budgets count from the mean clock arrival at the registers, not from the
+``clk`` pin, which is signoff's rule. The insertion delay of the top's tree is
+therefore not charged to the ports. The registers on port paths must lie close
+to that mean arrival, and signoff checks their skew at every corner.
+
+7 Reset
+=======
+
+``rst_n`` is synchronous and active low, and must be held low for at least
+16 cycles. It is registered at the centre channel and again for each column in
+the spine, where the top's own logic takes it, then at each partition's pins
+and once more inside the partition. Column c feeds ``u_bank_c`` and
+``u_bank_c+4``. The rules seen at the ports are given in Point Grouping
+Engine: Interface, section 9.
+
+The reset travels like the other long signals, with one stage from the pin to
+the columns, up to about 230 um away, and one from each column to its
+partitions. In the partition the pin register follows the rule for all inputs,
+and the second stage gives the buffer tree to about 5,500 flops a full cycle.
+
+The last stage asserts four cycles after ``rst_n`` falls. Registers that are
+not reset, such as the data of the memory path, are emptied while their valids
+are held clear, which takes up to eight cycles. The minimum of 16 cycles
+covers these twelve with a margin of four.
+
+While any register is in reset, and until every partition has left it,
+``ingest_ready``, ``query_ready`` and ``group_valid`` are low. The partitions
+leave reset two cycles after the top, and a beat taken in that gap would reach
+a bank still in reset and be lost with its credit. Reset does not clear the
+SRAMs, because their contents are unused until a frame start has cleared the
+bucket tables.
+
+8 Test
+======
+
+Test uses full scan. Scan flops (``SDFHx1``) are swapped in after floorplan by
+the project's script, and the chains are stitched by location after global
+placement. There is one clock and one edge, so the chains need no lockup
+latches. The scan flop has only an inverting output, so a chain inverts at
+every flop, and the scan flush predicts its pattern with that parity.
+
+Clock gates are ``ICGx1`` cells behind ``pge_clock_gate``, with the test
+enable on ``scan_en``, so all gated clocks run while ``scan_en`` is high. In
+the shift mode ``scan_en`` is 1 and the clock runs at 100 MHz. Capture runs in
+the functional mode.
+
+The specification's limit is 2,500 flops per chain. The chains are laid out as
+below, with the top's flop count estimated from its registers.
+
+===========================  ============  ===========  ==============
+Chains                       Owner         Flops        Flops a chain
+===========================  ============  ===========  ==============
+4b to 4b+3, for b = 0 to 7   ``u_bank_b``  about 5,500  about 1,400
+32 to 35                     ``pge_top``   about 8,000  about 2,000
+===========================  ============  ===========  ==============
+
+All 36 chains reach ``scan_in[35:0]`` and ``scan_out[35:0]`` at the top. A
+partition's chains pass through its ``scan_in[3:0]`` and ``scan_out[3:0]``.
+
+9 Power
+=======
+
+The specification's static IR drop limit is 3% per rail, from the bumps to the
+cells. The drops of the two levels add, so the limit is shared as below.
+
+=========  =====  =========
+Level      Share  At 0.63 V
+=========  =====  =========
+partition  0.5%   3.2 mV
+top        2.5%   15.8 mV
+Total      3.0%   18.9 mV
+=========  =====  =========
+
+The top takes the larger share because its thin M9 spreads the current from
+the bumps, while a partition's drop is about 0.2%.
+
+For IR analysis each ``fakeram_256x128`` draws 3.0 mW and each
+``fakeram_256x64`` 1.8 mW, read every cycle, so the five SRAMs of a partition
+draw 13.8 mW. With its logic a partition draws about 24 mW, or about 1.2 W/mm²
+over its outline. The logic's part is an estimate until the workload run gives
+its activity.
+
+The top is fed from bumps on a 50 um pitch for each rail, about 90 per rail
+over the die. Each bump feeds the M9 straps under its 16 um pad at several
+points rather than one, which keeps the top's drop inside its share. The top's
+grid uses M7 to M9, with M8 and M9 for power only, and joins each partition's
+M6 supply pins.
+
+10 Threshold Voltage
+====================
+
+Cells are LVT without limit. SLVT cells may make up at most 35% of the cells
+of each level. Flops and clock buffers are LVT, and SLVT cells enter only in
+timing repair.
+
+11 Timing
+=========
+
+Both levels are timed in two modes, ``func`` with a clock period of 1.000 ns
+and ``scan_en`` at 0, and ``shift`` with 10.0 ns and ``scan_en`` at 1. Each
+mode is timed at SS for setup and hold and at FF for hold. Setup uncertainty
+is 30 ps and hold uncertainty 8 ps in both modes. Derates are 5%, early and
+late, on cells and nets. The SRAMs have only a typical view (0.7 V, 25 C), so
+their instances take a derate of 10%, and timing figures through a macro are
+estimates. No false or multicycle path is planned, and an exception that
+becomes necessary carries its written reason in the constraints.
+
+The top's port budgets in ``func`` are listed below. A budget is the time
+taken outside the engine, counted from the mean clock arrival (section 6), and
+the engine's share is the period less the budget and the uncertainty.
+
+=======================================  =====  ======  ======  ============
+Ports                                    Edge   Input   Output  Engine share
+=======================================  =====  ======  ======  ============
+``ingest_data``, ``_valid``, ``_ready``  west   450 ps  450 ps  520 ps
+``query_data``, ``_valid``, ``_ready``   north  650 ps  650 ps  320 ps
+``group_data``, ``_valid``, ``_ready``   east   500 ps  500 ps  470 ps
+=======================================  =====  ======  ======  ============
+
+Each port has a skid buffer that registers both its data and its ready, so no
+logic lies between a port and its registers. The query port's 320 ps carry the
+141 um from its pins to its skid buffer, which take about 160 ps.
+
+The partition's port budgets are derived from its worst placed context among
+the eight slots. Until then it is constrained with 600 ps on each input and
+output. Its functional inputs and outputs are registered at the pins and the
+long hops lie outside it, so these first budgets leave it ample time.
+
+12 Verification
+===============
+
+A Python reference model follows Point Grouping Engine: Interface and writes
+each test case with its expected rows. The self-checking testbench of
+``pge_top``, written from the same document, checks each row bit for bit and
+the rules at the ports. Its runs, listed below, take under 40 seconds in all.
+
+============  ================================================================
+Run           Content
+============  ================================================================
+basic         Two frames, K changed between them, word 16 sent mid-load
+edges         Small grid maxima, points and queries at the grid's edges
+limits        Full rows, duplicates, orphan point, voxel and bank overflow
+phases        Frame end after reset, empty frame, no-queries frame end
+dense         8 points per voxel, squared radius at the squared voxel edge
+backpressure  ``group_ready`` held low for hundreds of cycles
+hotbank       All lanes on one bank, ``hot_bank_requests_per_cycle``
+partial       Partial bit under contention, expected 0 and 1
+reset         16-cycle reset in mid-traffic, beats offered right after it
+workload      All lanes busy for 4,000 cycles, ``lane_cycles_per_neighbor``
+============  ================================================================
+
+``signoff`` checks each level's function, equivalence, timing, layout, IR drop
+and decks, and its ir run takes the bump plan as the top's power sources. The
+project's own scripts cover what it does not measure.
+
+=================  ==========================================================
+Script             Check
+=================  ==========================================================
+Bank latency       Read latency of each bank in the full RTL, all equal, at
+                   most 8 cycles (``scripts/bank_latency.sh``)
+Scan flush         A pattern through each of the 36 chains on the netlist
+Reset simulation   Four-state simulation (Icarus), no control output unknown
+                   after reset
+Flat timing        Both levels' routed netlists and parasitics, SS and FF
+Floorplan check    Utilization, keep-outs, pin edges and layers, macro
+                   orientation, routing layers, chains, SLVT share
+Utilization check  54% within 2 points on the routed partition
+=================  ==========================================================

@@ -1,0 +1,768 @@
+// =============================================================================
+// pge_tb.sv    Self-checking testbench of the grouping engine
+// =============================================================================
+
+module pge_tb;
+
+  // ---------------------------------------------------------------------------
+  // Limits
+  // ---------------------------------------------------------------------------
+
+  localparam int MAX_BEATS       = 32768;
+  localparam int MAX_QUERIES     = 8192;
+  localparam int MAX_ROWS        = 8192;
+  localparam int MAX_GROUPS      = 256;
+  localparam int BOOT_CYCLES     = 20;
+  localparam int MID_RESET       = 16;
+  localparam int DRAIN_CYCLES    = 200;
+  localparam int WATCHDOG_CYCLES = 5000;
+  localparam int MAX_CYCLES      = 2000000;
+  localparam int MAX_ERRORS      = 20;
+  localparam int RESET_PIPELINE  = 4;
+  localparam int WINDOW_MARGIN   = 16;
+
+  // ---------------------------------------------------------------------------
+  // Clock and run options
+  // ---------------------------------------------------------------------------
+
+  real   period_ns = 1.0;
+  string test      = "basic";
+  int    seed      = 1;
+  logic  clk       = 1'b0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (period_ns <= 0.0) begin
+      period_ns = 1.0;
+    end
+    forever begin
+      #(period_ns * 0.5 * 1ns);
+      clk = ~clk;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Engine
+  // ---------------------------------------------------------------------------
+
+  logic         rst_n        = 1'b0;
+  logic [129:0] ingest_data  = '0;
+  logic         ingest_valid = 1'b0;
+  logic         ingest_ready;
+  logic [43:0]  query_data   = '0;
+  logic         query_valid  = 1'b0;
+  logic         query_ready;
+  logic [144:0] group_data;
+  logic         group_valid;
+  logic         group_ready  = 1'b0;
+  logic         scan_en      = 1'b0;
+  logic [35:0]  scan_in      = '0;
+  logic [35:0]  scan_out;
+
+  pge_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .ingest_data  (ingest_data),
+    .ingest_valid (ingest_valid),
+    .ingest_ready (ingest_ready),
+    .query_data   (query_data),
+    .query_valid  (query_valid),
+    .query_ready  (query_ready),
+    .group_data   (group_data),
+    .group_valid  (group_valid),
+    .group_ready  (group_ready),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Case storage
+  // ---------------------------------------------------------------------------
+
+  logic [131:0] ingest_memory [MAX_BEATS + 1];
+  logic [43:0]  query_memory  [MAX_QUERIES + 1];
+  logic [159:0] row_memory    [MAX_ROWS + 1];
+
+  int   ingest_count = 0;
+  int   query_count  = 0;
+  int   row_count    = 0;
+  int   group_count  = 0;
+  logic row_seen     [MAX_ROWS + 1];
+  int   group_left   [MAX_GROUPS];
+  int   group_k      [MAX_GROUPS];
+
+  typedef enum logic [2:0] {
+    BOOT,
+    PRELUDE,
+    INTERRUPT,
+    RUN,
+    DRAIN,
+    FINISHED
+  } state_t;
+
+  state_t state  = BOOT;
+  int     errors = 0;
+  int     cycle  = 0;
+
+  // Checks that trail the final cycle are not counted
+  function automatic void report_error(string message);
+    if (state == FINISHED) begin
+      return;
+    end
+    errors = errors + 1;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  // Each case is three files whose line 0 is the number of entries
+  function automatic bit load_case(string name);
+    string base;
+    base = {"tests/cases/", name};
+    if (!file_exists({base, ".ingest.hex"}) || !file_exists({base, ".query.hex"}) ||
+        !file_exists({base, ".rows.hex"})) begin
+      $display("ERROR case %s: files missing under tests/cases", name);
+      return 1'b0;
+    end
+    for (int i = 0; i <= MAX_ROWS; i++) begin
+      row_memory[i] = '0;
+      row_seen[i]   = 1'b0;
+    end
+    ingest_memory[0] = '0;
+    query_memory[0]  = '0;
+    $readmemh({base, ".ingest.hex"}, ingest_memory);
+    $readmemh({base, ".query.hex"}, query_memory);
+    $readmemh({base, ".rows.hex"}, row_memory);
+    ingest_count = int'(ingest_memory[0]);
+    query_count  = int'(query_memory[0]);
+    row_count    = int'(row_memory[0]);
+    if (ingest_count > MAX_BEATS || query_count > MAX_QUERIES || row_count > MAX_ROWS) begin
+      $display("ERROR case %s: too large for the testbench", name);
+      return 1'b0;
+    end
+    find_groups();
+    find_reads();
+    $display("CASE %s: %0d ingest beats, %0d queries, %0d rows in %0d groups",
+             name, ingest_count, query_count, row_count, group_count);
+    return 1'b1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Groups and their K
+  // ---------------------------------------------------------------------------
+
+  // K in force at each frame end that opens a query phase, replayed from the
+  // ingest stream because the figures count K neighbours per truncated row.
+  function automatic void find_groups();
+    bit         loading;
+    int         k_now;
+    int         phases;
+    int         group;
+    logic [5:0] k_field;
+    loading = 1'b0;
+    k_now   = 1;
+    phases  = 0;
+    for (int g = 0; g < MAX_GROUPS; g++) begin
+      group_left[g] = 0;
+      group_k[g]    = 1;
+    end
+    for (int i = 1; i <= ingest_count; i++) begin
+      if (ingest_memory[i][129:128] == 2'd2 && ingest_memory[i][4:0] == 5'd17) begin
+        k_field = ingest_memory[i][29:24];
+        k_now   = (k_field == 0) ? 1 : (k_field > 32) ? 32 : int'(k_field);
+      end
+      if (ingest_memory[i][129:128] == 2'd3) begin
+        if (!ingest_memory[i][0]) begin
+          loading = 1'b1;
+        end else if (loading) begin
+          loading = 1'b0;
+          if (!ingest_memory[i][1] && phases < MAX_GROUPS) begin
+            group_k[phases] = k_now;
+            phases = phases + 1;
+          end
+        end
+      end
+    end
+    group_count = 0;
+    for (int r = 1; r <= row_count; r++) begin
+      group = int'(row_memory[r][159:148]);
+      if (group < MAX_GROUPS) begin
+        group_left[group] = group_left[group] + 1;
+        if (group + 1 > group_count) begin
+          group_count = group + 1;
+        end
+      end else begin
+        report_error($sformatf("expected row %0d has group %0d", r, group));
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Point reads of the first frame
+  // ---------------------------------------------------------------------------
+
+  int voxel_points [int];
+  int query_reads  [int];
+
+  // A query whose row is not truncated reads every stored point of the
+  // voxels it walks. Counted for the first frame only, without duplicate
+  // or full-row handling, so it serves the hot bank figure alone.
+  function automatic void find_reads();
+    bit         loading;
+    bit         open;
+    int         key;
+    int         shift_next;
+    int         shift;
+    logic [7:0] max_next [3];
+    logic [7:0] grid_max [3];
+    int         query_key [3];
+    int         walked [3];
+    int         reads;
+    bit         in_grid;
+    voxel_points.delete();
+    query_reads.delete();
+    loading    = 1'b0;
+    open       = 1'b0;
+    key        = 0;
+    shift_next = 2;
+    shift      = 2;
+    for (int a = 0; a < 3; a++) begin
+      max_next[a] = 8'd255;
+      grid_max[a] = 8'd255;
+    end
+
+    // Stored points per voxel key
+    for (int i = 1; i <= ingest_count; i++) begin
+      case (ingest_memory[i][129:128])
+        2'd0: begin
+          if (loading && open && voxel_points[key] < 127) begin
+            voxel_points[key] = voxel_points[key] + 1;
+          end
+        end
+        2'd1: begin
+          if (loading) begin
+            key  = int'(ingest_memory[i][23:0]);
+            open = 1'b1;
+            if (!voxel_points.exists(key)) begin
+              voxel_points[key] = 0;
+            end
+          end
+        end
+        2'd2: begin
+          if (ingest_memory[i][4:0] == 5'd16) begin
+            shift_next  = int'(ingest_memory[i][34:32]);
+            shift_next  = (shift_next < 2) ? 2 : (shift_next > 5) ? 5 : shift_next;
+            max_next[0] = ingest_memory[i][47:40];
+            max_next[1] = ingest_memory[i][55:48];
+            max_next[2] = ingest_memory[i][63:56];
+          end
+        end
+        default: begin
+          if (!ingest_memory[i][0]) begin
+            voxel_points.delete();
+            loading  = 1'b1;
+            open     = 1'b0;
+            shift    = shift_next;
+            grid_max = max_next;
+          end else if (loading) begin
+            break;
+          end
+        end
+      endcase
+    end
+
+    // Points in the 27 voxels around each query
+    for (int q = 1; q <= query_count; q++) begin
+      query_key[0] = int'(query_memory[q][9:0]) >> shift;
+      query_key[1] = int'(query_memory[q][19:10]) >> shift;
+      query_key[2] = int'(query_memory[q][29:20]) >> shift;
+      reads = 0;
+      for (int dz = -1; dz <= 1; dz++) begin
+        for (int dy = -1; dy <= 1; dy++) begin
+          for (int dx = -1; dx <= 1; dx++) begin
+            walked[0] = query_key[0] + dx;
+            walked[1] = query_key[1] + dy;
+            walked[2] = query_key[2] + dz;
+            in_grid    = 1'b1;
+            for (int a = 0; a < 3; a++) begin
+              if (walked[a] < 0 || walked[a] > int'(grid_max[a])) begin
+                in_grid = 1'b0;
+              end
+            end
+            key = (walked[2] << 16) | (walked[1] << 8) | walked[0];
+            if (in_grid && voxel_points.exists(key)) begin
+              reads = reads + voxel_points[key];
+            end
+          end
+        end
+      end
+      query_reads[int'(query_memory[q][43:32])] = reads;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Random sources
+  // ---------------------------------------------------------------------------
+
+  function automatic int unsigned next_random(int unsigned previous);
+    int unsigned value;
+    value = previous;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function automatic int unsigned seed_random(int unsigned salt);
+    int unsigned value;
+    value = (int'(seed) * 32'h9E3779B1) ^ salt;
+    if (value == 0) begin
+      value = salt;
+    end
+    for (int i = 0; i < 8; i++) begin
+      value = next_random(value);
+    end
+    return value;
+  endfunction
+
+  int unsigned ingest_random = 1;
+  int unsigned query_random  = 1;
+  int unsigned ready_random  = 1;
+  int unsigned reset_random  = 1;
+
+  // Idle and stall rates in percent
+  int ingest_idle_pct = 25;
+  int query_idle_pct  = 25;
+  int ready_low_pct   = 25;
+  bit long_stalls     = 1'b0;
+  int stall_left      = 0;
+  bit stall_low       = 1'b0;
+
+  // ---------------------------------------------------------------------------
+  // Sequencer, stream drivers and row checker
+  // ---------------------------------------------------------------------------
+
+  int state_age       = 0;
+  int idle_age        = 0;
+  int interrupt_cycle = 0;
+  bit checking        = 1'b0;
+
+  int ingest_sent = 0;
+  int query_sent  = 0;
+  int rows_taken  = 0;
+  int rows_good   = 0;
+  int group_now   = 0;
+
+  // Steady window
+  int  window_start     = -1;
+  int  window_end       = -1;
+  int  window_neighbors = 0;
+  int  window_reads     = 0;
+  int  window_rows      = 0;
+
+  function automatic bit chance(ref int unsigned state_random, input int pct);
+    state_random = next_random(state_random);
+    return (state_random % 100) < pct;
+  endfunction
+
+  // A truncated row counts K reads, the least it can have made
+  function automatic int reads_of(logic [144:0] row, int group);
+    if (row[143]) begin
+      return group_k[group];
+    end
+    if (query_reads.exists(int'(row[139:128]))) begin
+      return query_reads[int'(row[139:128])];
+    end
+    return 0;
+  endfunction
+
+  function automatic int neighbors_of(logic [144:0] row, int group);
+    if (row[142]) begin
+      return 0;
+    end
+    if (row[143]) begin
+      return group_k[group];
+    end
+    return 1;
+  endfunction
+
+  function automatic string row_text(logic [144:0] row);
+    return $sformatf("id %03h partial %0d truncated %0d empty %0d flags %0d features %032h",
+                     row[139:128], row[144], row[143], row[142], row[141:140], row[127:0]);
+  endfunction
+
+  task automatic check_row(logic [144:0] row);
+    int          found;
+    int          other;
+    logic [11:0] id;
+    id    = row[139:128];
+    found = 0;
+    other = 0;
+
+    // Match within the current group, else open the next one
+    for (int r = 1; r <= row_count && found == 0; r++) begin
+      if (!row_seen[r] && int'(row_memory[r][159:148]) == group_now && row_memory[r][139:128] == id) begin
+        found = r;
+      end
+    end
+    if (found == 0 && group_left[group_now] == 0) begin
+      for (int r = 1; r <= row_count && found == 0; r++) begin
+        if (!row_seen[r] && int'(row_memory[r][159:148]) == group_now + 1 && row_memory[r][139:128] == id) begin
+          found = r;
+        end
+      end
+      if (found != 0) begin
+        group_now = group_now + 1;
+      end
+    end
+
+    if (found == 0) begin
+      for (int r = 1; r <= row_count && other == 0; r++) begin
+        if (row_memory[r][139:128] == id && !(row_seen[r] && int'(row_memory[r][159:148]) < group_now)) begin
+          other = r;
+        end
+      end
+      if (other == 0) begin
+        report_error($sformatf("unexpected row, %s", row_text(row)));
+      end else if (row_seen[other]) begin
+        report_error($sformatf("row repeated in group %0d, %s", group_now, row_text(row)));
+      end else begin
+        report_error($sformatf("row of group %0d while %0d rows of group %0d are due, %s",
+                               int'(row_memory[other][159:148]), group_left[group_now], group_now,
+                               row_text(row)));
+      end
+      return;
+    end
+
+    row_seen[found]       = 1'b1;
+    group_left[group_now] = group_left[group_now] - 1;
+    if (row_memory[found][144:0] !== row) begin
+      report_error($sformatf("row mismatch in group %0d\n  expected %s\n  received %s",
+                             group_now, row_text(row_memory[found][144:0]), row_text(row)));
+    end else begin
+      rows_good = rows_good + 1;
+    end
+
+    // Window from the 16th row out to the 16th row still due
+    rows_taken = rows_taken + 1;
+    if (rows_taken == WINDOW_MARGIN) begin
+      window_start = cycle;
+    end else if (rows_taken > WINDOW_MARGIN && window_end < 0) begin
+      window_neighbors = window_neighbors + neighbors_of(row, group_now);
+      window_reads     = window_reads + reads_of(row, group_now);
+      window_rows      = window_rows + 1;
+      if (row_count - rows_taken < WINDOW_MARGIN) begin
+        window_end = cycle;
+      end
+    end
+  endtask
+
+  task automatic restart_streams();
+    ingest_sent      = 0;
+    query_sent       = 0;
+    rows_taken       = 0;
+    rows_good        = 0;
+    group_now        = 0;
+    window_start     = -1;
+    window_end       = -1;
+    window_neighbors = 0;
+    window_reads     = 0;
+    window_rows      = 0;
+  endtask
+
+  task automatic finish_run();
+    real lane_cycles;
+    real hot_rate;
+    bit  window_ok;
+    if (state == FINISHED) begin
+      return;
+    end
+    state = FINISHED;
+    window_ok = window_start >= 0 && window_end > window_start && window_neighbors > 0;
+    if (test == "workload") begin
+      if (window_ok) begin
+        lane_cycles = 8.0 * real'(window_end - window_start) / real'(window_neighbors);
+        $display("WINDOW cycles %0d to %0d, %0d rows, %0d neighbors",
+                 window_start, window_end, window_rows, window_neighbors);
+        $display("FIGURE lane_cycles_per_neighbor %0.3f", lane_cycles);
+      end else begin
+        report_error("no steady window with all lanes busy");
+      end
+      $display("FIGURE macs_per_lane %0d", pge_pkg::MACS_PER_LANE);
+    end
+
+    // Hot bank rate is the point reads of the rows taken in the steady window
+    // per cycle of that window. Every point of the case lies in one bank. A
+    // row that is not truncated has read every stored point of its walked
+    // voxels, and a truncated one is counted at K, so the figure is a lower
+    // bound that leaves out lookups.
+    if (test == "hotbank") begin
+      if (window_ok) begin
+        hot_rate = real'(window_reads) / real'(window_end - window_start);
+        $display("WINDOW cycles %0d to %0d, %0d rows, %0d point reads",
+                 window_start, window_end, window_rows, window_reads);
+        $display("FIGURE hot_bank_requests_per_cycle %0.3f", hot_rate);
+      end else begin
+        report_error("no steady window for the hot bank rate");
+      end
+    end
+
+    $display("SUMMARY test=%s seed=%0d rows %0d of %0d correct, groups %0d, ingest %0d of %0d, queries %0d of %0d, cycles %0d, errors %0d",
+             test, seed, rows_good, row_count, group_count, ingest_sent, ingest_count,
+             query_sent, query_count, cycle, errors);
+    if (errors == 0 && rows_good == row_count) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish(0);
+  endtask
+
+  task automatic abort_run(string message);
+    if (state == FINISHED) begin
+      return;
+    end
+    report_error(message);
+    finish_run();
+  endtask
+
+  task automatic drive_streams(bit first_offer);
+    bit ingest_fire;
+    bit query_fire;
+    bit group_fire;
+    ingest_fire = ingest_valid && ingest_ready;
+    query_fire  = query_valid && query_ready;
+    group_fire  = group_valid && group_ready;
+
+    // Ingest stream
+    if (ingest_fire) begin
+      ingest_sent = ingest_sent + 1;
+    end
+    if (!ingest_valid || ingest_fire) begin
+      if (ingest_sent < ingest_count && (first_offer || !chance(ingest_random, ingest_idle_pct))) begin
+        ingest_valid <= 1'b1;
+        ingest_data  <= ingest_memory[ingest_sent + 1][129:0];
+      end else begin
+        ingest_valid <= 1'b0;
+      end
+    end
+
+    // Query stream
+    if (query_fire) begin
+      query_sent = query_sent + 1;
+    end
+    if (!query_valid || query_fire) begin
+      if (query_sent < query_count && (first_offer || !chance(query_random, query_idle_pct))) begin
+        query_valid <= 1'b1;
+        query_data  <= query_memory[query_sent + 1];
+      end else begin
+        query_valid <= 1'b0;
+      end
+    end
+
+    // Output rows
+    if (group_fire && checking) begin
+      check_row(group_data);
+    end else if (group_fire) begin
+      rows_taken = rows_taken + 1;
+    end
+    if (long_stalls) begin
+      if (stall_left == 0) begin
+        stall_low    = !stall_low;
+        ready_random = next_random(ready_random);
+        stall_left   = stall_low ? 200 + int'(ready_random % 500) : 20 + int'(ready_random % 180);
+      end
+      stall_left = stall_left - 1;
+      group_ready <= !stall_low;
+    end else begin
+      group_ready <= !chance(ready_random, ready_low_pct);
+    end
+
+    if (ingest_fire || query_fire || group_fire) begin
+      idle_age = 0;
+    end else begin
+      idle_age = idle_age + 1;
+    end
+  endtask
+
+  task automatic stop_streams();
+    ingest_valid <= 1'b0;
+    query_valid  <= 1'b0;
+    group_ready  <= 1'b0;
+  endtask
+
+  task automatic set_rates();
+    ingest_random = seed_random(32'h1A2B3C4D);
+    query_random  = seed_random(32'h5E6F7081);
+    ready_random  = seed_random(32'h92A3B4C5);
+    reset_random  = seed_random(32'hD6E7F809);
+    if (test == "workload") begin
+      ingest_idle_pct = 5;
+      query_idle_pct  = 5;
+      ready_low_pct   = 10;
+    end else if (test == "backpressure") begin
+      long_stalls = 1'b1;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    cycle     <= cycle + 1;
+    state_age = state_age + 1;
+
+    case (state)
+
+      // Power-on reset, then the case (or the interrupted prelude)
+      BOOT: begin
+        if (state_age == 1) begin
+          set_rates();
+        end
+        if (state_age >= BOOT_CYCLES) begin
+          if (test == "reset") begin
+            if (load_case("reset_pre")) begin
+              interrupt_cycle = 30 + int'(next_random(reset_random) % (ingest_count + 20 * query_count + 1));
+              checking = 1'b0;
+              state    = PRELUDE;
+            end
+          end else if (load_case(test)) begin
+            checking = 1'b1;
+            state    = RUN;
+          end
+          if (state == BOOT) begin
+            abort_run($sformatf("cannot load the case of test %s", test));
+          end else begin
+            state_age = 0;
+            idle_age  = 0;
+            restart_streams();
+            rst_n <= 1'b1;
+            drive_streams(1'b0);
+          end
+        end
+      end
+
+      // Traffic that a reset of exactly 16 cycles interrupts
+      PRELUDE: begin
+        if (state_age >= interrupt_cycle) begin
+          $display("RESET after %0d cycles of reset_pre, %0d beats, %0d queries and %0d rows taken",
+                   state_age, ingest_sent, query_sent, rows_taken);
+          rst_n <= 1'b0;
+          stop_streams();
+          state     = INTERRUPT;
+          state_age = 0;
+        end else begin
+          drive_streams(1'b0);
+        end
+      end
+
+      // Beats offered in the first cycle after reset
+      INTERRUPT: begin
+        if (state_age >= MID_RESET) begin
+          if (load_case("reset")) begin
+            restart_streams();
+            checking  = 1'b1;
+            rst_n     <= 1'b1;
+            state     = RUN;
+            state_age = 0;
+            idle_age  = 0;
+            drive_streams(1'b1);
+          end else begin
+            abort_run("cannot load case reset");
+          end
+        end
+      end
+
+      RUN: begin
+        drive_streams(1'b0);
+        if (rows_taken == row_count && group_left[group_now] == 0 && ingest_sent == ingest_count &&
+            query_sent == query_count) begin
+          state     = DRAIN;
+          state_age = 0;
+        end
+      end
+
+      // Quiet period in which no further row may arrive
+      DRAIN: begin
+        drive_streams(1'b0);
+        if (state_age >= DRAIN_CYCLES) begin
+          finish_run();
+        end
+      end
+
+      default: begin
+      end
+
+    endcase
+
+    // Watchdog
+    if ((state == RUN || state == PRELUDE) && idle_age >= WATCHDOG_CYCLES) begin
+      abort_run($sformatf("watchdog, no transfer for %0d cycles (ingest %0d of %0d, queries %0d of %0d, rows %0d of %0d)",
+                          idle_age, ingest_sent, ingest_count, query_sent, query_count, rows_taken, row_count));
+    end
+    if (cycle >= MAX_CYCLES) begin
+      abort_run("cycle limit reached");
+    end
+    if (errors >= MAX_ERRORS) begin
+      abort_run("too many errors");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Protocol assertions
+  // ---------------------------------------------------------------------------
+
+  int           low_cycles    = 0;
+  int           high_cycles   = 0;
+  bit           reset_done    = 1'b0;
+  bit           group_waiting = 1'b0;
+  logic [144:0] group_held    = '0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      high_cycles = high_cycles + 1;
+      low_cycles  = 0;
+    end else begin
+      low_cycles  = low_cycles + 1;
+      high_cycles = 0;
+    end
+    if (low_cycles > RESET_PIPELINE) begin
+      reset_done = 1'b1;
+    end
+
+    // Quiet in reset and until the partitions leave it
+    if (low_cycles > RESET_PIPELINE) begin
+      assert (!ingest_ready && !query_ready && !group_valid)
+      else report_error($sformatf("ready or valid high in reset (ingest %b query %b group %b)",
+                                  ingest_ready, query_ready, group_valid));
+    end
+    if (reset_done && high_cycles > 0 && high_cycles <= RESET_PIPELINE) begin
+      assert (!ingest_ready && !query_ready && !group_valid)
+      else report_error($sformatf("ready or valid high %0d cycles after reset", high_cycles));
+    end
+
+    // Known control outputs
+    if (reset_done) begin
+      assert (!$isunknown({ingest_ready, query_ready, group_valid}))
+      else report_error("unknown control output");
+    end
+
+    // Row held until taken
+    if (rst_n && group_waiting) begin
+      assert (group_valid && group_data == group_held)
+      else report_error($sformatf("row dropped or changed before it was taken\n  held %s\n  now  %s (valid %b)",
+                                  row_text(group_held), row_text(group_data), group_valid));
+    end
+    group_waiting <= rst_n && group_valid && !group_ready;
+    group_held    <= group_data;
+  end
+
+endmodule
