@@ -170,9 +170,13 @@ module pge_pool
   always_comb begin
     if (group_size == 6'd0) begin
       feature = 8'd0;
-    end else if (above | (rounded > 12'sd127)) begin
+    end else if (above) begin
       feature = 8'h7f;
-    end else if (below | (rounded < -12'sd128)) begin
+    end else if (below) begin
+      feature = 8'h80;
+    end else if (rounded > 12'sd127) begin
+      feature = 8'h7f;
+    end else if (rounded < -12'sd128) begin
       feature = 8'h80;
     end else begin
       feature = rounded[7:0];
