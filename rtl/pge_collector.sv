@@ -32,6 +32,7 @@ module pge_collector
   logic [7:0]       after_last;
   logic [7:0]       upper;
   logic [7:0]       pool;
+  logic [7:0]       below;
   logic [7:0]       pick;
   logic [7:0]       pop;
 
@@ -75,6 +76,15 @@ module pge_collector
     end
   end
 
+  // Bit i is set when any bit below i is set
+  function automatic logic [7:0] any_below(input logic [7:0] vector);
+    logic [7:0] result;
+    for (int i = 0; i < 8; i++) begin
+      result[i] = (vector & ((8'd1 << i) - 8'd1)) != 8'h00;
+    end
+    return result;
+  endfunction
+
   // Round robin to the output
   always_comb begin
     for (int l = 0; l < 8; l++) begin
@@ -84,7 +94,8 @@ module pge_collector
 
   assign upper     = occupied & after_last;
   assign pool      = (upper != 8'h00) ? upper : occupied;
-  assign pick      = pool & ~(pool - 8'd1);
+  assign below     = any_below(pool);
+  assign pick      = pool & ~below;
   assign out_valid = occupied != 8'h00;
   assign pop       = out_ready ? pick : 8'h00;
 
@@ -101,7 +112,7 @@ module pge_collector
     if (reset) begin
       after_last <= '0;
     end else if (out_ready & out_valid) begin
-      after_last <= ~(pick | (pick - 8'd1));
+      after_last <= below;
     end
   end
 

@@ -105,7 +105,17 @@ module pge_crossbar
   logic [7:0]       after_last [8];
   logic [7:0]       upper [8];
   logic [7:0]       pool [8];
+  logic [7:0]       below [8];
   logic [REQ_W-1:0] selected [8];
+
+  // Bit i is set when any bit below i is set
+  function automatic logic [7:0] any_below(input logic [7:0] vector);
+    logic [7:0] result;
+    for (int i = 0; i < 8; i++) begin
+      result[i] = (vector & ((8'd1 << i) - 8'd1)) != 8'h00;
+    end
+    return result;
+  endfunction
 
   // Round robin from the lane after the one granted last
   always_comb begin
@@ -115,7 +125,8 @@ module pge_crossbar
       end
       upper[b] = request[b] & after_last[b];
       pool[b]  = (upper[b] != 8'h00) ? upper[b] : request[b];
-      grant[b] = pool[b] & ~(pool[b] - 8'd1);
+      below[b] = any_below(pool[b]);
+      grant[b] = pool[b] & ~below[b];
     end
   end
 
@@ -143,15 +154,17 @@ module pge_crossbar
         bank_req_valid[b] <= 1'b0;
       end else begin
         bank_req_valid[b] <= request[b] != 8'h00;
+        // The lanes below the grant are those below the lowest request
         if (request[b] != 8'h00) begin
-          after_last[b] <= ~(grant[b] | (grant[b] - 8'd1));
+          after_last[b] <= below[b];
         end
       end
     end
   end
 
   for (genvar b = 0; b < 8; b++) begin : g_bank_request
-    logic request_clock;
+    logic             request_clock;
+    logic [REQ_W-1:0] stored;
 
     pge_clock_gate u_gate (
       .clk         (clk),
@@ -161,8 +174,10 @@ module pge_crossbar
     );
 
     always_ff @(posedge request_clock) begin
-      bank_req_data[b] <= selected[b];
+      stored <= selected[b];
     end
+
+    assign bank_req_data[b] = stored;
   end
 
   // An entry is freed at its grant
@@ -247,7 +262,8 @@ module pge_crossbar
   end
 
   for (genvar l = 0; l < 8; l++) begin : g_lane_response
-    logic response_clock;
+    logic             response_clock;
+    logic [RSP_W-1:0] stored;
 
     pge_clock_gate u_gate (
       .clk         (clk),
@@ -257,8 +273,10 @@ module pge_crossbar
     );
 
     always_ff @(posedge response_clock) begin
-      lane_rsp_data[l] <= returned[l];
+      stored <= returned[l];
     end
+
+    assign lane_rsp_data[l] = stored;
   end
 
   // ---------------------------------------------------------------------------

@@ -39,6 +39,7 @@ module pge_dispatcher
   logic [7:0]       slots_home;
   logic [7:0]       upper;
   logic [7:0]       pool;
+  logic [7:0]       below;
   logic [7:0]       pick;
   logic             dispatch;
 
@@ -70,10 +71,20 @@ module pge_dispatcher
     end
   end
 
+  // Bit i is set when any bit below i is set
+  function automatic logic [7:0] any_below(input logic [7:0] vector);
+    logic [7:0] result;
+    for (int i = 0; i < 8; i++) begin
+      result[i] = (vector & ((8'd1 << i) - 8'd1)) != 8'h00;
+    end
+    return result;
+  endfunction
+
   // Round robin over lanes with a free slot
   assign upper       = slot_free & after_last;
   assign pool        = (upper != 8'h00) ? upper : slot_free;
-  assign pick        = pool & ~(pool - 8'd1);
+  assign below       = any_below(pool);
+  assign pick        = pool & ~below;
   assign query_ready = slot_free != 8'h00;
   assign dispatch    = query_valid & query_ready;
 
@@ -86,7 +97,7 @@ module pge_dispatcher
       credit           <= lane_query_credit;
       lane_query_valid <= dispatch ? pick : 8'h00;
       if (dispatch) begin
-        after_last <= ~(pick | (pick - 8'd1));
+        after_last <= below;
       end
     end
   end

@@ -94,10 +94,23 @@ module pge_top
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      load_data[c] <= root_load_data;
+  // A column tap loads only for the beats of its own two banks
+  for (genvar c = 0; c < 4; c++) begin : g_load_tap
+    logic              tap_clock;
+    logic [BEAT_W-1:0] stored;
+
+    pge_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (root_load_valid[c] | root_load_valid[c+4]),
+      .test_enable (scan_en),
+      .gated_clk   (tap_clock)
+    );
+
+    always_ff @(posedge tap_clock) begin
+      stored <= root_load_data;
     end
+
+    assign load_data[c] = stored;
   end
 
   // ---------------------------------------------------------------------------
