@@ -57,8 +57,10 @@
       "+test=backpressure +seed=6",
       "+test=hotbank +seed=7",
       "+test=partial +seed=8",
-      "+test=reset +seed=9",
-      "+test=workload +seed=10"
+      "+test=reset +seed=33",
+      "+test=workload +seed=10",
+      "+test=reset +seed=21",
+      "+test=basic +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -107,7 +107,7 @@ module pge_tb;
   int     errors = 0;
   int     cycle  = 0;
 
-  // Checks that trail the final cycle are not counted
+  // Checks that trail the verdict are not counted
   function automatic void report_error(string message);
     if (state == FINISHED) begin
       return;
@@ -387,6 +387,7 @@ module pge_tb;
     return 0;
   endfunction
 
+  // A row that is not truncated counts one neighbour, the least it can hold
   function automatic int neighbors_of(logic [144:0] row, int group);
     if (row[142]) begin
       return 0;
@@ -481,14 +482,16 @@ module pge_tb;
     window_rows      = 0;
   endtask
 
+  // Sustained rate within 5% of one neighbour per 240 products
   task automatic finish_run();
     real lane_cycles;
+    real lane_cycles_goal;
     real hot_rate;
     bit  window_ok;
+    lane_cycles_goal = 1.05 * 240.0 / real'(pge_pkg::MACS_PER_LANE);
     if (state == FINISHED) begin
       return;
     end
-    state = FINISHED;
     window_ok = window_start >= 0 && window_end > window_start && window_neighbors > 0;
     if (test == "workload") begin
       if (window_ok) begin
@@ -496,6 +499,10 @@ module pge_tb;
         $display("WINDOW cycles %0d to %0d, %0d rows, %0d neighbors",
                  window_start, window_end, window_rows, window_neighbors);
         $display("FIGURE lane_cycles_per_neighbor %0.3f", lane_cycles);
+        if (lane_cycles > lane_cycles_goal) begin
+          report_error($sformatf("lane cycles per neighbor %0.3f above the goal of %0.3f",
+                                 lane_cycles, lane_cycles_goal));
+        end
       end else begin
         report_error("no steady window with all lanes busy");
       end
@@ -521,6 +528,7 @@ module pge_tb;
     $display("SUMMARY test=%s seed=%0d rows %0d of %0d correct, groups %0d, ingest %0d of %0d, queries %0d of %0d, cycles %0d, errors %0d",
              test, seed, rows_good, row_count, group_count, ingest_sent, ingest_count,
              query_sent, query_count, cycle, errors);
+    state = FINISHED;
     if (errors == 0 && rows_good == row_count) begin
       $display("BENCH PASS");
     end else begin
