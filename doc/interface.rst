@@ -80,6 +80,11 @@ A query therefore always runs against the frame loaded before it, with the
 weights and parameters that were in force when that frame ended, and no bank
 is read while it is written.
 
+The first 18 queries of a QUERY phase, when offered back to back, are
+accepted in 18 consecutive cycles. They fill the two query slots of each lane
+(section 7) and the two entries of the query buffer, which are all free when
+the phase opens.
+
 3 Ingest Beats
 ==============
 

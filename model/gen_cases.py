@@ -33,9 +33,14 @@ class Case:
         self.seed = 0
 
     # Configuration
-    def weights(self, rows=range(model.CHANNELS)):
+    def weights(self, rows=range(model.CHANNELS), low=-128, high=127):
         for c in rows:
-            row = [self.random.randint(-128, 127) for _ in range(model.INPUTS)]
+            row = [self.random.randint(low, high) for _ in range(model.INPUTS)]
+            self.ingest.append(model.config_beat(c, model.weight_value(row)))
+
+    def wide_weights(self, rows, least=96):
+        for c in rows:
+            row = [self.random.choice((-1, 1)) * self.random.randint(least, 127) for _ in range(model.INPUTS)]
             self.ingest.append(model.config_beat(c, model.weight_value(row)))
 
     def frame_word(self, seed, voxel_shift, grid=(255, 255, 255)):
@@ -183,8 +188,11 @@ def case_basic():
     points0 += random_frame(case, (24, 40, 3), (4, 5, 3), 36, 20)
     case.frame_end()
 
-    # Frame 1 with new seed and shift, K = 1
-    case.query_word(radius2=40, k=1, scale=300, requant_shift=16)
+    # Frame 1 with new seed and shift, K = 1. Channels 0 to 5 reach far
+    # beyond the byte range, the others mostly stay inside it.
+    case.wide_weights(rows=range(6))
+    case.weights(rows=range(6, model.CHANNELS), low=-4, high=4)
+    case.query_word(radius2=40, k=1, scale=41943, requant_shift=19)
     case.frame_start(shift=3, seed=0x0B66E2)
     points1 = random_frame(case, (10, 20, 30), (6, 6, 4), 40, 10)
     case.frame_end()
@@ -205,6 +213,21 @@ def case_basic():
     start = [i for i, beat in enumerate(early) if beat == model.frame_start_beat()][0]
     early.insert(start, early.pop(word16))
     assert rows_of(model.run_model(early, case.queries))[:40] != rows_of(engine)[:40]
+
+    # Saturation of values whose low 12 bits would read inside the byte range
+    # or with the other sign
+    config = engine.config
+    lane = model.Lane(engine.banks, engine.geometry, config)
+    wide = []
+    for _, result in engine.results[40:]:
+        if result.accepted:
+            position = tuple(bits(result.query, 10 * axis, 10) for axis in range(3))
+            wide += [model.rescale(value, config.scale, config.requant_shift)
+                     for value in lane.pool(result.accepted, position)]
+    high = [value for value in wide if value > 127 and model.signed(value, 12) <= 127]
+    low = [value for value in wide if value < -128 and model.signed(value, 12) > 127]
+    inside = [value for value in wide if -128 <= value <= 127]
+    assert len(high) >= 10 and len(low) >= 10 and len(inside) >= 100, (len(high), len(low), len(inside))
 
 
 # =============================================================================

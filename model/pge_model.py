@@ -371,9 +371,7 @@ class Lane:
         row |= int(partial) << 144
         return QueryResult(query, row, accepted, taken)
 
-    def transform(self, accepted, position):
-        if not accepted:
-            return 0
+    def pool(self, accepted, position):
         pool = None
         for record in accepted:
             point = (bits(record, 0, 10), bits(record, 10, 10), bits(record, 20, 10))
@@ -381,16 +379,24 @@ class Lane:
             inputs += [signed(bits(record, 32 + 8 * i, 8), 8) for i in range(FEATURES)]
             acc = [sum(w * x for w, x in zip(self.config.weights[c], inputs)) for c in range(CHANNELS)]
             pool = acc if pool is None else [max(a, b) for a, b in zip(pool, acc)]
+        return pool
 
+    def transform(self, accepted, position):
+        if not accepted:
+            return 0
         features = 0
-        for c, value in enumerate(pool):
+        for c, value in enumerate(self.pool(accepted, position)):
             features |= (requantize(value, self.config.scale, self.config.requant_shift) & 0xFF) << (8 * c)
         return features
 
 
-def requantize(value, scale, shift):
+def rescale(value, scale, shift):
     rounding = (1 << (shift - 1)) if shift else 0
-    return sat8((value * scale + rounding) >> shift)
+    return (value * scale + rounding) >> shift
+
+
+def requantize(value, scale, shift):
+    return sat8(rescale(value, scale, shift))
 
 
 # =============================================================================

@@ -20,6 +20,9 @@ module pge_tb;
   localparam int MAX_ERRORS      = 20;
   localparam int RESET_PIPELINE  = 4;
   localparam int WINDOW_MARGIN   = 16;
+  localparam int OPENING_QUERIES = 8 * 2 + 2;
+  localparam int HELD_QUERIES    = 8 * (2 + 2);
+  localparam int HOLD_CYCLES     = 2000;
 
   // ---------------------------------------------------------------------------
   // Clock and run options
@@ -93,6 +96,7 @@ module pge_tb;
   logic row_seen     [MAX_ROWS + 1];
   int   group_left   [MAX_GROUPS];
   int   group_k      [MAX_GROUPS];
+  int   first_phase  = 0;
 
   typedef enum logic [2:0] {
     BOOT,
@@ -194,6 +198,16 @@ module pge_tb;
         end
       end
     end
+
+    // Queries up to the first last flag
+    first_phase = query_count;
+    for (int q = 1; q <= query_count; q++) begin
+      if (query_memory[q][31]) begin
+        first_phase = q;
+        break;
+      end
+    end
+
     group_count = 0;
     for (int r = 1; r <= row_count; r++) begin
       group = int'(row_memory[r][159:148]);
@@ -348,6 +362,12 @@ module pge_tb;
   bit long_stalls     = 1'b0;
   int stall_left      = 0;
   bit stall_low       = 1'b0;
+
+  // Query port rate and credit checks
+  bit opening_check   = 1'b0;
+  int opening_start   = 0;
+  bit hold_active     = 1'b0;
+  int hold_quiet      = 0;
 
   // ---------------------------------------------------------------------------
   // Sequencer, stream drivers and row checker
@@ -545,6 +565,43 @@ module pge_tb;
     finish_run();
   endtask
 
+  // The lane slots and the query buffer are free when the first query phase
+  // opens, so the queries offered back to back must pass in consecutive cycles
+  // until they are full.
+  task automatic check_opening();
+    if (!opening_check || query_sent > OPENING_QUERIES) begin
+      return;
+    end
+    if (query_sent == 1) begin
+      opening_start = cycle;
+    end else if (cycle != opening_start + query_sent - 1) begin
+      report_error($sformatf("query %0d of the opening taken %0d cycles after the first, not %0d",
+                             query_sent, cycle - opening_start, query_sent - 1));
+      opening_check = 1'b0;
+    end
+  endtask
+
+  // With group_ready low from the start, the lane slots and collector
+  // entries must take HELD_QUERIES queries before the port stops.
+  task automatic check_hold(bit query_fire);
+    int least;
+    if (query_fire) begin
+      hold_quiet = 0;
+    end else if (query_sent > 0) begin
+      hold_quiet = hold_quiet + 1;
+    end
+    if (hold_quiet < HOLD_CYCLES) begin
+      return;
+    end
+    least = (first_phase < HELD_QUERIES) ? first_phase : HELD_QUERIES;
+    $display("HOLD %0d queries taken with group_ready low, cycle %0d", query_sent, cycle);
+    if (query_sent < least) begin
+      report_error($sformatf("query port stopped after %0d queries with group_ready low, at least %0d expected",
+                             query_sent, least));
+    end
+    hold_active = 1'b0;
+  endtask
+
   task automatic drive_streams(bit first_offer);
     bit ingest_fire;
     bit query_fire;
@@ -566,12 +623,14 @@ module pge_tb;
       end
     end
 
-    // Query stream
+    // Query stream, back to back over the opening when it is checked
     if (query_fire) begin
       query_sent = query_sent + 1;
+      check_opening();
     end
     if (!query_valid || query_fire) begin
-      if (query_sent < query_count && (first_offer || !chance(query_random, query_idle_pct))) begin
+      if (query_sent < query_count &&
+          (first_offer || (opening_check && query_sent < OPENING_QUERIES) || !chance(query_random, query_idle_pct))) begin
         query_valid <= 1'b1;
         query_data  <= query_memory[query_sent + 1];
       end else begin
@@ -585,7 +644,10 @@ module pge_tb;
     end else if (group_fire) begin
       rows_taken = rows_taken + 1;
     end
-    if (long_stalls) begin
+    if (hold_active) begin
+      check_hold(query_fire);
+      group_ready <= !hold_active;
+    end else if (long_stalls) begin
       if (stall_left == 0) begin
         stall_low    = !stall_low;
         ready_random = next_random(ready_random);
@@ -619,8 +681,10 @@ module pge_tb;
       ingest_idle_pct = 5;
       query_idle_pct  = 5;
       ready_low_pct   = 10;
+      opening_check   = 1'b1;
     end else if (test == "backpressure") begin
       long_stalls = 1'b1;
+      hold_active = 1'b1;
     end
   endtask
 
