@@ -5,8 +5,8 @@
 package pge_pkg;
 
   // MAC array
-  localparam int MACS_PER_LANE = 16;
-  localparam int OUT_PAR       = 16;
+  localparam int MACS_PER_LANE = 8;
+  localparam int OUT_PAR       = 8;
   localparam int IN_PAR        = MACS_PER_LANE / OUT_PAR;
   localparam int MAC_CYCLES    = 240 / MACS_PER_LANE;
 

@@ -25,3 +25,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after placement; the RTL ties scan_out low"
+
+# Port budgets, first figures until they are derived from the placed top
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4

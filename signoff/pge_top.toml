@@ -17,6 +17,43 @@ lef  = "build/flow/pge_bank/views/pge_bank.lef"
 gds  = "build/flow/pge_bank/6_final.gds"
 lib  = { slow = "build/flow/pge_bank/views/pge_bank_slow.lib", typical = "build/flow/pge_bank/views/pge_bank_typical.lib", fast = "build/flow/pge_bank/views/pge_bank_fast.lib" }
 
+# Clock port driver
+[[timing.port]]
+name   = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+# Reset input, registered at the south edge
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 0.5]
+
+# Scan ports carry no functional data
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+# Scan ports while shifting, a third of the 10 ns period
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Stream ports in shift mode keep the tightest functional budget
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# Drivers and loads of every other port
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 2
+
 # Modes
 [[mode]]
 name = "func"

@@ -1,0 +1,79 @@
+# ==============================================================================
+# pge_top.func.sdc    Top level constraints, functional mode
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs lie inside the partitions, whose own views carry their derate.
+
+# Scan enable held low in functional operation
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Port drive and load
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_load 2 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# ------------------------------------------------------------------------------
+# Ingest, west edge
+# ------------------------------------------------------------------------------
+
+set ingest_inputs [get_ports {ingest_data[*] ingest_valid}]
+set_input_delay   {*}$outside -max 450 $ingest_inputs
+set_input_delay   {*}$outside -min 0   $ingest_inputs
+set_output_delay  {*}$outside -max 450 [get_ports ingest_ready]
+set_output_delay  {*}$outside -min 0   [get_ports ingest_ready]
+
+# ------------------------------------------------------------------------------
+# Query, north edge
+# ------------------------------------------------------------------------------
+
+set query_inputs [get_ports {query_data[*] query_valid}]
+set_input_delay   {*}$outside -max 650 $query_inputs
+set_input_delay   {*}$outside -min 0   $query_inputs
+set_output_delay  {*}$outside -max 650 [get_ports query_ready]
+set_output_delay  {*}$outside -min 0   [get_ports query_ready]
+
+# ------------------------------------------------------------------------------
+# Output rows, east edge
+# ------------------------------------------------------------------------------
+
+set group_outputs [get_ports {group_data[*] group_valid}]
+set_input_delay   {*}$outside -max 500 [get_ports group_ready]
+set_input_delay   {*}$outside -min 0   [get_ports group_ready]
+set_output_delay  {*}$outside -max 500 $group_outputs
+set_output_delay  {*}$outside -min 0   $group_outputs
+
+# ------------------------------------------------------------------------------
+# Reset and scan, south edge
+# ------------------------------------------------------------------------------
+
+# The reset is registered right behind its pin, so 500 ps outside still
+# leaves room for the wire up the centre channel.
+set_input_delay   {*}$outside -max 500 [get_ports rst_n]
+set_input_delay   {*}$outside -min 0   [get_ports rst_n]
+
+# Scan data is idle in this mode. The light budget lets the partitions' chain
+# ends reach the south pins, about 450 um away, within one cycle.
+set_input_delay   {*}$outside -max 200 [get_ports {scan_in[*]}]
+set_input_delay   {*}$outside -min 0   [get_ports {scan_in[*]}]
+set_output_delay  {*}$outside -max 200 [get_ports {scan_out[*]}]
+set_output_delay  {*}$outside -min 0   [get_ports {scan_out[*]}]

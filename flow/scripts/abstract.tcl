@@ -1,0 +1,67 @@
+# ==============================================================================
+# abstract.tcl    LEF and Liberty views of a placed block
+# ==============================================================================
+
+set_thread_count 4
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner   $::env(ABSTRACT_CORNER)
+set output   $::env(ABSTRACT_DIR)
+file mkdir $output
+
+# ------------------------------------------------------------------------------
+# Libraries, one corner a session
+# ------------------------------------------------------------------------------
+
+# With several corners loaded, every view would get the slow clock-to-output.
+set process [dict get {slow SS fast FF typical TT} $corner]
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib.gz]
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+}
+
+# The SRAMs have a typical view only, which the block's SDC derates.
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+
+read_db $::env(ABSTRACT_DB)
+set design [[ord::get_db_block] getName]
+
+# ------------------------------------------------------------------------------
+# Constraints without port drivers
+# ------------------------------------------------------------------------------
+
+# write_timing_model folds a port's driving cell into every arc from it, the
+# clock's too, so the views are written from a copy of the SDC without them.
+set source [open $::env(ABSTRACT_SDC)]
+set lines [split [read $source] "\n"]
+close $source
+set kept {}
+set continued 0
+foreach line $lines {
+  if {$continued || [regexp {^\s*set_driving_cell\M} $line]} {
+    set continued [string match {*\\} $line]
+    continue
+  }
+  lappend kept $line
+}
+set copy $output/${design}_$corner.sdc
+set sink [open $copy w]
+puts $sink [join $kept "\n"]
+close $sink
+read_sdc $copy
+
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+write_timing_model -library_name ${design}_$corner $output/${design}_$corner.lib
+
+if {$corner eq "typical"} {
+  write_abstract_lef -bloat_occupied_layers $output/$design.lef
+}

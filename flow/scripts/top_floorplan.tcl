@@ -1,0 +1,111 @@
+# ==============================================================================
+# top_floorplan.tcl    Die, partition slots, rows, taps and ports
+# ==============================================================================
+
+source [file dirname [info script]]/top_setup.tcl
+
+read_top_lefs
+read_verilog $::env(TOP_NETLIST)
+link_design pge_top
+read_top_constraints
+
+# Synthesis buffers are redone by repair
+remove_buffers
+
+# ------------------------------------------------------------------------------
+# Die from the partition outline
+# ------------------------------------------------------------------------------
+
+set db          [ord::get_db]
+set block       [ord::get_db_block]
+set bank_master [$db findMaster pge_bank]
+set bank_width  [ord::dbu_to_microns [$bank_master getWidth]]
+set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
+set channel     10.0
+set spine       100.0
+set pitch_x     [expr {$bank_width + $channel}]
+
+# Round the die up to whole sites and rows, so that the core fills it. Two
+# M5 pitches more in width leave room for place_macro, which moves mirrored
+# partitions onto the M5 tracks of their pins.
+set site_width  0.054
+set row_height  0.270
+set die_width   [expr {ceil((4 * $bank_width + 3 * $channel + 0.096) / $site_width) * $site_width}]
+set die_height  [expr {ceil((2 * $bank_height + $spine) / $row_height - 1e-6) * $row_height}]
+set spine_low   $bank_height
+set spine_high  [expr {$bank_height + $spine}]
+
+initialize_floorplan -die_area "0 0 $die_width $die_height" \
+  -core_area "0 0 $die_width $die_height" -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------------------
+# Partitions
+# ------------------------------------------------------------------------------
+
+# Banks 0 to 3 face the spine from the north, 4 to 7 from the south, and the
+# east pair of each row is mirrored so that every crossbar pin group faces the
+# centre.
+set orients {R0 R0 MY MY MX MX R180 R180}
+set banks 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "pge_bank"} {
+    continue
+  }
+  if {![regexp {u_bank_([0-7])$} [$inst getName] -> index]} {
+    error "unexpected partition instance [$inst getName]"
+  }
+  set column [expr {$index % 4}]
+  set x [expr {$column * $pitch_x}]
+  set y [expr {$index < 4 ? $spine_high : 0.0}]
+  place_macro -macro_name [$inst getName] -location "$x $y" \
+    -orientation [lindex $orients $index]
+  $inst setPlacementStatus FIRM
+  incr banks
+}
+if {$banks != 8} {
+  error "found $banks partitions, expected 8"
+}
+
+# ------------------------------------------------------------------------------
+# Rows, taps and blockages
+# ------------------------------------------------------------------------------
+
+set halo 2.0
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo \
+  -halo_width_y $halo
+
+# The channels carry wires and repeaters only. Soft blockages keep the
+# global placer's logic out of them while repair may still buffer there.
+foreach column {1 2 3} {
+  set x_low  [expr {$column * $pitch_x - $channel}]
+  set x_high [expr {$column * $pitch_x}]
+  foreach {y_low y_high} [list 0.0 $spine_low $spine_high $die_height] {
+    set box [odb::dbBlockage_create $block \
+      [ord::microns_to_dbu $x_low] [ord::microns_to_dbu $y_low] \
+      [ord::microns_to_dbu $x_high] [ord::microns_to_dbu $y_high]]
+    $box setSoft
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+set centre_low  [expr {2 * $pitch_x - $channel}]
+set centre_high [expr {2 * $pitch_x}]
+
+set_io_pin_constraint -region left:$spine_low-$spine_high \
+  -pin_names [get_ports {ingest_*}]
+set_io_pin_constraint -region right:$spine_low-$spine_high \
+  -pin_names [get_ports {group_*}]
+set_io_pin_constraint -region top:$centre_low-$centre_high \
+  -pin_names [get_ports {query_*}]
+set_io_pin_constraint -region bottom:$centre_low-$centre_high \
+  -pin_names [get_ports {clk rst_n scan_*}]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096
+
+save_stage 2_floorplan

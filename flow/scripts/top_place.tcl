@@ -1,0 +1,112 @@
+# ==============================================================================
+# top_place.tcl    Port buffers, design repair and detailed placement
+# ==============================================================================
+
+source [file dirname [info script]]/top_setup.tcl
+
+read_db $build/6_scan_stitch.odb
+read_top_constraints
+
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+buffer_ports -inputs -outputs
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+repair_design
+
+# ------------------------------------------------------------------------------
+# Legalisation
+# ------------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage 7_place
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+file mkdir $build/reports
+set report $build/reports/7_place.rpt
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set spine_low  1e9
+set spine_high 0
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions $inst
+    set box [$inst getBBox]
+    if {[$box yMax] < [$die yMax] / 2} {
+      set spine_low [expr {min($spine_low, [$box yMax])}]
+    } else {
+      set spine_high [expr {max($spine_high, [$box yMin])}]
+    }
+  }
+}
+
+# Own cells, without taps, and their area inside the spine
+set cells 0
+set taps 0
+set flops 0
+set buffers 0
+set area 0.0
+set spine_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[string match TAPCELL* [$master getName]]} {
+    incr taps
+    continue
+  }
+  incr cells
+  if {[string match SDFH* [$master getName]]} {
+    incr flops
+  }
+  if {[string match BUF* [$master getName]]} {
+    incr buffers
+  }
+  set size [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set area [expr {$area + $size}]
+  lassign [$inst getLocation] x y
+  if {$y >= $spine_low && $y < $spine_high} {
+    set spine_area [expr {$spine_area + $size}]
+  }
+}
+set spine_um2 [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [expr {$spine_high - $spine_low}]]}]
+
+set channel_area [expr {$area - $spine_area}]
+set stream [open $report w]
+puts $stream [format "%-28s %10d" "cells, own"          $cells]
+puts $stream [format "%-28s %10d" "scan flops"          $flops]
+puts $stream [format "%-28s %10d" "buffers"             $buffers]
+puts $stream [format "%-28s %10d" "tap cells"           $taps]
+puts $stream [format "%-28s %10.1f" "cell area, um2"      $area]
+puts $stream [format "%-28s %10.1f" "in spine, um2"       $spine_area]
+puts $stream [format "%-28s %10.1f" "in channels, um2"    $channel_area]
+puts $stream [format "%-28s %10.1f" "spine, um2"          $spine_um2]
+puts $stream [format "%-28s %10.1f" "spine utilization, %" [expr {100.0 * $spine_area / $spine_um2}]]
+puts $stream [format "%-28s %10.1f" "worst setup slack, ps" [worst_slack -max]]
+puts $stream [format "%-28s %10.1f" "total negative slack, ps" [total_negative_slack -max]]
+close $stream
+
+# Worst paths, then the hops between partition pins and the spine
+set paths {-path_delay max -format full -fields {fanout cap slew} -digits 1}
+report_checks {*}$paths -group_path_count 20 -endpoint_path_count 1 > $build/reports/7_place_worst.rpt
+report_checks {*}$paths -from [get_ports {query_*}]                     > $build/reports/7_place_query.rpt
+report_checks {*}$paths -through [get_pins u_bank_*/lane_req_*]         > $build/reports/7_place_lane_req.rpt
+report_checks {*}$paths -through [get_pins u_bank_*/bank_req_*]         > $build/reports/7_place_bank_req.rpt
+report_checks {*}$paths -through [get_pins u_bank_*/bank_rsp_*]         > $build/reports/7_place_bank_rsp.rpt
+report_checks {*}$paths -through [get_pins u_bank_*/lane_rsp_*]         > $build/reports/7_place_lane_rsp.rpt
+report_checks {*}$paths -through [get_pins {u_bank_*/load_* u_bank_*/lane_query_* u_bank_*/lane_row_*}] \
+  > $build/reports/7_place_buses.rpt
