@@ -8,7 +8,7 @@ BUILD        := build
 SIGNOFF_CORES ?= 8
 
 .PHONY: ci model-test cases cases-check bench bench-bank mutants coverage \
-        early latency signoff clean
+        early early-bank early-top floorplan-check latency signoff clean
 
 # ------------------------------------------------------------------------------
 # Reference model and test cases
@@ -38,15 +38,51 @@ bench-bank:
 mutants:
 	signoff run signoff/pge_top.toml --only mutants --out $(BUILD)/signoff/mutants_top -j $(SIGNOFF_CORES)
 
+coverage:
+	signoff run signoff/pge_top.toml --only coverage --out $(BUILD)/signoff/coverage_top -j $(SIGNOFF_CORES)
+
 latency:
 	scripts/bank_latency.sh
+
+# ------------------------------------------------------------------------------
+# Checks on the placed partition and the synthesized top
+# ------------------------------------------------------------------------------
+
+floorplan-check: bank-place
+	openroad -python -exit scripts/check_floorplan.py --odb $(BANK_DIR)/3_place.odb
+
+early-bank: bank-place
+	signoff run signoff/pge_bank.toml --early $(BANK_DIR)/3_place.odb --out $(BUILD)/signoff/early_bank -j $(SIGNOFF_CORES)
+
+early-top: top-synth
+	signoff run signoff/pge_top.toml --early $(TOP_DIR)/1_synth.v -D bank_views=$(TOP_DIR)/abstract --out $(BUILD)/signoff/early_top -j $(SIGNOFF_CORES)
+
+early: early-bank early-top
 
 # ------------------------------------------------------------------------------
 # Flow stages
 # ------------------------------------------------------------------------------
 
--include flow/pge_bank.mk
--include flow/pge_top.mk
+include flow/pge_bank.mk
+include flow/pge_top.mk
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# Each step runs even after a failure, and the summary line counts them
+CI_STEPS := model-test cases-check bench bench-bank mutants latency floorplan-check early-bank early-top
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)/*

@@ -136,6 +136,47 @@ def check_macros(block, dbu, macros):
     report("macro orientation", not wrong, "; ".join(wrong) if wrong else placed)
 
 
+def check_macro_legality(block, tech, dbu, macros):
+    core = block.getCoreArea()
+    grid = tech.getManufacturingGrid() if tech.hasManufacturingGrid() else 1
+    faults = []
+    boxes = []
+    for role, inst in sorted(macros.items()):
+        box = inst.getBBox()
+        if not inst.isPlaced():
+            faults.append(f"{role} not placed")
+        if (box.xMin() < core.xMin() or box.yMin() < core.yMin()
+                or box.xMax() > core.xMax() or box.yMax() > core.yMax()):
+            faults.append(f"{role} outside the core")
+        if box.xMin() % grid or box.yMin() % grid:
+            faults.append(f"{role} off the {grid / dbu:.3f} um grid")
+        for other, other_box in boxes:
+            if (box.xMin() < other_box.xMax() and other_box.xMin() < box.xMax()
+                    and box.yMin() < other_box.yMax() and other_box.yMin() < box.yMax()):
+                faults.append(f"{role} overlaps {other}")
+        boxes.append((role, box))
+    report("macro legality", not faults,
+           "; ".join(faults) if faults else f"{len(macros)} macros inside the core, on grid, apart")
+
+
+def check_supplies(block):
+    unconnected = []
+    checked = 0
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            checked += 1
+            net = iterm.getNet()
+            if net is None or net.getSigType() != kind:
+                unconnected.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    figure = f"{checked} supply pins on nets of their kind"
+    if unconnected:
+        figure = f"{len(unconnected)} of {checked} supply pins unconnected, first {unconnected[0]}"
+    report("supply connections", not unconnected, figure)
+
+
 def pin_boxes(bterm):
     for bpin in bterm.getBPins():
         for box in bpin.getBoxes():
@@ -315,6 +356,8 @@ print(f"{args.odb} ({'routed' if routed else 'placed'})")
 check_utilization(block, dbu, routed)
 check_keep_out(block, dbu, macros)
 check_macros(block, dbu, macros)
+check_macro_legality(block, tech, dbu, macros)
+check_supplies(block)
 check_pins(block, dbu)
 check_routing_layer(block, tech, args.flow)
 check_scan(block)

@@ -5,6 +5,10 @@
 include = "signoff/pge_top.limits.toml"
 design  = "designs/pge_top.json"
 
+# Partition views; CI points this at the views of the placed partition
+[vars]
+bank_views = "build/flow/pge_bank/views"
+
 [files]
 synth = "build/flow/pge_top/1_synth.v"
 odb   = "build/flow/pge_top/6_final.odb"
@@ -13,9 +17,9 @@ gds   = "build/flow/pge_top/6_final.gds"
 # Hardened partition
 [[macro]]
 name = "pge_bank"
-lef  = "build/flow/pge_bank/views/pge_bank.lef"
+lef  = "$bank_views/pge_bank.lef"
 gds  = "build/flow/pge_bank/6_final.gds"
-lib  = { slow = "build/flow/pge_bank/views/pge_bank_slow.lib", typical = "build/flow/pge_bank/views/pge_bank_typical.lib", fast = "build/flow/pge_bank/views/pge_bank_fast.lib" }
+lib  = { slow = "$bank_views/pge_bank_slow.lib", typical = "$bank_views/pge_bank_typical.lib", fast = "$bank_views/pge_bank_fast.lib" }
 
 # Clock port driver
 [[timing.port]]

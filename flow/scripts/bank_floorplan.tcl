@@ -17,7 +17,7 @@ link_design pge_bank
 # ------------------------------------------------------------------------------
 
 # Die on the site grid (0.054 x 0.270), core inset by 20 sites and 4 rows.
-# Sized from the first placed run (5,903 um2 of cells at 8 MACs per lane),
+# Sized from the placed run at 8 MACs per lane (5,939 um2 of cells),
 # grown by 15% to routing, which with taps and 6,320 um2 of SRAM fills 54% of
 # the core. The width keeps the top at 1.6:1 with a 100 um spine.
 set die_width   160.056

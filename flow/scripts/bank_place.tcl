@@ -81,4 +81,7 @@ report_checks -path_delay max -format summary -group_path_count 40 \
 report_checks -path_delay max -fields {fanout cap slew} -digits 1 -group_path_count 3 \
   >> $bank_dir/reports/place_paths.txt
 
+# Repair buffers join the supply nets
+global_connect
+
 write_db $bank_dir/3_place.odb

@@ -56,5 +56,7 @@ proc read_top_constraints {} {
 
 proc save_stage {name} {
   global build
+  # Buffers added by repair join the supply nets
+  global_connect
   write_db $build/$name.odb
 }
