@@ -239,17 +239,17 @@ The lane walks the 27 voxels around the query's voxel in the order below,
 given as offsets (dx, dy, dz) from the query's key. A voxel whose key lies
 outside 0 to the grid maximum on any axis is skipped.
 
-=======  =============================================================
-Index    Offsets
-=======  =============================================================
-0        (0,0,0)
-1 to 6   (-1,0,0) (+1,0,0) (0,-1,0) (0,+1,0) (0,0,-1) (0,0,+1)
-7 to 10  (-1,-1,0) (+1,-1,0) (-1,+1,0) (+1,+1,0)
-11 to 14 (-1,0,-1) (+1,0,-1) (-1,0,+1) (+1,0,+1)
-15 to 18 (0,-1,-1) (0,+1,-1) (0,-1,+1) (0,+1,+1)
-19 to 26 (-1,-1,-1) (+1,-1,-1) (-1,+1,-1) (+1,+1,-1)
-         (-1,-1,+1) (+1,-1,+1) (-1,+1,+1) (+1,+1,+1)
-=======  =============================================================
+========  ===========================================================
+Index     Offsets
+========  ===========================================================
+0         (0,0,0)
+1 to 6    (-1,0,0) (+1,0,0) (0,-1,0) (0,+1,0) (0,0,-1) (0,0,+1)
+7 to 10   (-1,-1,0) (+1,-1,0) (-1,+1,0) (+1,+1,0)
+11 to 14  (-1,0,-1) (+1,0,-1) (-1,0,+1) (+1,0,+1)
+15 to 18  (0,-1,-1) (0,+1,-1) (0,-1,+1) (0,+1,+1)
+19 to 26  (-1,-1,-1) (+1,-1,-1) (-1,+1,-1) (+1,+1,-1)
+          (-1,-1,+1) (+1,-1,+1) (-1,+1,+1) (+1,+1,+1)
+========  ===========================================================
 
 For each voxel in the grid the lane looks up its row. The voxel hits when a
 valid way holds its tag, and its points are then read in storage order, from

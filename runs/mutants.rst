@@ -1,0 +1,51 @@
+.. =============================================================================
+.. mutants.rst    Mutant runs of the testbench
+.. =============================================================================
+
+==========================
+Run Record: Mutant Runs
+==========================
+
+1 First run
+===========
+
+The first mutant run (``mutants_top``) caught 24 of 30 mutants over all
+modules, against 26 required, with the control-logic part passed. The
+survivors and their causes are listed below.
+
+=====================================  ========================================
+Survivor                               Cause
+=====================================  ========================================
+Dispatcher slot count, one bit stuck   A lane takes one query instead of two;
+                                       only the rate changes
+Query skid buffer, free flag stuck     The port takes a query every other
+                                       cycle in one state; only the rate
+Crossbar round-robin mask, one bit     One lane loses its turn; fairness only
+MAC array, reset value of two valids   A spurious valid after reset that the
+                                       first neighbour overwrites
+Point macro select, one bit stuck      ORs in the output of a macro that was
+                                       not enabled, which reads 0 in the
+                                       simulator
+=====================================  ========================================
+
+2 Better tests
+==============
+
+Three additions followed. The interface now states that the first 18 queries
+of a QUERY phase offered back to back are accepted in 18 consecutive cycles,
+and the workload run checks it. The backpressure run holds the output until
+the query port stops and checks that at least 32 queries were taken, as the
+credits of the interface give. The basic case's second frame saturates
+requantized features both ways through values that wrap in 12 bits, which a
+saturation fault found by reading ``pge_pool`` had escaped.
+
+3 Second run
+============
+
+The second run (``mutants2``) caught 26 of 30 over all modules and 20 of 20
+in control logic. The dispatcher mutant is now caught by the rate check, and
+the crossbar mutant drawn this time was proved equivalent and replaced. Four
+survivors remain. The two MAC array reset values and the query skid buffer
+state cannot be seen at the ports. The point macro select shows only where
+an idle macro reads 1, which the simulator decides when the model is built.
+They stay listed as weaknesses of the bench.

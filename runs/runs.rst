@@ -1,0 +1,25 @@
+.. =============================================================================
+.. runs.rst    Table of flow and sign-off runs
+.. =============================================================================
+
+=====================
+Runs of the Engine
+=====================
+
+Every run that decided something is listed below, in order. Slack is the
+worst setup slack at SS with ideal clocks and placement parasitics unless the
+stage says otherwise. Overflow and DRC are blank until routing. Area is the
+standard-cell area without SRAMs, taps and fill.
+
+============  ========  =======  =========  =======  =======  ========  ====  ===  =========  ==================
+Run           Level     RTL      Stage      WNS, ps  TNS, ps  Hold, ps  Ovfl  DRC  Area, um2  Record
+============  ========  =======  =========  =======  =======  ========  ====  ===  =========  ==================
+bank-place-1  pge_bank  16 MACs  placement  +27.6    0                             6,625      bank_outline.rst
+bank-place-2  pge_bank  16 MACs  placement  +13.6    0                             6,628      bank_outline.rst
+bank-place-3  pge_bank  8 MACs   placement  +15.4    0                             5,939      bank_outline.rst
+top-place-1   pge_top   first    placement  +8.2     0                                        top_query_port.rst
+top-place-2   pge_top   first    placement  -43.0    -108                                     top_query_port.rst
+top-place-3   pge_top   first    placement  -112.9   -550                          5,209      top_query_port.rst
+============  ========  =======  =========  =======  =======  ========  ====  ===  =========  ==================
+
+The testbench's mutant runs are recorded in mutants.rst.
