@@ -11,7 +11,9 @@ module pge_crossbar
 
   // Lane side
   input  logic [7:0]       lane_req_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [REQ_W-1:0] lane_req_data [8],
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]       lane_req_credit,
   output logic [7:0]       lane_rsp_valid,
   output logic [RSP_W-1:0] lane_rsp_data [8],
@@ -27,6 +29,12 @@ module pge_crossbar
 
   localparam int DEPTH = REQUEST_CREDITS;
 
+  // Request bits 30:25 are always zero, so they are neither stored nor
+  // registered. The request register of bank b also leaves out the bank
+  // field, which can only be b.
+  localparam int QUEUED_W  = REQ_W - 6;
+  localparam int FORWARD_W = QUEUED_W - 3;
+
   // A grant in cycle 2 meets its response in the response input register of
   // cycle 6, so the grant is carried through five registers.
   localparam int RETURN_STAGES = 5;
@@ -35,21 +43,21 @@ module pge_crossbar
   // Lane queues (cycle 1)
   // ---------------------------------------------------------------------------
 
-  logic [REQ_W-1:0] entry [8][DEPTH];
-  logic [DEPTH-1:0] write_select [8];
-  logic [DEPTH-1:0] read_select [8];
-  logic [2:0]       count [8];
-  logic [7:0]       head_valid;
-  logic [REQ_W-1:0] head [8];
-  logic [2:0]       head_bank [8];
-  logic [7:0]       granted;
+  logic [QUEUED_W-1:0] entry [8][DEPTH];
+  logic [DEPTH-1:0]    write_select [8];
+  logic [DEPTH-1:0]    read_select [8];
+  logic [2:0]          count [8];
+  logic [7:0]          head_valid;
+  logic [QUEUED_W-1:0] head [8];
+  logic [2:0]          head_bank [8];
+  logic [7:0]          granted;
 
   // Entries are written straight from the lane pins through their own clock
   // gates, so the long wire from the partition ends at a flop.
   for (genvar l = 0; l < 8; l++) begin : g_queue
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-      logic             entry_clock;
-      logic [REQ_W-1:0] stored;
+      logic                entry_clock;
+      logic [QUEUED_W-1:0] stored;
 
       pge_clock_gate u_gate (
         .clk         (clk),
@@ -59,7 +67,7 @@ module pge_crossbar
       );
 
       always_ff @(posedge entry_clock) begin
-        stored <= lane_req_data[l];
+        stored <= {lane_req_data[l][31], lane_req_data[l][24:0]};
       end
 
       assign entry[l][e] = stored;
@@ -90,7 +98,7 @@ module pge_crossbar
       head_valid[l] = count[l] != 3'd0;
       head[l]       = '0;
       for (int e = 0; e < DEPTH; e++) begin
-        head[l] = head[l] | (entry[l][e] & {REQ_W{read_select[l][e]}});
+        head[l] = head[l] | (entry[l][e] & {QUEUED_W{read_select[l][e]}});
       end
       head_bank[l] = head[l][2:0];
     end
@@ -100,13 +108,13 @@ module pge_crossbar
   // Bank arbiters and request registers (cycle 2)
   // ---------------------------------------------------------------------------
 
-  logic [7:0]       request [8];
-  logic [7:0]       grant [8];
-  logic [7:0]       after_last [8];
-  logic [7:0]       upper [8];
-  logic [7:0]       pool [8];
-  logic [7:0]       below [8];
-  logic [REQ_W-1:0] selected [8];
+  logic [7:0]           request [8];
+  logic [7:0]           grant [8];
+  logic [7:0]           after_last [8];
+  logic [7:0]           upper [8];
+  logic [7:0]           pool [8];
+  logic [7:0]           below [8];
+  logic [FORWARD_W-1:0] selected [8];
 
   // Bit i is set when any bit below i is set
   function automatic logic [7:0] any_below(input logic [7:0] vector);
@@ -142,7 +150,7 @@ module pge_crossbar
     for (int b = 0; b < 8; b++) begin
       selected[b] = '0;
       for (int l = 0; l < 8; l++) begin
-        selected[b] = selected[b] | (head[l] & {REQ_W{grant[b][l]}});
+        selected[b] = selected[b] | (head[l][QUEUED_W-1:3] & {FORWARD_W{grant[b][l]}});
       end
     end
   end
@@ -163,8 +171,8 @@ module pge_crossbar
   end
 
   for (genvar b = 0; b < 8; b++) begin : g_bank_request
-    logic             request_clock;
-    logic [REQ_W-1:0] stored;
+    logic                 request_clock;
+    logic [FORWARD_W-1:0] stored;
 
     pge_clock_gate u_gate (
       .clk         (clk),
@@ -177,7 +185,7 @@ module pge_crossbar
       stored <= selected[b];
     end
 
-    assign bank_req_data[b] = stored;
+    assign bank_req_data[b] = {stored[FORWARD_W-1], 6'd0, stored[FORWARD_W-2:0], 3'(b)};
   end
 
   // An entry is freed at its grant

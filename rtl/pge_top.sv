@@ -117,43 +117,44 @@ module pge_top
   // Query port and dispatcher
   // ---------------------------------------------------------------------------
 
-  logic               port_enable;
-  logic               pending_valid;
-  logic               pending_ready;
-  logic [QUERY_W-1:0] pending_data;
-  logic               pending_occupied;
+  logic               query_taken;
+  logic               query_pin_valid;
+  logic [QUERY_W-1:0] query_pin_data;
+  logic               query_ready_next;
   logic [7:0]         lane_query_valid;
   logic [QUERY_W-1:0] lane_query_data;
   logic [7:0]         lane_query_credit;
   logic               dispatcher_idle;
 
-  pge_skid_buffer #(
-    .WIDTH (QUERY_W)
-  ) u_query_skid (
-    .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .enable    (port_enable),
-    .in_valid  (query_valid),
-    .in_ready  (query_ready),
-    .in_data   (query_data),
-    .out_valid (pending_valid),
-    .out_ready (pending_ready),
-    .out_data  (pending_data),
-    .occupied  (pending_occupied)
-  );
+  // Pin registers, fenced at the north edge by their query_ prefix. Every
+  // cycle is captured, and the dispatcher sees a taken beat one cycle later.
+  // The valid register needs no reset, because ready is low throughout reset.
+  assign query_taken = query_valid & query_ready;
+
+  always_ff @(posedge clk) begin
+    query_pin_valid <= query_taken;
+    query_pin_data  <= query_data;
+  end
+
+  // Ready falls right after the last query is taken, because the dispatcher
+  // closes the port only a cycle later.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      query_ready <= 1'b0;
+    end else begin
+      query_ready <= query_ready_next & ~(query_taken & query_data[31]);
+    end
+  end
 
   pge_dispatcher u_dispatcher (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .query_start       (query_start),
-    .port_accept       (query_valid & query_ready),
-    .port_last         (query_data[31]),
-    .port_enable       (port_enable),
-    .query_valid       (pending_valid),
-    .query_ready       (pending_ready),
-    .query_data        (pending_data),
-    .query_occupied    (pending_occupied),
+    .port_valid        (query_pin_valid),
+    .port_data         (query_pin_data),
+    .port_ready        (query_ready),
+    .port_ready_next   (query_ready_next),
     .lane_query_valid  (lane_query_valid),
     .lane_query_data   (lane_query_data),
     .lane_query_credit (lane_query_credit),
