@@ -65,6 +65,7 @@ early: early-bank early-top
 
 include flow/pge_bank.mk
 include flow/pge_top.mk
+include scripts/checks.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
