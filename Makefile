@@ -72,7 +72,8 @@ include scripts/checks.mk
 # ------------------------------------------------------------------------------
 
 # Each step runs even after a failure, and the summary line counts them
-CI_STEPS := model-test cases-check bench bench-bank mutants latency floorplan-check early-bank early-top
+CI_STEPS := model-test cases-check bench bench-bank mutants latency four-state \
+            floorplan-check scan-flush-bank vt-share-bank early-bank early-top
 
 ci:
 	@passed=0; failed=0; failures=""; \
