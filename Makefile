@@ -6,9 +6,10 @@ SHELL        := /bin/bash
 export TMPDIR := /tmp
 BUILD        := build
 SIGNOFF_CORES ?= 8
+TOP_OUTLINE_STAGE ?= 6_final
 
 .PHONY: ci model-test cases cases-check bench bench-bank mutants coverage \
-        early early-bank early-top floorplan-check latency signoff clean
+        early early-bank early-top floorplan-check top-outline-check latency signoff clean
 
 # ------------------------------------------------------------------------------
 # Reference model and test cases
@@ -50,6 +51,9 @@ latency:
 
 floorplan-check: bank-place
 	openroad -python -exit scripts/check_floorplan.py --odb $(BANK_DIR)/3_place.odb
+
+top-outline-check:
+	openroad -python -exit scripts/check_top_outline.py --odb $(TOP_DIR)/$(TOP_OUTLINE_STAGE).odb
 
 early-bank: bank-place
 	signoff run signoff/pge_bank.toml --early $(BANK_DIR)/3_place.odb --out $(BUILD)/signoff/early_bank -j $(SIGNOFF_CORES)

@@ -17,6 +17,7 @@ import odb
 
 UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE = 2.0
+MAX_ASPECT = 1.5
 # Cell area added by the clock tree, repair and SRAM hold buffers between
 # placement and routing, within the 8 to 24% seen on ASAP7
 ROUTING_GROWTH = 0.15
@@ -58,6 +59,14 @@ def area_um2(width, height, dbu):
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
+
+def check_aspect(block, dbu):
+    die = block.getDieArea()
+    width = die.dx() / dbu
+    height = die.dy() / dbu
+    aspect = max(width, height) / min(width, height)
+    report("aspect", aspect <= MAX_ASPECT, f"{width:.3f} x {height:.3f} um, {aspect:.2f}:1 (at most {MAX_ASPECT})")
+
 
 def check_utilization(block, dbu, routed):
     cells = taps = macros = 0.0
@@ -353,6 +362,7 @@ routed = any(net.getWire() is not None for net in block.getNets()
 macros = find_macros(block)
 
 print(f"{args.odb} ({'routed' if routed else 'placed'})")
+check_aspect(block, dbu)
 check_utilization(block, dbu, routed)
 check_keep_out(block, dbu, macros)
 check_macros(block, dbu, macros)
