@@ -58,7 +58,7 @@ top-outline-check:
 early-bank: bank-place
 	signoff run signoff/pge_bank.toml --early $(BANK_DIR)/3_place.odb --out $(BUILD)/signoff/early_bank -j $(SIGNOFF_CORES)
 
-early-top: top-synth
+early-top: top-synth top-abstract
 	signoff run signoff/pge_top.toml --early $(TOP_DIR)/1_synth.v -D bank_views=$(TOP_DIR)/abstract --out $(BUILD)/signoff/early_top -j $(SIGNOFF_CORES)
 
 early: early-bank early-top
