@@ -69,6 +69,7 @@ early: early-bank early-top
 
 include flow/pge_bank.mk
 include flow/pge_top.mk
+include flow/budgets.mk
 include scripts/checks.mk
 
 # ------------------------------------------------------------------------------

@@ -42,44 +42,6 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# First budgets, before the top is placed: each port meets a register at its
-# pin and a top wire of up to 280 um. They will be replaced by the budgets
-# derived from the worst placed slot of the top.
-set input_max  600
-set output_max 600
-
-# Load bus
-set_input_delay  {*}$outside -max $input_max  [get_ports {load_valid load_data[*]}]
-set_input_delay  {*}$outside -min 0           [get_ports {load_valid load_data[*]}]
-set_output_delay {*}$outside -max $output_max [get_ports load_credit]
-set_output_delay {*}$outside -min 0           [get_ports load_credit]
-
-# Query bus
-set_input_delay  {*}$outside -max $input_max  [get_ports {lane_query_valid lane_query_data[*]}]
-set_input_delay  {*}$outside -min 0           [get_ports {lane_query_valid lane_query_data[*]}]
-set_output_delay {*}$outside -max $output_max [get_ports lane_query_credit]
-set_output_delay {*}$outside -min 0           [get_ports lane_query_credit]
-
-# Row bus
-set_input_delay  {*}$outside -max $input_max  [get_ports lane_row_credit]
-set_input_delay  {*}$outside -min 0           [get_ports lane_row_credit]
-set_output_delay {*}$outside -max $output_max [get_ports {lane_row_valid lane_row_data[*]}]
-set_output_delay {*}$outside -min 0           [get_ports {lane_row_valid lane_row_data[*]}]
-
-# Reset and scan
-set_input_delay  {*}$outside -max $input_max  [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay  {*}$outside -min 0           [get_ports {rst_n scan_en scan_in[*]}]
-set_output_delay {*}$outside -max $output_max [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0           [get_ports {scan_out[*]}]
-
-# Crossbar, lane request and response
-set_input_delay  {*}$outside -max $input_max  [get_ports {lane_req_credit lane_rsp_valid lane_rsp_data[*]}]
-set_input_delay  {*}$outside -min 0           [get_ports {lane_req_credit lane_rsp_valid lane_rsp_data[*]}]
-set_output_delay {*}$outside -max $output_max [get_ports {lane_req_valid lane_req_data[*]}]
-set_output_delay {*}$outside -min 0           [get_ports {lane_req_valid lane_req_data[*]}]
-
-# Crossbar, bank request and response
-set_input_delay  {*}$outside -max $input_max  [get_ports {bank_req_valid bank_req_data[*]}]
-set_input_delay  {*}$outside -min 0           [get_ports {bank_req_valid bank_req_data[*]}]
-set_output_delay {*}$outside -max $output_max [get_ports {bank_rsp_valid bank_rsp_data[*]}]
-set_output_delay {*}$outside -min 0           [get_ports {bank_rsp_valid bank_rsp_data[*]}]
+# Budgets from the worst of the top's eight slots, written by
+# flow/scripts/budgets.tcl
+source constraints/pge_bank.budgets.sdc

@@ -26,10 +26,17 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after placement; the RTL ties scan_out low"
 
-# Port budgets, first figures until they are derived from the placed top
+# Port budgets, the envelope of the groups derived from the placed top
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns  = [0.095, 0.370]
+output_ns = [0.100, 0.315]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4
+
+# Request bits 30:25 are sent as 0 (Interface, section 8)
+[[allow]]
+what   = "constant_output"
+names  = ["lane_req_data[25]", "lane_req_data[26]", "lane_req_data[27]",
+          "lane_req_data[28]", "lane_req_data[29]", "lane_req_data[30]"]
+reason = "the zero field of a crossbar request is a constant of the interface"

@@ -1,8 +1,9 @@
 # ==============================================================================
-# abstract.tcl    LEF and Liberty views of a placed block
+# abstract.tcl    LEF, Liberty, netlist and SPEF views of a block
 # ==============================================================================
 
-set_thread_count 4
+set threads [expr {[info exists ::env(ABSTRACT_THREADS)] ? $::env(ABSTRACT_THREADS) : 4}]
+set_thread_count $threads
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner   $::env(ABSTRACT_CORNER)
@@ -27,7 +28,32 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 
 read_db $::env(ABSTRACT_DB)
-set design [[ord::get_db_block] getName]
+set block  [ord::get_db_block]
+set design [$block getName]
+
+# A routed database has its clock tree, and is extracted. A placed one is
+# timed with ideal clocks and placement estimates.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+source $platform/setRC.tcl
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $output/${design}_$corner.spef
+  set ::clock_tree_built 1
+} else {
+  estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------------------
 # Constraints without port drivers
@@ -51,10 +77,11 @@ set copy $output/${design}_$corner.sdc
 set sink [open $copy w]
 puts $sink [join $kept "\n"]
 close $sink
-read_sdc $copy
 
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# Scan enable is left free, so that the view keeps the scan ports' arcs for
+# the top's shift mode
+set ::bank_scan_free 1
+read_sdc $copy
 
 # ------------------------------------------------------------------------------
 # Views
@@ -64,4 +91,7 @@ write_timing_model -library_name ${design}_$corner $output/${design}_$corner.lib
 
 if {$corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $output/$design.lef
+  if {$routed} {
+    write_verilog -remove_cells {FILLER* TAPCELL*} $output/$design.v
+  }
 }

@@ -1,0 +1,75 @@
+# ==============================================================================
+# budgets.mk    Partition port budgets and flat timing of both levels
+# ==============================================================================
+
+BUDGET_DIR     := build/budgets
+BUDGET_THREADS ?= 4
+
+# The top's placed database and the views it was placed with. A routed top
+# can stand in, with its SPEF in BUDGET_SPEF.
+BUDGET_TOP_DB  ?= build/flow/pge_top/7_place.odb
+BUDGET_VIEWS   ?= $(TOP_ABSTRACT)
+BUDGET_SPEF    ?=
+BUDGET_INPUTS   = $(BUDGET_TOP_DB) $(BUDGET_VIEWS)/pge_bank_slow.lib \
+                  $(BUDGET_VIEWS)/pge_bank_fast.lib $(BUDGET_SPEF) \
+                  constraints/pge_top.func.sdc constraints/pge_bank.func.sdc \
+                  flow/scripts/budgets.tcl
+
+# Both levels' final netlists and parasitics
+FLAT_DIR          := $(BUDGET_DIR)/flat
+FLAT_TOP_NETLIST  ?= build/flow/pge_top/6_final.v
+FLAT_TOP_SPEF     ?= build/flow/pge_top/6_final.spef
+FLAT_BANK_NETLIST ?= build/flow/pge_bank/6_final.v
+FLAT_BANK_SPEF    ?= build/flow/pge_bank/6_final.spef
+FLAT_MODES        ?= func shift
+FLAT_CORNERS      ?= slow fast
+
+.PHONY: bank-budgets flat-timing FORCE
+FORCE:
+
+bank-budgets: constraints/pge_bank.budgets.sdc
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# The top's database is taken as it is and never rebuilt from here, since
+# its flow reads the budgets in turn.
+$(BUDGET_DIR)/budgets.sum: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(BUDGET_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+constraints/pge_bank.budgets.sdc: $(BUDGET_DIR)/budgets.sum
+	@start=$$(date +%s); \
+	BUDGET_DB=$(BUDGET_TOP_DB) BUDGET_VIEWS=$(BUDGET_VIEWS) BUDGET_SPEF=$(BUDGET_SPEF) \
+	BUDGET_TOP_SDC=constraints/pge_top.func.sdc BUDGET_BANK_SDC=constraints/pge_bank.func.sdc \
+	BUDGET_SDC=$@ BUDGET_REPORT=$(BUDGET_DIR)/pge_bank.budgets.txt BUDGET_THREADS=$(BUDGET_THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(BUDGET_THREADS) flow/scripts/budgets.tcl \
+	  > $(BUDGET_DIR)/budgets.log 2>&1 || { tail -20 $(BUDGET_DIR)/budgets.log; exit 1; }; \
+	cat $(BUDGET_DIR)/pge_bank.budgets.txt; \
+	echo "budgets $$(( $$(date +%s) - start )) s"
+
+# ------------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------------
+
+# One session for each mode and corner. Every session runs, and the target
+# fails if any of them does.
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@sessions=0; failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    sessions=$$((sessions + 1)); \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$(FLAT_DIR) \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) \
+	      sta -no_init -no_splash -exit -threads $(BUDGET_THREADS) scripts/flat_timing.tcl \
+	      > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || failed=$$((failed + 1)); \
+	    grep -h -E "^(FAIL|$$mode +$$corner )" $(FLAT_DIR)/$${mode}_$$corner.log \
+	      || tail -3 $(FLAT_DIR)/$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	echo "flat-timing: $$failed of $$sessions sessions failed"; \
+	[ $$failed -eq 0 ]
