@@ -16,11 +16,13 @@ the RTL was written. Findings R1 to R11 come from that review. Findings S1 to
 S4 come from a second review of the specification together with Point Grouping
 Engine: Interface. No finding eased a requirement.
 
-The figures that held up under review are the eight-cycle stage table with its
-longest hop (about 280 um, about 315 ps at SS), the query port's 320 ps to its
-first register, the spine's track capacity, the partition's 665 pins on one
-edge, the fit of the macros and the 20-bit accumulators. The read latency of
-every bank is measured by ``scripts/bank_latency.sh``.
+The figures that held up under review are the eight-cycle stage table, the
+spine's track capacity, the partition's 665 pins on one edge, the fit of the
+macros and the 20-bit accumulators. The longest hop grew from about 280 um to
+about 305 um with the built outline (Specification, section 3). The query
+port's 320 ps did not hold with a skid buffer at the spine (top-place-3), so
+its registers moved to the pins (finding S2). ``scripts/bank_latency.sh``
+measures a read latency of 8 cycles for every bank.
 
 2 Findings
 ==========
@@ -29,91 +31,94 @@ Severity is high where the engine gives wrong rows, hangs or misses a goal in
 normal operation. It is medium where that happens only in a corner case or
 where a budget has no margin, and low for a count or an open point that has a
 plain fix. The last column names the bench run or script that covers the
-finding, as described in Point Grouping Engine: Specification, section 12. Its
-state stays planned until the run has been made, and then becomes the result
-with the run record that shows it.
+finding, as described in Point Grouping Engine: Specification, section 12,
+and its result, or planned where the run has not been made. Every bench run
+named passes in the sign-off bench run bench_m8.
 
 The findings are listed below.
 
-===  ====================================  ========  ====================================  ======================
+===  ====================================  ========  ====================================  ==========================
 ID   Finding and failing case              Severity  Fix, or reason for none               Covered by
-===  ====================================  ========  ====================================  ======================
-R1   A FRAME or CONFIG beat queued behind  high      A query's last flag closes the        phases run (planned)
+===  ====================================  ========  ====================================  ==========================
+R1   A FRAME or CONFIG beat queued behind  high      A query's last flag closes the        phases run, pass
      a frame end was applied before the              frame's queries. FRAME and CONFIG
      frame's first query, so every query             wait until it is accepted and the
      ran against the next frame without              engine is empty.
      an error.
 
-R2   Queries opened before the banks had   high      A FRAME credit returns only when the  phases and reset runs
-     loaded. A short frame's lookup met              clear walk or last entry write is     (planned)
+R2   Queries opened before the banks had   high      A FRAME credit returns only when the  phases and reset runs,
+     loaded. A short frame's lookup met              clear walk or last entry write is     pass
      the clear walk or preceded the last             done. QUERY opens with every credit
      entry write, and a frame end after              home, and a frame end is taken only
      reset exposed power-up contents.                in LOAD.
 
-R3   The drain left out the query front    medium    The drain covers the query skid       phases run (planned)
-     end. A query taken with a frame                 buffer, dispatcher, query bus, lane
-     start waited in the skid buffer,                credits, crossbar, collector and
-     then probed tables being cleared.               output buffer.
+R3   The drain left out the query front    medium    The drain covers the query port's     phases run, pass
+     end. A query taken with a frame                 pin registers, the dispatcher's
+     start waited at the query port,                 buffer, the query bus, lane credits,
+     then probed tables being cleared.               crossbar, collector and output
+                                                     buffer.
 
-R4   The probe fell short of one           high      Lookups run ahead of reads without    workload run, ratio at
-     neighbour per 15 cycles. Reads                  FIFO reservation, the walk goes       most 1.05, and dense
-     waited 9 cycles for each lookup and             nearest first, and the FIFO has 16    run (planned)
+R4   The probe fell short of one           high      Lookups run ahead of reads without    workload run, ratio 1.033
+     neighbour per 15 cycles. Reads                  FIFO reservation, the walk goes       (at most 1.05), dense
+     waited 9 cycles for each lookup and             nearest first, and the FIFO has 16    run, pass
      FIFO reservations held entries, so a            entries.
      lane took about 21.
 
 R5   The in-order crossbar saturates near  high      Walking nearest first cuts a dense    workload and hotbank
-     0.62 requests per cycle per lane. At            query to 2 to 4 requests per          runs (planned)
+     0.62 requests per cycle per lane. At            query to 2 to 4 requests per          runs, pass
      one point in eight accepted, eight              neighbour. The fallback is a queue
      lanes offered 0.58 and queueing                 per bank and a reorder buffer.
      broke the rate.
 
-R6   Seed and voxel shift shared a word    medium    Seed and shift moved to word 16,      basic run (planned)
+R6   Seed and voxel shift shared a word    medium    Seed and shift moved to word 16,      basic run, pass
      with radius and K. A radius change              taken at frame start. The squared
      in QUERY moved the shift under a                radius is clamped to the squared
      stored frame, and rows came out                 voxel edge.
      empty without a flag.
 
-R7   A duplicate VOXEL header, or a POINT  medium    The insert compares the tag with      limits run (planned)
+R7   A duplicate VOXEL header, or a POINT  medium    The insert compares the tag with      limits run, pass
      before any VOXEL, made two ways                 both ways and sets overflow on a
      match one tag, and points were lost             match. A POINT with no VOXEL is
      without the partial bit.                        dropped.
 
-R8   One scan chain per partition held     low       Four chains per partition and four    scan flush, floorplan
-     about 5,000 flops, twice the limit.             in the top, 36 in all.                check (planned)
+R8   One scan chain per partition held     low       Four chains per partition and four    scan flush, pass, chains
+     about 5,000 flops, twice the limit.             in the top, 36 in all.                of 1,925 and 1,926 flops
 
-R9   With one source point per bump the    medium    Shares of 0.5% and 2.5%, and each     signoff ir at both
-     top read about 2.1% of IR drop                  bump feeds the M9 straps under its    levels (planned)
-     against a share of 2.0%.                        16 um pad.
+R9   With one source point per bump the    medium    Shares of 0.5% and 2.5%, and each     signoff ir, open. The
+     top read about 2.1% of IR drop                  bump feeds the M9 straps under its    partition read 0.596%
+     against a share of 2.0%.                        16 um pad.                            against 0.5% in its first
+                                                                                           whole run (bank_full), and
+                                                                                           the top has not been run.
 
-R10  Utilization was planned at            medium    54% within 2 points holds on the      utilization check on
-     placement, but cell area grows 8 to             routed database, and the outline is   the routed partition
-     24% by routing, so the routed                   derived from the first placed run     (planned)
-     partition would read 56 to 60%.                 plus that growth.
+R10  Utilization was planned at            medium    54% within 2 points holds on the      routed partition, 53.04%
+     placement, but cell area grows 8 to             routed database, and the outline is
+     24% by routing, so the routed                   derived from a placed run plus that
+     partition would read 56 to 60%.                 growth.
 
-R11  The top's cell estimate was low.      low       The specification carries 20,000      top's first synthesis,
-     Registers, muxes and repeaters for              beside 17,000.                        run record (planned)
-     about 3,300 long wires come to about
+R11  The top's cell estimate was low.      low       The specification carried 20,000      top's first synthesis,
+     Registers, muxes and repeaters for              beside 17,000, and that was still     27,242 own cells
+     about 3,300 long wires come to about            low.                                  (top-place-3)
      20,000 cells.
 
-S1   The partial bit depended on traffic.  medium    Partial covers only the voxels up to  partial run (planned)
+S1   The partial bit depended on traffic.  medium    Partial covers only the voxels up to  partial run, pass
      Lookups run ahead, so an overflowed             the one holding the Kth accepted
      row past the Kth point's voxel was              point (Interface, section 6).
      seen or not with contention.
 
 S2   query_ready has 320 ps, the clock     high      Budgets count from the mean clock     signoff timing of the
      enters on the south edge and the                arrival at the registers (signoff's   top, flat timing
-     port is on the north edge. Counted              rule), skid buffer registers drive    (planned)
-     from the clk pin, the insertion                 the ports, and the skew check holds
-     delay takes most of it.                         port registers near the mean. The
-                                                     SoC must clock its port registers at
-                                                     that arrival and keep to the 650 ps
+     port is on the north edge. Counted              rule), the port registers sit beside  (planned)
+     from the clk pin, the insertion                 the pins, and the skew check holds
+     delay takes most of it.                         them near the mean. The SoC must
+                                                     clock its port registers at that
+                                                     arrival and keep to the 650 ps
                                                      budgets.
 
-S3   A frame with no queries left the      high      The frame end's no-queries bit        phases run (planned)
+S3   A frame with no queries left the      high      The frame end's no-queries bit        phases run, pass
      engine in QUERY, and ingest stayed              returns the engine to EMPTY
      blocked until reset.                            (Interface, sections 2 and 3).
 
-S4   Whether a dropped voxel's points      low       A dropped voxel takes no space, and   limits run (planned)
+S4   Whether a dropped voxel's points      low       A dropped voxel takes no space, and   limits run, pass
      used bank space was open, so the                the write pointer returns to its
      model and the RTL could differ.                 start (Interface, section 4.3).
-===  ====================================  ========  ====================================  ======================
+===  ====================================  ========  ====================================  ==========================

@@ -9,9 +9,9 @@ Point Grouping Engine: Integration Notes
 1 Design
 ========
 
-The engine is delivered as one hard block, ``pge_top``, 614 um by 382 um in
-ASAP7, with eight copies of the hardened partition ``pge_bank`` inside it. It
-has one clock, one synchronous reset, three valid and ready streams and 36
+The engine is delivered as one hard block, ``pge_top``, 670.4 um by 416.6 um
+in ASAP7, with eight copies of the hardened partition ``pge_bank`` inside it.
+It has one clock, one synchronous reset, three valid and ready streams and 36
 scan chains. Its ports and their behaviour are given in Point Grouping Engine:
 Interface, and its floorplan, clocking and budgets in Point Grouping Engine:
 Specification. Every stream port is registered inside the block, so no path
@@ -37,15 +37,16 @@ SPEF                   partition, top                Extracted parasitics
 SDC                    partition, top                One file per mode, ``func``
                                                      and ``shift``
 Port budgets           partition, top                Section 4, and the
-                                                     partition's derived budgets
+                                                     partition's budgets derived
+                                                     from the placed top
 Pin order              partition, top                Pin positions on each edge
 Flat timing database   both             SS, FF       Both netlists, the parasitics
                                                      of each copy, the SDC and
                                                      the script that times them
 =====================  ===============  ===========  ============================
 
-The SRAMs have only a typical view, so a model's figures through a macro is an
-estimate.
+The SRAMs have only a typical view, so a model's figures through a macro are
+estimates.
 
 3 Clock and Reset
 =================
@@ -85,9 +86,11 @@ Ports                                    Edge   Input   Output  Engine share
 =======================================  =====  ======  ======  ============
 
 The engine's share is the 1,000 ps period less the budget and 30 ps of
-uncertainty. Each port has a skid buffer that registers its data and its
-ready. The budgets of ``rst_n`` and the scan ports are those of the delivered
-constraints.
+uncertainty. The ingest and output ports have a skid buffer that registers
+data and ready. The query port registers ``query_valid``, ``query_data`` and
+``query_ready`` at its pins, in a region at the north edge of the centre
+channel, so its 320 ps carry no channel wire. The budgets of ``rst_n`` and the
+scan ports are those of the delivered constraints.
 
 5 Power
 =======
@@ -99,10 +102,10 @@ counted from the bumps to the cells and shared as 0.5% in the partitions and
 
 The SoC places bumps for each rail on a 50 um pitch over the whole block, each
 on a 16 um pad over the top's M9 supply straps. The grid inside the block runs
-from those straps down through M8 and M7 to each partition's M6 supply pins.
-Each partition draws about 24 mW at the workload, 13.8 mW of it in its five
-SRAMs read every cycle, so the eight draw about 190 mW. These are estimates,
-and the top's own power is to be taken from the workload run.
+from those straps down through M8 and M7 to each partition's M6 supply pins. A
+partition draws 44.9 mW at TT for the workload, 27.9 mW of it in its five
+SRAMs (first whole sign-off run of the partition, bank_full), so the eight
+draw about 360 mW. The top's own power is still to be taken from its run.
 
 6 Scan
 ======
@@ -110,12 +113,13 @@ and the top's own power is to be taken from the workload run.
 The block has full scan with 36 chains on ``scan_in[35:0]`` and
 ``scan_out[35:0]``. They shift at 100 MHz with ``scan_en`` at 1, which also
 enables all clock gates. Capture runs in the functional mode with ``scan_en``
-at 0. The chains are mapped as below.
+at 0. The chains are mapped as below. The partition's lengths are those of its
+stitched netlist, and the top's are estimates.
 
 ===============  ==========================  ========================
-Chains           Owner                       Flops a chain, estimate
+Chains           Owner                       Flops a chain
 ===============  ==========================  ========================
-4b to 4b+3       ``u_bank_b``, b = 0 to 7    about 1,400
+4b to 4b+3       ``u_bank_b``, b = 0 to 7    1,925 or 1,926
 32 to 35         ``pge_top``                 about 2,000
 ===============  ==========================  ========================
 
@@ -150,4 +154,6 @@ channel (Specification, section 5.3).
 ============
 
 Known limitations are added here as they are found. The README carries the
-current list, with each figure still pending at sign-off.
+current list, with each figure still pending at sign-off. In the partition's
+first whole sign-off run (bank_full), the structure, IR drop, clock,
+electrical and record checks failed and the others passed.

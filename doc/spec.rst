@@ -21,30 +21,34 @@ Interface.
 
 The design has the two levels listed below.
 
-=========  ============  ======  ================  ==========================
-Level      Module        Copies  Cells, estimate   Macros in each copy
-=========  ============  ======  ================  ==========================
-partition  ``pge_bank``  8       26,000            4 ``fakeram_256x128``,
-                                                   1 ``fakeram_256x64``
-top        ``pge_top``   1       17,000 to 20,000  8 ``pge_bank``
-=========  ============  ======  ================  ==========================
+=========  ============  ======  ================  ==================  ======================
+Level      Module        Copies  Cells, plan       Cells, run          Macros in each copy
+=========  ============  ======  ================  ==================  ======================
+partition  ``pge_bank``  8       26,000            41,636 placed       4 ``fakeram_256x128``,
+                                                   (bank-place-3)      1 ``fakeram_256x64``
+top        ``pge_top``   1       17,000 to 20,000  27,242 synthesized  8 ``pge_bank``
+                                                   (top-place-3)
+=========  ============  ======  ================  ==================  ======================
 
-The engine has about 225,000 placed cells and 40 SRAMs. The top's own logic is
-17,000 cells by the specification's estimate and about 20,000 by a count of
-its registers, multiplexers and repeaters, and its first synthesis decides.
+The plan's cell estimates were low at both levels (section 5.1). The engine
+holds about 364,000 placed cells (bank-place-3 and top-place-3) and 40 SRAMs.
 
 The partition contains the bank store (bucket table, 1,024 point records, load
 logic and read port) and the lane (probe, neighbour FIFO, MAC array with its
 weights, pooling). Nothing in it depends on its bank number, so one netlist
 without parameters serves all eight slots, ``u_bank_0`` to ``u_bank_7``. The
-top contains the skid buffers of the three ports, the decoder with load
-steering, the dispatcher, the crossbar and the collector.
+top contains the skid buffers of the ingest and output ports, the query port's
+pin registers, the decoder with load steering, the dispatcher, the crossbar
+and the collector.
 
 The engine runs on one clock, ``clk``, at 1.0 GHz, with one synchronous reset,
 ``rst_n``. The crossbar is a fixed-latency pipeline that serves each lane in
 order and has no retry. The MAC array's size is ``MACS_PER_LANE`` in
-``pge_pkg``, planned at 16 and arranged as 16 output channels by 1 input
-(``OUT_PAR`` by ``IN_PAR``).
+``pge_pkg``, which is 8, arranged as 8 output channels by 1 input (``OUT_PAR``
+by ``IN_PAR``). Of the divisors of 240 from 8 to 24, it comes nearest the
+planned 26,000 cells. ORFS synthesized the partition to 42,494 cells at 8,
+48,077 at 16 and 53,356 at 24 (Run Record: Partition Size, MAC Count and
+Outline, section 2).
 
 2 Operation
 ===========
@@ -72,19 +76,21 @@ to 4.
 2.2 Query
 ---------
 
-The dispatcher gives each query to the next lane, in round-robin order, that
-has a free slot. Each lane holds two queries, so that the walk of the next
-query overlaps the MAC work of the current one. The probe walks the 27 voxels
-around the query's voxel nearest first (Interface, section 5.2). Bucket
-lookups run ahead of the point reads, up to the whole walk, and their results
-wait in order in a small table, so the reads of a voxel do not wait for its
-lookup. Accepted points enter a neighbour FIFO of 16 entries. Point reads in
-flight are limited to its free entries, so no accepted point is lost, and
-lookups take no entry. The increment of the accepted count, the compare with K
-and the gate on the next issue are done in one cycle, to avoid issuing reads
-that would only be discarded. Responses return to a lane in issue order, so
-the group is the first K accepted points in walk order under any crossbar
-traffic.
+The query port registers ``query_valid``, ``query_data`` and ``query_ready``
+at its pins, and the dispatcher takes the query from those registers one cycle
+later into a buffer of two entries. It gives each query to the next lane, in
+round-robin order, that has a free slot. Each lane holds two queries, so that
+the walk of the next query overlaps the MAC work of the current one. The probe
+walks the 27 voxels around the query's voxel nearest first (Interface, section
+5.2). Bucket lookups run ahead of the point reads, up to the whole walk, and
+their results wait in order in a small table, so the reads of a voxel do not
+wait for its lookup. Accepted points enter a neighbour FIFO of 16 entries.
+Point reads in flight are limited to its free entries, so no accepted point is
+lost, and lookups take no entry. The increment of the accepted count, the
+compare with K and the gate on the next issue are done in one cycle, to avoid
+issuing reads that would only be discarded. Responses return to a lane in
+issue order, so the group is the first K accepted points in walk order under
+any crossbar traffic.
 
 2.3 MAC and pooling
 -------------------
@@ -107,29 +113,31 @@ A lane reads through the crossbar with 32-bit requests, each a bucket lookup
 or a point read, and 130-bit responses. The eight register stages from the
 lane's request register to its input register are placed as given in Point
 Grouping Engine: Interface, section 8. The hops between them are listed below
-with the longest wire of each.
+with the longest wire of each in the top, estimated from the outlines.
 
-======  =====================  =====================  ======  =============================
-Cycles  From                   To                     Wire    Logic on the way
-======  =====================  =====================  ======  =============================
-0 to 1  Lane request, pins i   Crossbar queue         280 um  None
-1 to 2  Crossbar queue         Bank request           Local   Arbiter and request mux
-2 to 3  Bank request           Bank input, pins j     280 um  None
-3 to 4  Bank input, pins j     SRAM address           220 um  Address and enable select
-4 to 5  SRAM output            Bank response, pins j  220 um  Lookup compare, macro select
-5 to 6  Bank response, pins j  Response input         280 um  None
-6 to 7  Response input         Lane response          Local   Response mux
-7 to 8  Lane response          Lane input, pins i     280 um  None
-======  =====================  =====================  ======  =============================
+======  =====================  =====================  ===========  =============================
+Cycles  From                   To                     Wire         Logic on the way
+======  =====================  =====================  ===========  =============================
+0 to 1  Lane request, pins i   Crossbar queue         305 um       None
+1 to 2  Crossbar queue         Bank request           Local        Arbiter and request mux
+2 to 3  Bank request           Bank input, pins j     305 um       None
+3 to 4  Bank input, pins j     SRAM address           Partition j  Address and enable select
+4 to 5  SRAM output            Bank response, pins j  Partition j  Lookup compare, macro select
+5 to 6  Bank response, pins j  Response input         305 um       None
+6 to 7  Response input         Lane response          Local        Response mux
+7 to 8  Lane response          Lane input, pins i     305 um       None
+======  =====================  =====================  ===========  =============================
 
-For an outer column the farthest crossbar pin lies about 234 um from the spine
+For an outer column the farthest crossbar pin lies about 255 um from the spine
 centre along the spine and 50 um across it, so the longest hop is about
-280 um. Buffered on M4 and M6 it takes about 315 ps at SS, which leaves about
-650 ps of the 970 ps after setup uncertainty for clock-to-output, setup and
-derates. The two hops inside partition j run between its pins and the macros,
-whose address pins sit near their top and read data pins near their bottom.
-They are timed with the macros' typical-only view (218 ps from clock to data,
-50 ps setup and hold) and a 10% derate, so their slack is an estimate.
+305 um. Buffered on M4 and M6 it takes about 345 ps at SS (estimate), which
+leaves about 625 ps of the 970 ps after setup uncertainty for clock-to-output,
+setup and derates. In the first placed top (top-place-3, on the earlier
+146 um partition) these hops passed with 469 ps of slack or more. The two hops
+inside partition j run between its pins and the macros, whose address pins
+sit near their top and read data pins near their bottom. They are timed with
+the macros' typical-only view (218 ps from clock to data, 50 ps setup and
+hold) and a 10% derate, so their slack is an estimate.
 
 All banks have the same latency of eight cycles without contention, which is
 the specification's limit. A lane reaches its own bank through the crossbar
@@ -145,34 +153,25 @@ more register, so four entries for each lane sustain one request per cycle.
 ============
 
 A lane retires one neighbour every 240/``MACS_PER_LANE`` cycles whenever its
-neighbour FIFO holds one. The accepted sizes give the rates below, with two to
-four requests per neighbour, lookups included.
-
-=================  ================  ====================  ==================
-``MACS_PER_LANE``  OUT_PAR x IN_PAR  Cycles per neighbour  Requests per cycle
-=================  ================  ====================  ==================
-8                  8 x 1             30                    0.07 to 0.13
-10                 2 x 5             24                    0.08 to 0.17
-12                 4 x 3             20                    0.10 to 0.20
-15                 1 x 15            16                    0.13 to 0.25
-16                 16 x 1            15                    0.13 to 0.27
-20                 4 x 5             12                    0.17 to 0.33
-24                 8 x 3             10                    0.20 to 0.40
-=================  ================  ====================  ==================
+neighbour FIFO holds one, which is 30 cycles at 8 MACs. With two to four
+requests per neighbour, lookups included, a lane then makes 0.07 to 0.13
+requests per cycle.
 
 A dense query reads mostly its own voxel and the six face voxels, where most
 points are accepted. An 8 x 8 crossbar with in-order queues saturates near
 0.62 requests per cycle for each lane with random banks, because a request at
-the head of a queue blocks the ones behind it. Eight lanes at 16 MACs load it
-to under half of that, and at 24 MACs to about two thirds. A bank serves one
-request per cycle, so when all lanes read the same bank each lane gets at most
-0.125 requests per cycle and slows down. The hotbank run records that rate.
+the head of a queue blocks the ones behind it. Eight lanes at 8 MACs load it
+to about a fifth of that. A bank serves one request per cycle, so when all
+lanes read the same bank each lane gets at most 0.125 requests per cycle and
+slows down. The hotbank run measured at least 0.798 point reads per cycle at
+the hot bank, with lookups left out of the count (bench_m8).
 
 The specification's goal is a sustained rate within 5% of
 240/``MACS_PER_LANE`` cycles per neighbour. The workload run measures
 ``lane_cycles_per_neighbor`` x ``macs_per_lane`` / 240, which must be at most
-1.05. If it is missed, the crossbar queue is split per bank, with a reorder
-buffer in the lane.
+1.05. It gives 30.995 cycles per neighbour at 8 MACs, a ratio of 1.033
+(bench_m8). The fallback of a crossbar queue per bank, with a reorder buffer
+in the lane, is therefore not needed.
 
 5 Floorplan
 ===========
@@ -184,33 +183,36 @@ The specification's utilization for the partition is 54%, within 2 points,
 counted on the routed database as standard cells (taps and buffers included,
 fill and decap excluded) and macros over the core. Cell area grows by 8 to 24%
 from the scan netlist to the routed database, through the clock tree, timing
-repair and the hold buffers at the macro inputs. The planned outline is
-derived from the estimates below, at the upper end of that growth.
+repair and the hold buffers at the macro inputs.
 
-===================================  ======  ==============  =========
-Item                                 Count   Area each, um²  Area, um²
-===================================  ======  ==============  =========
-``fakeram_256x128``, 16.72 x 84.0    4       1,404.5         5,618
-``fakeram_256x64``, 16.72 x 42.0     1       702.2           702
-Scan flops (``SDFHx1``)              5,500   0.365           2,005
-Other cells                          20,500  about 0.09      1,845
-Cells after 24% growth                                       4,774
-Total                                                        11,094
-===================================  ======  ==============  =========
+The plan derived an outline of 146 x 141 um from 5,500 scan flops and 20,500
+other cells. That estimate was low, and the first placement filled 65.3% of
+the planned core (bank-place-1, 16 MACs). The outline was therefore derived
+again from the placed partition at 8 MACs, with the areas below.
 
-At 54% this needs 20,540 um² of core. The width is set by the row of five
-macros of 16.72 um along the north edge and three logic columns. A column
-carries about 400 vertical wires (the read data of two macros, the shared
-write data and the address), which take about 40% of the M3 and M5 tracks in
-21 um. Five macros and three columns give 146 um, and the height is then
-20,540 / 146 = 141 um. Of that, 84 um hold the macros and 57 um the lane band
-and the keep-out below them. The aspect is 1.04, within the specification's
-1.5.
+===================================  =========  ============
+Item                                 Area, um²  Source
+===================================  =========  ============
+4 ``fakeram_256x128``, 16.72 x 84.0  5,618
+1 ``fakeram_256x64``, 16.72 x 42.0   702
+41,636 placed cells, 7,703 flops     5,939      bank-place-3
+Taps                                 96         bank-place-3
+Growth to routing, 15% (estimate)    891
+Total                                13,246
+===================================  =========  ============
 
-The scan netlist's cell area is to be taken from the first placed run and the
-growth from the first routed run. The outline is then derived again, keeping
-the width. At a growth of 8% the planned outline would read 51%, outside the
-tolerance.
+At 54% this needs 24,530 um² of core. The width is set by the row of five
+macros of 16.72 um along the north edge and three logic columns of 24.77 um,
+which give a core 157.90 um wide. A column carries about 400 vertical wires
+(the read data of two macros, the shared write data and the address), which
+take about a third of its M3 and M5 tracks. The core is 156.06 um high, so
+that the top stays at 1.6:1 (section 5.3), and holds 24,641 um². Of its
+height, 84 um hold the macros and 72 um the lane band and the keep-out below
+them. The die is 160.056 x 158.220 um, an aspect of 1.01 against the
+specification's 1.5.
+
+The routed partition reads 53.04%, with 12% more cell area than at placement
+(route report of the partition).
 
 5.2 Partition pins and macros
 -----------------------------
@@ -233,17 +235,16 @@ Crossbar         ``lane_req_*``, ``lane_rsp_*``, ``bank_req_*``,      329
 Total                                                                 665
 ===============  ===================================================  =====
 
-M5 has a pitch of 48 nm, so the edge holds about 3,040 tracks, and each half
-uses about one track in four or five.
+M5 has a pitch of 48 nm, so the edge holds about 3,330 tracks, and each half
+uses about one track in five.
 
 The five macros stand upright along the north edge, with their pins on the
 west edge in R0, on M4. The four point macros are paired face to face, one in
 MY and one in R0, across two logic columns, and the bucket macro faces a
 third. The columns hold the macro select, the write data and the hold buffers
-of the macro inputs, which need about 50 ps of hold at every corner. A band
-about 50 um deep along the south edge holds the lane (probe, neighbour FIFO,
-MAC array, weights) and the bank's input and response registers next to the
-pins.
+of the macro inputs, which need about 50 ps of hold at every corner. The band
+of about 72 um below the macros holds the lane (probe, neighbour FIFO, MAC
+array, weights) and the bank's input and response registers next to the pins.
 
 The partition routes on M1 to M6. Its grid has rails on M1 and M2, straps on
 M5 and M6, and M5 straps over the macros to reach their M4 supply pins. Its
@@ -253,19 +254,21 @@ M5 and M6, and M5 straps over the macros to reach their M4 supply pins. Its
 -------
 
 The top is two rows of four partitions facing a horizontal spine, which holds
-all of the top's own logic. The die is 4 x 146 + 3 x 10 = 614 um wide and
-2 x 141 + 100 = 382 um high, an aspect of 1.61 against the specification's
-1.6:1. The slots are listed below, and their corners move with the partition
-outline.
+all of the top's own logic. The die is 4 x 160.06 + 3 x 10 = 670.2 um wide and
+2 x 158.22 + 100 = 416.4 um high. Rounded up to whole sites and rows, with two
+M5 pitches more in width so that the mirrored partitions sit on their pin
+tracks, it is 670.4 x 416.6 um, an aspect of 1.61 against the specification's
+1.6:1. The slots are listed below as the top's floorplan places them.
 
-====================  ===============  ===========  ======================
+====================  ===============  ===========  ===========================
 Instance              Row, column      Orientation  Lower left, um
-====================  ===============  ===========  ======================
-``u_bank_0``, ``_1``  north, 0 and 1   R0           (0, 241), (156, 241)
-``u_bank_2``, ``_3``  north, 2 and 3   MY           (312, 241), (468, 241)
-``u_bank_4``, ``_5``  south, 0 and 1   MX           (0, 0), (156, 0)
-``u_bank_6``, ``_7``  south, 2 and 3   R180         (312, 0), (468, 0)
-====================  ===============  ===========  ======================
+====================  ===============  ===========  ===========================
+``u_bank_0``, ``_1``  north, 0 and 1   R0           (0, 258.22), (170.06, 258.22)
+``u_bank_2``, ``_3``  north, 2 and 3   MY           (340.13, 258.22),
+                                                    (510.19, 258.22)
+``u_bank_4``, ``_5``  south, 0 and 1   MX           (0, 0), (170.06, 0)
+``u_bank_6``, ``_7``  south, 2 and 3   R180         (340.13, 0), (510.19, 0)
+====================  ===============  ===========  ===========================
 
 The orientations turn each partition's pin edge toward the spine and its
 crossbar half toward the die centre. The channels between the partitions of a
@@ -296,10 +299,13 @@ the spine is sized by its tracks. The top routes on M1 to M7 and reaches over
 the partitions only on M7, which is vertical. M8 and M9 carry power.
 
 The ingest port is on the west edge of the spine and the output port on its
-east edge. The query port is on the north edge at the centre channel, and its
-skid buffer sits where that channel meets the spine, about 141 um from the
-pins. The clock, reset and scan ports are on the south edge at the centre
-channel.
+east edge. The clock, reset and scan ports are on the south edge at the centre
+channel. The query port is on the north edge at the centre channel, and its
+46 pin registers are placed in a region at the north edge of that channel,
+beside the pins. The plan's skid buffer where the channel meets the spine
+missed the port's budget by 112.9 ps (top-place-3, Run Record: Query Port at
+the Placed Top), so the channel wire now runs from the pin registers to the
+dispatcher in a cycle of its own.
 
 6 Clock
 =======
@@ -310,9 +316,9 @@ clock enters on the south edge at the centre channel.
 
 The top's tree drives the spine's registers and the clock pin of each
 partition. Each partition's pin is driven early by the partition's own
-insertion delay, taken from its abstract, so that the registers at both ends
-of each crossbar hop see the same arrival. The insertion delays are to be
-taken from the first clock tree runs of both levels.
+insertion delay, so that the registers at both ends of each crossbar hop see
+the same arrival. That delay is taken from the partition's Liberty view, which
+carries the clock tree of its routed database.
 
 Port budgets count from the mean clock arrival at the registers, not from the
 ``clk`` pin, which is signoff's rule. The insertion delay of the top's tree is
@@ -330,9 +336,9 @@ and once more inside the partition. Column c feeds ``u_bank_c`` and
 Engine: Interface, section 9.
 
 The reset travels like the other long signals, with one stage from the pin to
-the columns, up to about 230 um away, and one from each column to its
+the columns, up to about 255 um away, and one from each column to its
 partitions. In the partition the pin register follows the rule for all inputs,
-and the second stage gives the buffer tree to about 5,500 flops a full cycle.
+and the second stage gives its buffer tree a full cycle.
 
 The last stage asserts four cycles after ``rst_n`` falls. Registers that are
 not reset, such as the data of the memory path, are emptied while their valids
@@ -361,14 +367,15 @@ the shift mode ``scan_en`` is 1 and the clock runs at 100 MHz. Capture runs in
 the functional mode.
 
 The specification's limit is 2,500 flops per chain. The chains are laid out as
-below, with the top's flop count estimated from its registers.
+below. The partition's figures come from its stitched netlist (bank-place-3,
+``scripts/scan_flush.sh``), and the top's are estimated from its registers.
 
-===========================  ============  ===========  ==============
+===========================  ============  ===========  ================
 Chains                       Owner         Flops        Flops a chain
-===========================  ============  ===========  ==============
-4b to 4b+3, for b = 0 to 7   ``u_bank_b``  about 5,500  about 1,400
+===========================  ============  ===========  ================
+4b to 4b+3, for b = 0 to 7   ``u_bank_b``  7,703        1,925 or 1,926
 32 to 35                     ``pge_top``   about 8,000  about 2,000
-===========================  ============  ===========  ==============
+===========================  ============  ===========  ================
 
 All 36 chains reach ``scan_in[35:0]`` and ``scan_out[35:0]`` at the top. A
 partition's chains pass through its ``scan_in[3:0]`` and ``scan_out[3:0]``.
@@ -377,26 +384,19 @@ partition's chains pass through its ``scan_in[3:0]`` and ``scan_out[3:0]``.
 =======
 
 The specification's static IR drop limit is 3% per rail, from the bumps to the
-cells. The drops of the two levels add, so the limit is shared as below.
+cells. The drops of the two levels add, so the limit is shared as 0.5%
+(3.2 mV at 0.63 V) in a partition and 2.5% (15.8 mV) in the top. The top takes
+the larger share because its thin M9 spreads the current from the bumps.
+Whether the partition keeps to its share is still open (Point Grouping
+Engine: Design Review, finding R9).
 
-=========  =====  =========
-Level      Share  At 0.63 V
-=========  =====  =========
-partition  0.5%   3.2 mV
-top        2.5%   15.8 mV
-Total      3.0%   18.9 mV
-=========  =====  =========
+The plan gave a partition about 24 mW, with each ``fakeram_256x128`` at
+3.0 mW and the ``fakeram_256x64`` at 1.8 mW, read every cycle. That was low.
+The partition's first whole sign-off run (bank_full) puts 44.9 mW on it for
+the workload at TT, 27.9 mW of it in the five SRAMs and 6.8 mW in the clock
+network, or about 1.8 W/mm² over its outline.
 
-The top takes the larger share because its thin M9 spreads the current from
-the bumps, while a partition's drop is about 0.2%.
-
-For IR analysis each ``fakeram_256x128`` draws 3.0 mW and each
-``fakeram_256x64`` 1.8 mW, read every cycle, so the five SRAMs of a partition
-draw 13.8 mW. With its logic a partition draws about 24 mW, or about 1.2 W/mm²
-over its outline. The logic's part is an estimate until the workload run gives
-its activity.
-
-The top is fed from bumps on a 50 um pitch for each rail, about 90 per rail
+The top is fed from bumps on a 50 um pitch for each rail, about 110 per rail
 over the die. Each bump feeds the M9 straps under its 16 um pad at several
 points rather than one, which keeps the top's drop inside its share. The top's
 grid uses M7 to M9, with M8 and M9 for power only, and joins each partition's
@@ -407,7 +407,8 @@ M6 supply pins.
 
 Cells are LVT without limit. SLVT cells may make up at most 35% of the cells
 of each level. Flops and clock buffers are LVT, and SLVT cells enter only in
-timing repair.
+timing repair. The routed partition has 158 of them, 0.3% of its cells (route
+report of the partition).
 
 11 Timing
 =========
@@ -433,14 +434,41 @@ Ports                                    Edge   Input   Output  Engine share
 ``group_data``, ``_valid``, ``_ready``   east   500 ps  500 ps  470 ps
 =======================================  =====  ======  ======  ============
 
-Each port has a skid buffer that registers both its data and its ready, so no
-logic lies between a port and its registers. The query port's 320 ps carry the
-141 um from its pins to its skid buffer, which take about 160 ps.
+The ingest and output ports have a skid buffer that registers both data and
+ready. The query port registers ``query_valid``, ``query_data`` and
+``query_ready`` at its pins, with only the ready qualification ahead of the
+ready register, and those registers sit beside the pins (section 5.3). No
+port has more logic than that between its pins and its registers.
 
-The partition's port budgets are derived from its worst placed context among
-the eight slots. Until then it is constrained with 600 ps on each input and
-output. Its functional inputs and outputs are registered at the pins and the
-long hops lie outside it, so these first budgets leave it ample time.
+The partition's port budgets are derived from the placed top, with ideal
+clocks and placement parasitics, by ``flow/scripts/budgets.tcl``. For every
+partition pin of the eight slots it takes the arrival of an input, or the part
+of the period that the top takes after an output, at SS and FF, counted from
+the partition's mean register arrival. The worst maximum is raised by 60 ps
+(40 ps for the skew between a top register and that arrival, 20 ps for
+detours) and the worst minimum is lowered by 40 ps, and both are rounded
+outward to 5 ps. The budgets are listed below as ranges from the minimum to
+the maximum. A group holds one bus of Point Grouping Engine: Interface,
+section 7, with its credit.
+
+=============  ===========  ===========
+Group          Input, ps    Output, ps
+=============  ===========  ===========
+Load           15 to 455    -25 to 455
+Query          60 to 540    10 to 440
+Row            -5 to 370    -45 to 590
+Reset          75 to 470
+Scan           95 to 720    100 to 715
+Lane request   45 to 475    -40 to 550
+Lane response  -5 to 475
+Bank request   5 to 445
+Bank response               -45 to 315
+=============  ===========  ===========
+
+Of the functional groups the row outputs leave the partition the least time,
+380 ps from its register to the pin. With these budgets the routed partition
+has +33.8 ps of setup slack at SS and +0.8 ps of hold slack at FF, with
+extracted parasitics (final report of the partition).
 
 12 Verification
 ===============
@@ -448,7 +476,8 @@ long hops lie outside it, so these first budgets leave it ample time.
 A Python reference model follows Point Grouping Engine: Interface and writes
 each test case with its expected rows. The self-checking testbench of
 ``pge_top``, written from the same document, checks each row bit for bit and
-the rules at the ports. Its runs, listed below, take under 40 seconds in all.
+the rules at the ports. Its runs, listed below, take under 40 seconds in all,
+and every one of them passes in the sign-off bench run bench_m8.
 
 ============  ================================================================
 Run           Content
