@@ -9,7 +9,8 @@ SIGNOFF_CORES ?= 8
 TOP_OUTLINE_STAGE ?= 6_final
 
 .PHONY: ci model-test cases cases-check bench bench-bank mutants coverage \
-        early early-bank early-top floorplan-check top-outline-check latency signoff clean
+        early early-bank early-top floorplan-check top-outline-check latency signoff \
+        signoff-bank signoff-top bank-routed-check scan-flush-final vt-share-final clean
 
 # ------------------------------------------------------------------------------
 # Reference model and test cases
@@ -71,6 +72,45 @@ include flow/pge_bank.mk
 include flow/pge_top.mk
 include flow/budgets.mk
 include scripts/checks.mk
+
+# ------------------------------------------------------------------------------
+# Full rebuild and sign-off
+# ------------------------------------------------------------------------------
+
+# Every level from a clean checkout to GDS, then the sign-off command at each
+# level and the project's own checks. The steps all run, and a failure of any
+# fails the target.
+SIGNOFF_STEPS := bank-views top-gds top-bumps signoff-bank signoff-top flat-timing \
+                 bank-routed-check top-outline-check scan-flush-final vt-share-final \
+                 four-state latency
+
+signoff-bank: bank-views
+	signoff run signoff/pge_bank.toml --out $(BUILD)/signoff/pge_bank -j $(SIGNOFF_CORES)
+
+signoff-top: top-gds top-bumps signoff-bank
+	signoff run signoff/pge_top.toml --out $(BUILD)/signoff/pge_top -j $(SIGNOFF_CORES)
+
+scan-flush-final: bank-final top-final
+	SCAN_FLUSH_BANK_STAGE=6_final scripts/scan_flush.sh --level pge_bank
+	SCAN_FLUSH_BANK_STAGE=6_final SCAN_FLUSH_TOP_STAGE=6_final scripts/scan_flush.sh --level pge_top
+
+vt-share-final: bank-final top-final
+	scripts/vt_share.py $(BANK_DIR)/6_final.odb
+	scripts/vt_share.py $(TOP_DIR)/6_final.odb
+
+bank-routed-check: bank-final
+	openroad -python -exit scripts/check_floorplan.py --odb $(BANK_DIR)/6_final.odb
+
+signoff:
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # ------------------------------------------------------------------------------
 # Continuous integration

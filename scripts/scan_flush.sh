@@ -36,17 +36,18 @@ while [[ $# -gt 0 ]]; do
   esac
 done
 
-# Chains, stitched database and hardened blocks of each level
+# Chains, stitched database and hardened blocks of each level; the stages
+# default to placement and SCAN_FLUSH_BANK_STAGE or SCAN_FLUSH_TOP_STAGE name others
 blocks=()
 case $level in
   pge_bank)
     chains=4
-    database=build/flow/pge_bank/3_place.odb
+    database=build/flow/pge_bank/${SCAN_FLUSH_BANK_STAGE:-3_place}.odb
     ;;
   pge_top)
     chains=36
-    database=build/flow/pge_top/7_place.odb
-    blocks=(pge_bank=build/flow/pge_bank/3_place.odb)
+    database=build/flow/pge_top/${SCAN_FLUSH_TOP_STAGE:-7_place}.odb
+    blocks=(pge_bank=build/flow/pge_bank/${SCAN_FLUSH_BANK_STAGE:-3_place}.odb)
     ;;
   *)
     fail "level $level is not set up for the flush"
