@@ -98,11 +98,15 @@ BANK_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(abspath $(BANK_CONFIG)) WORK_HOME=$(abspath $(BANK_DIR))/orfs \
   BANK_RTL="$(abspath $(BANK_RTL))" NUM_CORES=$(BANK_THREADS)
 
+# Only the Yosys step is taken. ORFS's own database step reads the SDC from
+# its folder, where the SDC's budgets file is not found.
+BANK_YOSYS = $(abspath $(BANK_DIR))/orfs/results/asap7/pge_bank/base/1_2_yosys.v
+
 $(BANK_DIR)/1_synth.v: $(BANK_DIR)/synth.sum
 	@mkdir -p $(BANK_DIR)/logs
 	$(BANK_ORFS) clean_synth > /dev/null
 	@start=$$(date +%s); \
-	$(BANK_ORFS) synth > $(BANK_DIR)/logs/synth.log 2>&1 || { tail -20 $(BANK_DIR)/logs/synth.log; exit 1; }; \
+	$(BANK_ORFS) $(BANK_YOSYS) > $(BANK_DIR)/logs/synth.log 2>&1 || { tail -20 $(BANK_DIR)/logs/synth.log; exit 1; }; \
 	echo "synth $$(( $$(date +%s) - start )) s" | tee -a $(BANK_DIR)/logs/times.txt
 	cp $(BANK_DIR)/orfs/results/asap7/pge_bank/base/1_2_yosys.v $@
 	cp $(BANK_DIR)/orfs/reports/asap7/pge_bank/base/synth_stat.txt $(BANK_DIR)/synth_stat.txt

@@ -84,7 +84,8 @@ proc bank_report {stage seconds {extra {}}} {
       set cell_area [expr {$cell_area + $area}]
       if {[string match *_SL $name]} { incr slvt }
       if {[regexp {^(BUF|HB)} $name]} { incr buffers }
-      if {[string match clkbuf* [$inst getName]] || [string match bank_clock* [$inst getName]]} {
+      if {[string match clkbuf* [$inst getName]] || [string match bank_clock* [$inst getName]] ||
+          [string match bank_leaf* [$inst getName]]} {
         incr clock_buffers
       }
     }

@@ -29,10 +29,6 @@ set_wire_rc -clock -layer M5
 # and the five SRAMs. The builder balances the gated branches against the
 # free ones, so the gates themselves are clocked early. Buffers are LVT,
 # BUFx12 at the root and BUFx8 or BUFx12 below.
-#
-# Leaves are clustered by count and diameter. Clustered by the buffers' load
-# limit, the gated weight registers, which lie spread over 50 um, got leaf
-# nets that long and a clock slew of 122 ps at TT (limit 60).
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # The tree builder would put the SRAMs on a tree of their own, about 150 ps
@@ -59,9 +55,93 @@ clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
-  -sink_clustering_size 12 \
-  -sink_clustering_max_diameter 25 \
   -repair_clock_nets
+
+# ------------------------------------------------------------------------------
+# Wide leaves
+# ------------------------------------------------------------------------------
+
+# The 16 weight rows behind their clock gates lie spread over the MAC array,
+# and the builder gave them leaf nets of 6 to 10 flops up to 50 um across,
+# which reached 122 ps of clock slew at TT (limit 60). Clustering options do
+# not reach these subtrees. Each gated leaf wider than 30 um, its driver
+# included, is split instead. Its flops are grouped in 15 um squares, and
+# each group gets a buffer of its own on the leaf net, so all of the leaf's
+# flops stay one stage deeper alike. The builder's dummy loads stay where
+# they are, and the free tree, which holds the port registers, as built.
+proc bank_behind_gate {inst} {
+  while {1} {
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} { return 0 }
+    set driver ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return 1 }
+    if {![string match BUF* $master]} { return 0 }
+    set inst $driver
+  }
+}
+
+set wide_leaves 0
+set leaf_buffers 0
+set square [expr {round(15.0 * $dbu)}]
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst || [string match clkload* [$load getName]]} continue
+    if {![string match SDFH* [[$load getMaster] getName]]} {
+      set sinks {}
+      break
+    }
+    lappend sinks $iterm
+  }
+  if {[llength $sinks] < 2} continue
+  lassign [[$inst findITerm Y] getAvgXY] found driver_x driver_y
+  set xs [list $driver_x]
+  set ys [list $driver_y]
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= 30 * $dbu || ![bank_behind_gate $inst]} continue
+  incr wide_leaves
+
+  set groups [dict create]
+  foreach iterm $sinks x [lrange $xs 1 end] y [lrange $ys 1 end] {
+    dict lappend groups [list [expr {$x / $square}] [expr {$y / $square}]] [list $iterm $x $y]
+  }
+  dict for {key members} $groups {
+    set name "bank_leaf_[incr leaf_buffers]"
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set group_net [odb::dbNet_create $block ${name}_net]
+    $group_net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member iterm x y
+      $iterm disconnect
+      $iterm connect $group_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+global_connect
 
 # ------------------------------------------------------------------------------
 # SRAM clocks
@@ -77,9 +157,12 @@ set register_mean [expr {[mean_clock_arrival clk slow] }]
 # SRAMs' paths have over 200 ps of setup slack on both sides, while each of
 # their 626 inputs needs 50 ps of hold, so the copy is chosen to clock the
 # SRAM about 30 ps ahead of the registers' mean at SS. The branch to the copy
-# adds about 0.33 ps a um (first run: 30 ps over 46 to 92 um).
+# adds about 0.33 ps a um (first run: 30 ps over 46 to 92 um). Branches of
+# 120 um and more read up to 90 ps later at global route than estimated
+# here, so each um beyond 60 counts a ps against the choice.
 set sram_lead 30.0
 set branch_delay 0.33
+set branch_reach 60.0
 set candidates {}
 set nets [list $clock_net]
 while {[llength $nets]} {
@@ -108,7 +191,8 @@ foreach sram $srams {
     lassign $candidate inst arrival
     lassign [[$inst findITerm Y] getAvgXY] found x y
     set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    set cost [expr {abs($arrival + $branch_delay * $distance - ($register_mean - $sram_lead))}]
+    set cost [expr {abs($arrival + $branch_delay * $distance - ($register_mean - $sram_lead)) \
+                    + max(0.0, $distance - $branch_reach)}]
     if {$best eq "" || $cost < $best_cost} {
       lassign [list $inst $cost $arrival $distance] best best_cost best_arrival best_distance
     }
@@ -187,6 +271,7 @@ report_clock_skew -setup >> $bank_dir/reports/cts_skew.txt
 report_clock_skew -hold >> $bank_dir/reports/cts_skew.txt
 
 set extra [list \
+  [format "wide leaves split      %8d, %d buffers" $wide_leaves $leaf_buffers] \
   [format "register mean arrival  %9.1f ps, slow, before the SRAM clocks" $register_mean] \
   [format "setup before repair    %9.1f ps" $before_setup] \
   [format "hold before repair     %9.1f ps" $before_hold]]
