@@ -1,0 +1,77 @@
+.. =============================================================================
+.. bank_signoff.rst    Partition clock tree, routing and sign-off runs
+.. =============================================================================
+
+===============================================
+Run Record: Partition to GDS and Sign-off
+===============================================
+
+1 First pass
+============
+
+The first routed partition (bank-route-1) had no router DRC marker, 53.04%
+utilization, +33.8 ps of setup at SS and +0.8 ps of hold at FF with extracted
+parasitics. Its whole sign-off run (``bank_full``, first) failed four checks,
+listed below with the tool's lines.
+
+===========  ===================================================================
+Check        Tool's line
+===========  ===================================================================
+structure    6 constant outputs not listed under [[allow]] what =
+             "constant_output": lane_req_data[25] ... lane_req_data[30]
+ir           drop/VDD 0.59643 % (at most 0.5), 4.17 mV at
+             bank_clock_u_store_u_points_3_u_macro (98.226, 154.71)
+clocks       slew/func/TT 122.24 ps (at most 60),
+             u_lane/u_config/weights[1842]$_DFF_P_/CLK; 64 of 7703 pins over
+electrical   slew/func/SS 14 pins over; worst u_lane/u_mac/_15376_/A 0.3511 ns
+             (at most 0.32)
+===========  ===================================================================
+
+2 Diagnosis and fixes
+=====================
+
+The constant outputs are request bits 30:25, which the interface sends as
+zero. They are now listed under ``[[allow]]`` with that reason.
+
+The IR drop peaked beside an SRAM's pins, where the M5 strap next to the
+macro keep-out was missing and the cells were fed over 5 um of M1 and M2
+rail. The M5 strap pitch went from 5.4 um to 2.7 um.
+
+The clock slew sat on the leaves of the weight registers' clock gates, whose
+sinks spread over up to 50 um. The tree builder's clustering does not reach
+below a clock gate, so the clock tree stage now splits each gated leaf wider
+than 30 um into 15 um groups, each with its own BUFx8 (65 leaves, 140
+buffers).
+
+The slew misses were all on one 75 um net of the MAC array. Global route now
+always runs one design repair with a 30% slew margin.
+
+3 Second pass
+=============
+
+The second pass (bank-route-2) gave the figures below, each from the stage
+report of that run.
+
+================  =======  ========  ==========  ========  ========  ========
+Stage             Cells    Util.     Setup SS    Hold SS   Setup FF  Hold FF
+================  =======  ========  ==========  ========  ========  ========
+Clock tree        49,181   53.15%    +13.1 ps    +27.1 ps  +151 ps   +13.8 ps
+Global route      49,555   53.27%    +12.8 ps    +26.3 ps  +146 ps   +15.0 ps
+Final, extracted  49,555   53.27%    +39.2 ps    +18.1 ps  +168 ps   +0.9 ps
+================  =======  ========  ==========  ========  ========  ========
+
+Global route had no overflow, and detailed routing ended with no marker after
+2,445 s. The whole sign-off run then passed every check but ``record``, which
+needs a row in runs/signoff.csv: IR drop 0.313% (2.19 mV), clock slew 25.9 ps
+at TT, power 44.9 mW with 27.9 mW in the SRAMs, no DRC marker beyond those of
+a stock block on the windows checked, and LVS, equivalence and gate-level
+simulation passing.
+
+4 Weak points
+=============
+
+Hold at FF is +0.9 ps, below the 4 to 6 ps that flat timing is known to lose
+against a block timed alone. Global route was repaired to a 15 ps hold
+margin and extraction took about 14 ps of it. The power of 44.9 mW is almost
+twice the plan's 24 mW, because the SRAMs alone draw 27.9 mW at the
+specification's read rate and the cell count is higher than planned.

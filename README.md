@@ -17,44 +17,57 @@ orange, weights and lane control olive, pin registers along the south edge.*
 
 ## Targets and results
 
-The table below gives each target of the specification against the latest
-measured figure and the run that gave it. Figures come from commit
-`HEAD` of this README unless a run names another.
+The table gives each target of the specification against the latest measured
+figure and the run that gave it. Run names are those of runs/runs.rst; the
+partition figures come from its whole sign-off run at commit `0839441`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | placed WNS +15.4 ps (partition, ideal clock) | bank-place-3 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff pge_bank (bank-route-2) |
+| Top sign-off | SIGNOFF PASS | not run | |
+| Setup, partition, SS | no violation at 1.0 GHz | +39.2 ps, extracted | bank-route-2 |
+| Hold, partition, FF | no violation | +0.9 ps, extracted | bank-route-2 |
+| Setup, top, SS | no violation at 1.0 GHz | -84.2 ps at global route | top-route-1 |
+| Flat setup and hold, SS and FF | no violation | not run | |
 | Lane throughput | at most 1.05 x 240/MACs cycles per neighbour | 30.995 at 8 MACs (ratio 1.033) | signoff bench, workload |
 | MACs per lane | 8 to 24, nearest 26,000 partition cells | 8 (42,494 synthesized cells) | bank_outline.rst |
 | Bank read latency | at most 8 cycles, equal for all banks | 8 for all eight | scripts/bank_latency.sh |
-| Partition cells | planned 26,000, limit 52,000 | 41,636 placed | bank-place-3 |
-| Top own cells | planned 17,000, limit 34,000 | 27,242 synthesized, 31,077 placed | top-place-3 |
-| Partition utilization | 54% within 2 points, routed | 50.1% placed, 53.8% estimated routed | bank-place-3 |
-| Partition aspect | at most 1.5 | 1.01 (160.1 x 158.2 um) | bank-place-3 |
-| Top outline | about 1.6:1, channels at most 12 um | planned 670 x 416 um, 10 um channels | not yet placed |
-| Scan chains | at most 2,500 flops | 1,925 to 1,926 (partition) | bank-place-3 |
-| SLVT share | at most 35% per level | 0% (placement uses LVT only) | bank-place-3 |
+| Partition cells | planned 26,000, bound 52,000 | 49,555 routed | bank-route-2 |
+| Top own cells | planned 17,000, bound 34,000 | 26,672 synthesized, 36,789 after the clock tree | top-route-1 |
+| Partition utilization | 54% within 2 points, routed | 53.27% | bank-route-2 |
+| Partition aspect | at most 1.5 | 1.01 (160.1 x 158.2 um) | bank-route-2 |
+| Top outline | about 1.6:1, channels at most 12 um | 670.4 x 416.6 um (1.61:1), 10 um channels | scripts/check_top_outline.py on top-route-1 |
+| Scan chains | at most 2,500 flops | 1,925 and 1,926 per partition chain, flushed | scripts/scan_flush.sh on bank-route-1 |
+| SLVT share | at most 35% per level | 0.3% partition, 0% top | bank-route-2, top-route-1 |
+| Static IR drop | 0.5% partition, 2.5% top | 0.313% partition; top not run | bank-route-2 |
+| Clock slew at TT | at most 60 ps | 25.9 ps partition | bank-route-2 |
 | Coverage | 90% lines and branches | 99.5% lines, 99.0% branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 | mutants2 |
-| Static IR drop | 0.5% partition, 2.5% top | not run | |
-| Setup and hold, flat, SS and FF | no violation | not run | |
+| Four-state reset | no unknown control output | 0 unknown samples in 1,000 cycles | scripts/four_state.sh |
 
 ## Status
 
-Closed: the specification and interface, the reference model and its cases,
-the full RTL of both levels, the self-checking testbench (twelve runs passing
-at both levels), the bank latency measurement, constraints for both modes,
-and the flow through detailed placement at both levels.
+The engine is not signed off. Closed: the specification and interface, the
+reference model and its cases, the RTL of both levels, the self-checking
+testbench (twelve runs at both levels), mutants and coverage, the bank
+latency measurement, constraints for both modes with partition budgets
+derived from the placed top, and the partition from RTL to GDS with its
+views and a whole sign-off run (SIGNOFF PASS for `pge_bank`).
 
-Open:
+Open, each with its figure in signoff/pending:
 
-- The top's query port missed its 320 ps budget at placement (top-place-3,
-  -112.9 ps); the port registers are being moved to the pins.
-- Clock trees, routing, GDS, views, IR drop and the full sign-off runs of
-  both levels have not been run yet. No level is signed off.
-- Flat timing across both levels, the scan flush simulation and the
-  four-state reset simulation have not been run on a final netlist.
-- Four mutants survive (runs/mutants.rst).
+- The top is routed but not finished: its detailed route left router
+  violations between the query pins and the power grid at the north edge,
+  and its setup read -84.2 ps at SS at global route. It has no GDS, no IR
+  analysis and no whole sign-off run.
+- Flat timing across both levels (scripts/flat_timing.tcl) has not run on
+  final netlists, because the top has none yet.
+- The partition's hold slack at FF is +0.9 ps, less than the 4 to 6 ps that
+  flat timing is known to lose against a block timed alone.
+- Four mutants survive (runs/mutants.rst), and the partition draws 44.9 mW
+  against the plan's 24 mW.
+- RTL freeze is not declared: the top's routing may still call for RTL
+  changes at the query port.
 
 ## Using the repository
 
@@ -66,8 +79,10 @@ It runs the model's tests, checks that the committed cases equal freshly
 generated ones, runs the testbench at both levels, the mutant run, the bank
 latency script, the flow of the partition through placement with its
 floorplan check, and the early sign-off of both levels. Other targets:
-`make bench`, `make mutants`, `make coverage`, `make bank-place`,
-and `make top-place`.
+`make bench`, `make mutants`, `make coverage`, the flow stages
+(`make bank-place`, `bank-final`, `bank-views`, `top-place`, `top-route`),
+`make flat-timing`, and `make signoff`, which rebuilds every level to GDS
+and runs the sign-off command at both levels and the project's own checks.
 
 Tools needed, all installed on the build machine and not by this repository:
 the `signoff` command (the project's sign-off; only SIGNOFF PASS counts as
