@@ -6,16 +6,20 @@ TOP_DIR      := build/flow/pge_top
 TOP_SCRIPTS  := flow/scripts
 TOP_CONFIG   := flow/pge_top/config.mk
 TOP_SDC      := constraints/pge_top.func.sdc
-TOP_THREADS  ?= 4
+TOP_THREADS  ?= 6
 FLOW_HOME    ?= /opt/orfs/flow
 
-# Partition views, written from the partition's placed database. Another
-# TOP_ABSTRACT on the command line replaces them with views made elsewhere.
+# Partition views. Until the partition's final views exist, the top reads an
+# abstract written from its placed database, and switches to the final ones
+# once all four files are there. TOP_ABSTRACT on the command line overrides.
 BANK_VIEWS   := $(TOP_DIR)/abstract
 BANK_PLACED  ?= build/flow/pge_bank/3_place.odb
 BANK_SDC     ?= constraints/pge_bank.func.sdc
-TOP_ABSTRACT ?= $(BANK_VIEWS)
-TOP_VIEWS    := $(TOP_ABSTRACT)/pge_bank.lef $(TOP_ABSTRACT)/pge_bank_slow.lib
+BANK_FINAL   := build/flow/pge_bank/views
+BANK_GDS     ?= build/flow/pge_bank/6_final.gds
+BANK_FILES   := pge_bank.lef pge_bank_slow.lib pge_bank_typical.lib pge_bank_fast.lib
+TOP_ABSTRACT ?= $(if $(filter 4,$(words $(wildcard $(addprefix $(BANK_FINAL)/,$(BANK_FILES))))),$(BANK_FINAL),$(BANK_VIEWS))
+TOP_VIEWS    := $(addprefix $(TOP_ABSTRACT)/,$(BANK_FILES))
 
 TOP_RTL = $(wildcard $(addprefix rtl/, pge_pkg.sv pge_hash.sv pge_clock_gate.sv \
             pge_skid_buffer.sv pge_reset*.sv pge_decoder.sv pge_dispatcher.sv \
@@ -25,23 +29,34 @@ TOP_RTL = $(wildcard $(addprefix rtl/, pge_pkg.sv pge_hash.sv pge_clock_gate.sv 
 # line. DFFHQx4 has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: top-synth top-floorplan top-place top-abstract
+.PHONY: top-synth top-floorplan top-place top-abstract top-cts top-route \
+        top-eco top-final top-gds top-bumps top-views
 
 top-synth:     $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/4_scan_swap.odb
 top-place:     $(TOP_DIR)/7_place.odb
 top-abstract:  $(BANK_VIEWS)/pge_bank_slow.lib $(BANK_VIEWS)/pge_bank_fast.lib \
                $(BANK_VIEWS)/pge_bank_typical.lib
+top-cts:       $(TOP_DIR)/8_cts.odb
+top-route:     $(TOP_DIR)/10_detail_route.odb
+top-eco:       $(TOP_DIR)/11_eco.odb
+top-final:     $(TOP_DIR)/6_final.odb
+top-gds:       $(TOP_DIR)/6_final.gds
+top-bumps:     $(TOP_DIR)/bumps.sum
+
+top-views:
+	@echo $(TOP_ABSTRACT)
 
 # ------------------------------------------------------------------------------
 # Stamps
 # ------------------------------------------------------------------------------
 
-# A stamp holds the checksums of a stage's inputs and is rewritten only when
-# they change, so a stage reruns on new content and never on a new date.
+# A stamp holds the checksums of a stage's inputs, without their paths, and
+# is rewritten only when they change. A stage thus reruns on new content,
+# never on a new date or on the same view read from another folder.
 define top_stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) > $@.new
+	@sha256sum $(1) | cut -d' ' -f1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -50,7 +65,7 @@ define top_stage
 	@mkdir -p $(TOP_DIR)/logs
 	@start=$$(date +%s); \
 	TOP_BUILD=$(TOP_DIR) TOP_ABSTRACT=$(TOP_ABSTRACT) TOP_SDC=$(TOP_SDC) \
-	TOP_NETLIST=$(TOP_DIR)/1_synth.v \
+	TOP_NETLIST=$(TOP_DIR)/1_synth.v TOP_THREADS=$(TOP_THREADS) \
 	  openroad -no_init -no_splash -exit -threads $(TOP_THREADS) $(TOP_SCRIPTS)/top_$(1).tcl \
 	  > $(TOP_DIR)/logs/$(1).log 2>&1 || { tail -20 $(TOP_DIR)/logs/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(TOP_DIR)/logs/times.txt
@@ -59,31 +74,42 @@ endef
 .PHONY: FORCE
 FORCE:
 
-TOP_COMMON := $(TOP_SCRIPTS)/top_setup.tcl $(TOP_SDC) $(TOP_VIEWS)
+# Floorplan to placement take the partition's outline and pins from its LEF.
+# From the clock tree on, its timing views count too.
+TOP_PHYSICAL := $(TOP_SCRIPTS)/top_setup.tcl $(TOP_SDC) $(TOP_ABSTRACT)/pge_bank.lef
+TOP_COMMON   := $(TOP_SCRIPTS)/top_setup.tcl $(TOP_SDC) $(TOP_VIEWS)
 
-$(TOP_DIR)/synth.sum: $(TOP_VIEWS) FORCE
-	$(call top_stamp,$(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS))
+# Views of the partition's own flow are taken as they are; only the abstract
+# is made here.
+ifeq ($(TOP_ABSTRACT),$(BANK_VIEWS))
+$(TOP_DIR)/synth.sum: $(TOP_VIEWS)
+endif
+
+$(TOP_DIR)/synth.sum: FORCE
+	$(call top_stamp,$(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_ABSTRACT)/pge_bank.lef)
 
 $(TOP_DIR)/floorplan.sum: $(TOP_DIR)/1_synth.v FORCE
-	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_floorplan.tcl)
+	$(call top_stamp,$< $(TOP_PHYSICAL) $(TOP_SCRIPTS)/top_floorplan.tcl)
 
 $(TOP_DIR)/pdn.sum: $(TOP_DIR)/2_floorplan.odb FORCE
-	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_pdn.tcl)
+	$(call top_stamp,$< $(TOP_PHYSICAL) $(TOP_SCRIPTS)/top_pdn.tcl)
 
 $(TOP_DIR)/scan_swap.sum: $(TOP_DIR)/3_pdn.odb FORCE
-	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_scan_swap.tcl)
+	$(call top_stamp,$< $(TOP_PHYSICAL) $(TOP_SCRIPTS)/top_scan_swap.tcl)
 
 $(TOP_DIR)/global_place.sum: $(TOP_DIR)/4_scan_swap.odb FORCE
-	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_global_place.tcl)
+	$(call top_stamp,$< $(TOP_PHYSICAL) $(TOP_SCRIPTS)/top_global_place.tcl)
 
 $(TOP_DIR)/scan_stitch.sum: $(TOP_DIR)/5_global_place.odb FORCE
-	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_scan_stitch.tcl)
+	$(call top_stamp,$< $(TOP_PHYSICAL) $(TOP_SCRIPTS)/top_scan_stitch.tcl)
 
 $(TOP_DIR)/place.sum: $(TOP_DIR)/6_scan_stitch.odb FORCE
-	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_place.tcl)
+	$(call top_stamp,$< $(TOP_PHYSICAL) $(TOP_SCRIPTS)/top_place.tcl)
 
-$(BANK_VIEWS)/abstract.sum: $(BANK_PLACED) FORCE
-	$(call top_stamp,$< $(BANK_SDC) $(TOP_SCRIPTS)/abstract.tcl)
+# The placed partition is built only when it is missing, so that a top run
+# never restarts the partition's own stages.
+$(BANK_VIEWS)/abstract.sum: $(if $(wildcard $(BANK_PLACED)),,$(BANK_PLACED)) FORCE
+	$(call top_stamp,$(BANK_PLACED) $(BANK_SDC) $(TOP_SCRIPTS)/abstract.tcl)
 
 # ------------------------------------------------------------------------------
 # Partition abstract
@@ -140,3 +166,83 @@ $(TOP_DIR)/6_scan_stitch.odb: $(TOP_DIR)/scan_stitch.sum
 
 $(TOP_DIR)/7_place.odb: $(TOP_DIR)/place.sum
 	$(call top_stage,place)
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and final views
+# ------------------------------------------------------------------------------
+
+$(TOP_DIR)/cts.sum: $(TOP_DIR)/7_place.odb FORCE
+	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_cts.tcl)
+
+$(TOP_DIR)/global_route.sum: $(TOP_DIR)/8_cts.odb FORCE
+	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_global_route.tcl)
+
+$(TOP_DIR)/detail_route.sum: $(TOP_DIR)/9_global_route.odb FORCE
+	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_detail_route.tcl)
+
+$(TOP_DIR)/eco.sum: $(TOP_DIR)/10_detail_route.odb FORCE
+	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_eco.tcl)
+
+$(TOP_DIR)/final.sum: $(TOP_DIR)/11_eco.odb FORCE
+	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_final.tcl)
+
+$(TOP_DIR)/8_cts.odb: $(TOP_DIR)/cts.sum
+	$(call top_stage,cts)
+
+$(TOP_DIR)/9_global_route.odb: $(TOP_DIR)/global_route.sum
+	$(call top_stage,global_route)
+
+$(TOP_DIR)/10_detail_route.odb: $(TOP_DIR)/detail_route.sum
+	$(call top_stage,detail_route)
+
+$(TOP_DIR)/11_eco.odb: $(TOP_DIR)/eco.sum
+	$(call top_stage,eco)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.sum
+	$(call top_stage,final)
+
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+# The technology file names its LEFs relative to the DEF's folder, or the
+# stream loses its vias. Each partition instance takes the partition's own
+# GDS, whose SRAMs are abstracts without layout.
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_LEFS     := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(TOP_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                $(TOP_ABSTRACT)/pge_bank.lef
+TOP_GDS_IN   := $(TOP_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+                $(TOP_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
+                $(BANK_GDS)
+
+$(TOP_DIR)/gds.sum: $(TOP_DIR)/6_final.def FORCE
+	$(call top_stamp,$< $(TOP_GDS_IN))
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/gds.sum
+	@start=$$(date +%s); \
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(TOP_PLATFORM)/KLayout/asap7.lyt --output $(TOP_DIR)/klayout.lyt \
+	  --lef-files $(TOP_LEFS) --reference-dir $(TOP_DIR) && \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pge_top \
+	  -rd in_def=$(TOP_DIR)/6_final.def -rd in_files="$(TOP_GDS_IN)" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ \
+	  -rd tech_file=$(TOP_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; rm -f $@; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" | tee -a $(TOP_DIR)/logs/times.txt
+
+# ------------------------------------------------------------------------------
+# Bump feed points
+# ------------------------------------------------------------------------------
+
+# Written into the sign-off configuration's power section
+$(TOP_DIR)/bumps.sum: $(TOP_DIR)/6_final.odb FORCE
+	@sha256sum $< $(TOP_SCRIPTS)/top_bumps.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  TOP_BUILD=$(TOP_DIR) TOP_SIGNOFF=signoff/pge_top.toml \
+	    openroad -no_init -no_splash -exit $(TOP_SCRIPTS)/top_bumps.tcl \
+	    > $(TOP_DIR)/logs/bumps.log 2>&1 || { tail -20 $(TOP_DIR)/logs/bumps.log; rm $@.new; exit 1; }; \
+	  grep -E 'bumps|straps' $(TOP_DIR)/logs/bumps.log; mv $@.new $@; fi

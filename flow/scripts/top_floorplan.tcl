@@ -78,12 +78,70 @@ tapcell -distance 25 \
   -halo_width_x $halo \
   -halo_width_y $halo
 
+# ------------------------------------------------------------------------------
+# Query port region
+# ------------------------------------------------------------------------------
+
+# The query pins sit on the north edge at the centre channel, 100 um and more
+# from the spine. Their pin registers are fenced in at the top of that channel
+# so that the 320 ps left to the engine hold from pin to register and from the
+# ready register back to its pin. The fence is sized for a quarter of the rows
+# inside the channel, which leaves room for the scan swap, port buffers and
+# hold repair.
+set centre_low  [expr {2 * $pitch_x - $channel}]
+set centre_high [expr {2 * $pitch_x}]
+set query_cells {}
+set query_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match query_pin_* [$inst getName]] || [string match query_ready* [$inst getName]]} {
+    lappend query_cells $inst
+    set master [$inst getMaster]
+    set query_area [expr {$query_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+set region_top $die_height
+if {[llength $query_cells]} {
+  set usable [expr {$channel - 2 * $halo}]
+  set rows [expr {max(20, int(ceil($query_area / (0.25 * $usable * $row_height))))}]
+  set region_low [expr {$die_height - $rows * $row_height}]
+
+  # The fence covers the channel's rows only. Reaching to the channel's edges,
+  # it would touch the partitions, which the global placer then counts as
+  # fixed area inside it.
+  set fence_low  [ord::microns_to_dbu $centre_high]
+  set fence_high [ord::microns_to_dbu $centre_low]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= [ord::microns_to_dbu $centre_low] && [$box xMax] <= [ord::microns_to_dbu $centre_high]
+        && [$box yMin] >= [ord::microns_to_dbu $region_low]} {
+      set fence_low  [expr {min($fence_low, [$box xMin])}]
+      set fence_high [expr {max($fence_high, [$box xMax])}]
+    }
+  }
+  set region [odb::dbRegion_create $block query_port]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region \
+    $fence_low [ord::microns_to_dbu $region_low] \
+    $fence_high [ord::microns_to_dbu $die_height]
+  set group [odb::dbGroup_create $region query_port]
+  foreach inst $query_cells {
+    $group addInst $inst
+  }
+  join_query_region
+  set region_top $region_low
+  puts [format "Query region: %d registers, %.1f um2, %.2f um high" \
+    [llength $query_cells] $query_area [expr {$die_height - $region_low}]]
+} else {
+  puts "Query region: no query pin registers, none made"
+}
+
 # The channels carry wires and repeaters only. Soft blockages keep the
 # global placer's logic out of them while repair may still buffer there.
 foreach column {1 2 3} {
   set x_low  [expr {$column * $pitch_x - $channel}]
   set x_high [expr {$column * $pitch_x}]
-  foreach {y_low y_high} [list 0.0 $spine_low $spine_high $die_height] {
+  set y_top  [expr {$column == 2 ? $region_top : $die_height}]
+  foreach {y_low y_high} [list 0.0 $spine_low $spine_high $y_top] {
     set box [odb::dbBlockage_create $block \
       [ord::microns_to_dbu $x_low] [ord::microns_to_dbu $y_low] \
       [ord::microns_to_dbu $x_high] [ord::microns_to_dbu $y_high]]
@@ -94,9 +152,6 @@ foreach column {1 2 3} {
 # ------------------------------------------------------------------------------
 # Ports
 # ------------------------------------------------------------------------------
-
-set centre_low  [expr {2 * $pitch_x - $channel}]
-set centre_high [expr {2 * $pitch_x}]
 
 set_io_pin_constraint -region left:$spine_low-$spine_high \
   -pin_names [get_ports {ingest_*}]

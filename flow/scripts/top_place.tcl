@@ -14,9 +14,85 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 
 buffer_ports -inputs -outputs
+
+# The ready register has only an inverted output, and the inverter behind it
+# also serves the dispatcher in the spine, so the port's path would run down
+# the channel and back through repeaters. The port buffer gets its own copy
+# of that inverter, fed straight from the register, and the copy joins the
+# fence.
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  return NULL
+}
+
+set block [ord::get_db_block]
+set group [$block findGroup query_port]
+if {$group ne "NULL"} {
+  foreach port [$block getBTerms] {
+    if {![string match query_* [$port getName]] || [$port getIoType] ne "OUTPUT"} {
+      continue
+    }
+    foreach load [[$port getNet] getITerms] {
+      set buffer [$load getInst]
+      set input [input_of $buffer]
+      set driver [driver_of $input]
+      while {[string match BUF* [[[$driver getInst] getMaster] getName]]
+             && [[$driver getInst] getGroup] ne $group} {
+        set driver [driver_of [input_of [$driver getInst]]]
+      }
+      set original [$driver getInst]
+      if {[$original getGroup] eq $group} {
+        continue
+      }
+      set copy [odb::dbInst_create $block [$original getMaster] "[$original getName]_[$port getName]"]
+      foreach iterm [$original getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set net [odb::dbNet_create $block "[$port getName]_port"]
+      [$copy findITerm [[$driver getMTerm] getName]] connect $net
+      set old [$input getNet]
+      $input disconnect
+      $input connect $net
+
+      # Repeaters left without a load go
+      while {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+        set repeater [[lindex [$old getITerms] 0] getInst]
+        if {![string match BUF* [[$repeater getMaster] getName]]} {
+          break
+        }
+        set next [[input_of $repeater] getNet]
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $old
+        set old $next
+      }
+      $group addInst $copy
+      $copy setLocation {*}[$buffer getLocation]
+      $copy setPlacementStatus PLACED
+      puts "Port [$port getName]: own copy of [$original getName]"
+    }
+  }
+}
+join_query_region
+
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 repair_design
+join_query_region
 
 # ------------------------------------------------------------------------------
 # Legalisation
@@ -103,7 +179,8 @@ close $stream
 # Worst paths, then the hops between partition pins and the spine
 set paths {-path_delay max -format full -fields {fanout cap slew} -digits 1}
 report_checks {*}$paths -group_path_count 20 -endpoint_path_count 1 > $build/reports/7_place_worst.rpt
-report_checks {*}$paths -from [get_ports {query_*}]                     > $build/reports/7_place_query.rpt
+report_checks {*}$paths -from [get_ports {query_*}] -group_path_count 5 > $build/reports/7_place_query.rpt
+report_checks {*}$paths -to [get_ports {query_*}]                      >> $build/reports/7_place_query.rpt
 report_checks {*}$paths -through [get_pins u_bank_*/lane_req_*]         > $build/reports/7_place_lane_req.rpt
 report_checks {*}$paths -through [get_pins u_bank_*/bank_req_*]         > $build/reports/7_place_bank_req.rpt
 report_checks {*}$paths -through [get_pins u_bank_*/bank_rsp_*]         > $build/reports/7_place_bank_rsp.rpt

@@ -33,6 +33,7 @@ foreach inst [$block getInsts] {
   set origin [$inst getOrigin]
   set orient [$inst getOrient]
   set status [$inst getPlacementStatus]
+  set group  [$inst getGroup]
   set nets {}
   foreach pin {CLK D QN} {
     lappend nets $pin [[$inst findITerm $pin] getNet]
@@ -43,6 +44,9 @@ foreach inst [$block getInsts] {
   $flop setOrient $orient
   $flop setOrigin {*}$origin
   $flop setPlacementStatus $status
+  if {$group ne "NULL"} {
+    $group addInst $flop
+  }
   foreach {pin net} $nets {
     if {$net ne "NULL"} {
       [$flop findITerm $pin] connect $net

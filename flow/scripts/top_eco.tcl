@@ -1,0 +1,180 @@
+# ==============================================================================
+# top_eco.tcl    Repair on extracted parasitics and incremental routing
+# ==============================================================================
+
+set top_corners {slow fast}
+source [file dirname [info script]]/top_setup.tcl
+
+read_db $build/10_detail_route.odb
+set ::clock_tree_built 1
+read_top_constraints
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+# ------------------------------------------------------------------------------
+# Extracted timing
+# ------------------------------------------------------------------------------
+
+# The long scan and port nets come out slower once routed than their
+# estimates, so slew and the last setup and hold misses are repaired against
+# extracted wires.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/10_detail_route.spef
+foreach corner $top_corners {
+  read_spef -corner $corner $build/10_detail_route.spef
+}
+
+proc timing_summary {title} {
+  global top_corners
+  foreach corner $top_corners {
+    puts [format "%s, %s: setup %.1f ps, hold %.1f ps" $title $corner \
+      [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+  }
+  report_check_types -max_slew -violators > /tmp/top_eco_slew.rpt
+  set stream [open /tmp/top_eco_slew.rpt]
+  set count [regexp -all -line {VIOLATED} [read $stream]]
+  close $stream
+  puts "$title: $count slew violations"
+}
+timing_summary "Routed"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Connections and places are noted before the repair, so that every net whose
+# pins change or move loses its wires and is routed again.
+proc net_state {} {
+  set state {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *SEQ_SLVT*/* BUFx*_ASAP7_75t_SL}]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+set before [net_state]
+
+# A register on a port path more than 40 ps from the registers' mean at
+# either corner, against sign-off's 50 ps, moves to the leaf clock net within
+# 80 um whose registers lie closest to the mean.
+set means [lmap corner $top_corners {mean_clock_arrival clk $corner}]
+proc mean_offsets {pin} {
+  global top_corners means
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [lmap corner $top_corners mean $means {
+    expr {[sta::time_sta_ui [dict get $arrival clk $corner]] - $mean}
+  }]
+}
+proc furthest {offsets} {
+  return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+}
+
+set leaves {}
+foreach clock_pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  set net [$iterm getNet]
+  if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getInst] getGroup] ne "NULL"} {
+    continue
+  }
+  if {$net ne "NULL" && ![dict exists $leaves $net]} {
+    dict set leaves $net [furthest [mean_offsets $clock_pin]]
+  }
+}
+
+set port_registers [port_registers]
+set reach [ord::microns_to_dbu 80.0]
+foreach clock_pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  set inst  [$iterm getInst]
+  if {![dict exists $port_registers [$inst getName]] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set now [furthest [mean_offsets $clock_pin]]
+  if {$now <= 40.0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best NULL
+  set best_offset [expr {$now - 5.0}]
+  dict for {net offset} $leaves {
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) < $reach && $offset < $best_offset} {
+      set best $net
+      set best_offset $offset
+    }
+  }
+  if {$best ne "NULL"} {
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "Port register %s: %.1f ps off the mean, moved to %s at %.1f ps" \
+      [$inst getName] $now [$best getName] $best_offset]
+  }
+}
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 2 -setup_margin 0
+join_query_region
+detailed_placement
+check_placement -verbose
+global_connect
+set after [net_state]
+set moved_pins [clear_pins_of_straps]
+
+set touched 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $after $name]} {
+    continue
+  }
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+foreach net $moved_pins {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "ECO: $touched nets to route again"
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+global_route -end_incremental \
+  -congestion_report_file $build/reports/11_eco_congestion.rpt
+detailed_route \
+  -output_drc $build/reports/11_eco_drc.rpt \
+  -verbose 1
+
+save_stage 11_eco

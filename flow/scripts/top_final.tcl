@@ -1,0 +1,70 @@
+# ==============================================================================
+# top_final.tcl    Fill, final views and extracted timing
+# ==============================================================================
+
+set top_corners {slow fast}
+source [file dirname [info script]]/top_setup.tcl
+
+read_db $build/11_eco.odb
+set ::clock_tree_built 1
+read_top_constraints
+set_propagated_clock [all_clocks]
+
+file mkdir $build/reports
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# Plain fillers only, since decap placed after routing can break spacing to
+# the wires. Every row is filled and the taps stay.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# A net that shares its name with an instance is misread from the SPEF name
+# map. insert_buffer numbers both alike, so such nets are renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "Nets renamed apart from instances: $renamed"
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# Database and DEF are written before extraction, which drops the router's
+# patches.
+write_db      $build/6_final.odb
+write_def     $build/6_final.def
+write_verilog $build/6_final.v
+
+# ------------------------------------------------------------------------------
+# Extracted timing
+# ------------------------------------------------------------------------------
+
+# One set of rules, read once for each corner: a single read leaves the fast
+# corner's hold a few ps off.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner $top_corners {
+  read_spef -corner $corner $build/6_final.spef
+}
+
+set stream [open $build/reports/6_final.rpt w]
+foreach corner $top_corners {
+  puts $stream [format "%-28s %10.1f" "worst setup $corner, ps" [worst_slack -corner $corner -max]]
+  puts $stream [format "%-28s %10.1f" "worst hold $corner, ps"  [worst_slack -corner $corner -min]]
+  puts $stream [format "%-28s %10.1f" "total negative setup $corner, ps" [total_negative_slack -corner $corner -max]]
+}
+close $stream
+set paths {-format full -fields {fanout cap slew} -digits 1}
+report_checks -path_delay max {*}$paths -scenes slow -group_path_count 20 > $build/reports/6_final_setup.rpt
+report_checks -path_delay min {*}$paths -scenes fast -group_path_count 20 > $build/reports/6_final_hold.rpt
+report_clock_skew > $build/reports/6_final_skew.rpt
