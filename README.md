@@ -15,6 +15,13 @@ crossbar and the output collector.
 north edge, the store in blue, the probe green, the MAC array red, pooling
 orange, weights and lane control olive, pin registers along the south edge.*
 
+![Placed top](runs/pge_top_placed.png)
+
+*Placed `pge_top` (placement of top-route-1, worst setup +44.3 ps at SS), 670 x
+417 um: the eight partitions in blue, the crossbar red, the collector orange,
+the decoder green, the dispatcher purple and the query port registers cyan at
+the north edge of the centre channel.*
+
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
@@ -27,7 +34,7 @@ partition figures come from its whole sign-off run at commit `0839441`.
 | Top sign-off | SIGNOFF PASS | not run | |
 | Setup, partition, SS | no violation at 1.0 GHz | +39.2 ps, extracted | bank-route-2 |
 | Hold, partition, FF | no violation | +0.9 ps, extracted | bank-route-2 |
-| Setup, top, SS | no violation at 1.0 GHz | -84.2 ps at global route | top-route-1 |
+| Setup, top, SS | no violation at 1.0 GHz | +44.3 ps placed; -84.2 ps at global route | top-route-1 |
 | Flat setup and hold, SS and FF | no violation | not run | |
 | Lane throughput | at most 1.05 x 240/MACs cycles per neighbour | 30.995 at 8 MACs (ratio 1.033) | signoff bench, workload |
 | MACs per lane | 8 to 24, nearest 26,000 partition cells | 8 (42,494 synthesized cells) | bank_outline.rst |
