@@ -16,7 +16,7 @@ BANK_VIEWS   := $(TOP_DIR)/abstract
 BANK_PLACED  ?= build/flow/pge_bank/3_place.odb
 BANK_SDC     ?= constraints/pge_bank.func.sdc
 BANK_FINAL   := build/flow/pge_bank/views
-BANK_GDS     ?= build/flow/pge_bank/6_final.gds
+TOP_BANK_GDS := build/flow/pge_bank/6_final.gds
 BANK_FILES   := pge_bank.lef pge_bank_slow.lib pge_bank_typical.lib pge_bank_fast.lib
 TOP_ABSTRACT ?= $(if $(filter 4,$(words $(wildcard $(addprefix $(BANK_FINAL)/,$(BANK_FILES))))),$(BANK_FINAL),$(BANK_VIEWS))
 TOP_VIEWS    := $(addprefix $(TOP_ABSTRACT)/,$(BANK_FILES))
@@ -217,7 +217,7 @@ TOP_LEFS     := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                 $(TOP_ABSTRACT)/pge_bank.lef
 TOP_GDS_IN   := $(TOP_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
                 $(TOP_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
-                $(BANK_GDS)
+                $(TOP_BANK_GDS)
 
 $(TOP_DIR)/gds.sum: $(TOP_DIR)/6_final.def FORCE
 	$(call top_stamp,$< $(TOP_GDS_IN))

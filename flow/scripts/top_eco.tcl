@@ -45,31 +45,8 @@ timing_summary "Routed"
 # Repair
 # ------------------------------------------------------------------------------
 
-# Connections and places are noted before the repair, so that every net whose
-# pins change or move loses its wires and is routed again.
-proc net_state {} {
-  set state {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
-    }
-    dict set state [$net getName] [lsort $pins]
-  }
-  return $state
-}
-
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *SEQ_SLVT*/* BUFx*_ASAP7_75t_SL}]
-
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
-
-set before [net_state]
 
 # A register on a port path more than 40 ps from the registers' mean at
 # either corner, against sign-off's 50 ps, moves to the leaf clock net within
@@ -143,38 +120,31 @@ join_query_region
 detailed_placement
 check_placement -verbose
 global_connect
-set after [net_state]
-set moved_pins [clear_pins_of_straps]
-
-set touched 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $after $name]} {
-    continue
-  }
-  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-  }
-}
-foreach net $moved_pins {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
-}
-puts "ECO: $touched nets to route again"
+clear_pins_of_straps
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
-global_route -end_incremental \
+# An incremental detailed route on top of the old wires diverged, so every
+# signal and clock net is routed again from a fresh global route.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "ECO: $cleared nets to route again"
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_iterations 50 \
   -congestion_report_file $build/reports/11_eco_congestion.rpt
 detailed_route \
   -output_drc $build/reports/11_eco_drc.rpt \
+  -drc_report_iter_step 5 \
   -verbose 1
 
 save_stage 11_eco
