@@ -198,8 +198,9 @@ $(TOP_DIR)/10_detail_route.odb: $(TOP_DIR)/detail_route.sum
 $(TOP_DIR)/11_eco.odb: $(TOP_DIR)/eco.sum
 	$(call top_stage,eco)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.sum
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.sum $(TOP_SCRIPTS)/top_relink.tcl
 	$(call top_stage,final)
+	$(call top_stage,relink)
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
 

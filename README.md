@@ -31,10 +31,10 @@ partition figures come from its whole sign-off run at commit `0839441`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff pge_bank (bank-route-2) |
-| Top sign-off | SIGNOFF PASS | not run | |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks, electrical, slack, routing, record | build/signoff/top_full |
 | Setup, partition, SS | no violation at 1.0 GHz | +39.2 ps, extracted | bank-route-2 |
 | Hold, partition, FF | no violation | +0.9 ps, extracted | bank-route-2 |
-| Setup, top, SS | no violation at 1.0 GHz | +44.3 ps placed; -84.2 ps at global route | top-route-1 |
+| Setup, top, SS | no violation at 1.0 GHz | -28.5 ps extracted (+44.3 ps placed) | build/signoff/top_full |
 | Flat setup and hold, SS and FF | no violation | not run | |
 | Lane throughput | at most 1.05 x 240/MACs cycles per neighbour | 30.995 at 8 MACs (ratio 1.033) | signoff bench, workload |
 | MACs per lane | 8 to 24, nearest 26,000 partition cells | 8 (42,494 synthesized cells) | bank_outline.rst |
@@ -46,7 +46,7 @@ partition figures come from its whole sign-off run at commit `0839441`.
 | Top outline | about 1.6:1, channels at most 12 um | 670.4 x 416.6 um (1.61:1), 10 um channels | scripts/check_top_outline.py on top-route-1 |
 | Scan chains | at most 2,500 flops | 1,925 and 1,926 per partition chain, flushed | scripts/scan_flush.sh on bank-route-1 |
 | SLVT share | at most 35% per level | 0.3% partition, 0% top | bank-route-2, top-route-1 |
-| Static IR drop | 0.5% partition, 2.5% top | 0.313% partition; top not run | bank-route-2 |
+| Static IR drop | 0.5% partition, 2.5% top | 0.313% partition, 2.27% top | bank-route-2, build/signoff/top_full |
 | Clock slew at TT | at most 60 ps | 25.9 ps partition | bank-route-2 |
 | Coverage | 90% lines and branches | 99.5% lines, 99.0% branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 | mutants2 |
@@ -63,18 +63,22 @@ views and a whole sign-off run (SIGNOFF PASS for `pge_bank`).
 
 Open, each with its figure in signoff/pending:
 
-- The top is routed but not finished: its detailed route left router
-  violations between the query pins and the power grid at the north edge,
-  and its setup read -84.2 ps at SS at global route. It has no GDS, no IR
-  analysis and no whole sign-off run.
-- Flat timing across both levels (scripts/flat_timing.tcl) has not run on
-  final netlists, because the top has none yet.
+- The top reached GDS and a whole sign-off run (build/signoff/top_full),
+  which fails: one register's clock slew of 252 ps and port skew of 50.1 ps
+  at FF, 125 slew misses on long south-channel repeater chains, setup
+  -28.5 ps at SS into the group skid buffer's clock gate, hold -17.9 ps at FF
+  on partition-to-crossbar paths, and 2 router markers from edge-rail vias
+  added after routing. IR drop (2.27%), DRC and LVS pass. The databases of
+  that run were partly built by hand from the same scripts, so `make` does
+  not yet reproduce them exactly.
+- Flat timing across both levels (scripts/flat_timing.tcl) has not been run
+  on the final netlists.
 - The partition's hold slack at FF is +0.9 ps, less than the 4 to 6 ps that
   flat timing is known to lose against a block timed alone.
 - Four mutants survive (runs/mutants.rst), and the partition draws 44.9 mW
   against the plan's 24 mW.
-- RTL freeze is not declared: the top's routing may still call for RTL
-  changes at the query port.
+- RTL freeze is not declared: the group port's clock-gate enable path may
+  still call for an RTL register.
 
 ## Using the repository
 
