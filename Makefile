@@ -117,7 +117,7 @@ signoff:
 # ------------------------------------------------------------------------------
 
 # Each step runs even after a failure, and the summary line counts them
-CI_STEPS := model-test cases-check bench bench-bank mutants latency four-state \
+CI_STEPS := model-test cases-check bench bench-bank mutants coverage latency four-state \
             floorplan-check scan-flush-bank vt-share-bank early-bank early-top
 
 ci:

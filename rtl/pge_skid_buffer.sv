@@ -35,8 +35,13 @@ module pge_skid_buffer #(
   // The spare register catches the beat that arrives while the output is held,
   // because in_ready comes from a register and lags the output by one cycle.
   assign spare_valid_next = ~main_free & (spare_valid | in_fire);
-  assign main_load        = main_free & (spare_valid | in_fire);
-  assign spare_load       = ~main_free & in_fire;
+
+  // out_ready comes late from a port, so it stays out of both clock gate
+  // enables. The main register holds through its data path instead, and the
+  // spare takes every accepted beat, since it is always empty when one is
+  // accepted and its data counts only while spare_valid is set.
+  assign main_load        = spare_valid | in_fire;
+  assign spare_load       = in_fire;
 
   // Control
   always_ff @(posedge clk) begin
@@ -69,7 +74,9 @@ module pge_skid_buffer #(
   );
 
   always_ff @(posedge main_clock) begin
-    out_data <= spare_valid ? spare_data : in_data;
+    if (main_free) begin
+      out_data <= spare_valid ? spare_data : in_data;
+    end
   end
 
   always_ff @(posedge spare_clock) begin

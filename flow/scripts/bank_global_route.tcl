@@ -38,19 +38,21 @@ global_route -end_incremental \
 estimate_parasitics -global_routing
 
 # Timing is repaired again only if global routing's parasitics show a setup
-# miss, or hold within 15 ps. The first run missed by 46 ps of setup (clock
+# miss, or hold within 25 ps. The first run missed by 46 ps of setup (clock
 # gate enables) and 15 ps of hold, and the rerouted nets then by 6 and 10 ps,
 # so more than one round is allowed. The second run left global routing with
-# 10 ps of hold at FF, and 1 ps once extracted.
+# 10 ps of hold at FF, and 1 ps once extracted. Timed flat with the top, hold
+# inside a partition reads 4 to 6 ps worse than alone, so the margin here
+# covers both.
 set rounds 0
 while {$rounds < 3} {
   set setup [worst_slack -max -corner slow]
   set hold  [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
-  if {$setup >= 0 && $hold >= 15} break
+  if {$setup >= 0 && $hold >= 25} break
   incr rounds
   global_route -start_incremental
   repair_timing -setup -setup_margin 10
-  repair_timing -hold -hold_margin 15
+  repair_timing -hold -hold_margin 25
   detailed_placement
   global_route -end_incremental \
     -congestion_report_file $bank_dir/reports/grt_congestion_repair_$rounds.rpt

@@ -376,9 +376,11 @@ if {[llength $fence_clock_pins]} {
 # every corner.
 set port_registers [port_registers]
 
-# A port register more than 25 ps late at either corner moves up to its leaf
-# buffer's input if that brings it closer, and one more than 25 ps early gets
-# buffers on its clock pin. The fence's registers have their branch already.
+# A port register more than 25 ps early at either corner gets buffers on its
+# clock pin. Late ones are left to the routed stage, which can move them to a
+# nearby leaf net. Moving a register up to its leaf buffer's input, as the
+# first run did, put it on an unbuffered trunk net, with 252 ps of clock slew.
+# The fence's registers have their branch already.
 set window 25.0
 proc register_offset {pin} {
   global top_corners
@@ -389,11 +391,6 @@ proc register_offset {pin} {
   }]
 }
 
-proc furthest {offsets} {
-  return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
-}
-
-set moved 0
 set delayed 0
 foreach clock_pin [sta::all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $clock_pin]
@@ -402,25 +399,6 @@ foreach clock_pin [sta::all_registers -clock_pins] {
     continue
   }
   set offsets [register_offset $clock_pin]
-  if {[furthest $offsets] > $window && [tcl::mathfunc::max {*}$offsets] > $window} {
-    set driver [clock_driver $iterm]
-    set input [clock_input [$driver getInst]]
-    if {[string match BUF* [[[$driver getInst] getMaster] getName]] && $input ne "NULL"} {
-      set leaf [$iterm getNet]
-      $iterm disconnect
-      $iterm connect [$input getNet]
-      estimate_parasitics -placement
-      set next [register_offset $clock_pin]
-      if {[furthest $next] < [furthest $offsets]} {
-        set offsets $next
-        incr moved
-      } else {
-        $iterm disconnect
-        $iterm connect $leaf
-        estimate_parasitics -placement
-      }
-    }
-  }
   set added 0
   while {[tcl::mathfunc::min {*}$offsets] < -$window && $added < 6} {
     lassign [$inst getLocation] x y
@@ -433,7 +411,7 @@ foreach clock_pin [sta::all_registers -clock_pins] {
     incr delayed
   }
 }
-puts "Port registers: [dict size $port_registers], $moved moved up, $delayed delay buffers"
+puts "Port registers: [dict size $port_registers], $delayed delay buffers"
 
 # ------------------------------------------------------------------------------
 # Timing repair

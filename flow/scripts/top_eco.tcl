@@ -28,18 +28,19 @@ foreach corner $top_corners {
 }
 
 proc timing_summary {title} {
-  global top_corners
+  global top_corners build
   foreach corner $top_corners {
     puts [format "%s, %s: setup %.1f ps, hold %.1f ps" $title $corner \
       [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
   }
-  report_check_types -max_slew -violators > /tmp/top_eco_slew.rpt
-  set stream [open /tmp/top_eco_slew.rpt]
+  report_check_types -max_slew -max_capacitance -violators > $build/reports/11_eco_electrical.rpt
+  set stream [open $build/reports/11_eco_electrical.rpt]
   set count [regexp -all -line {VIOLATED} [read $stream]]
   close $stream
-  puts "$title: $count slew violations"
+  puts "$title: $count slew and load violations"
+  return $count
 }
-timing_summary "Routed"
+set electrical [timing_summary "Routed"]
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -77,6 +78,7 @@ foreach clock_pin [sta::all_registers -clock_pins] {
 
 set port_registers [port_registers]
 set reach [ord::microns_to_dbu 80.0]
+set moved 0
 foreach clock_pin [sta::all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $clock_pin]
   set inst  [$iterm getInst]
@@ -109,18 +111,35 @@ foreach clock_pin [sta::all_registers -clock_pins] {
   if {$best ne "NULL"} {
     $iterm disconnect
     $iterm connect $best
+    incr moved
     puts [format "Port register %s: %.1f ps off the mean, moved to %s at %.1f ps" \
       [$inst getName] $now [$best getName] $best_offset]
   }
 }
-repair_design -slew_margin 10
+# A routed database that is clean at both corners, with no register to move,
+# is taken as it is, since routing every net again costs 40 minutes and
+# some of the margin that it was routed with.
+set clean [expr {$electrical == 0 && $moved == 0}]
+foreach corner $top_corners {
+  if {[worst_slack -corner $corner -max] < 0 || [worst_slack -corner $corner -min] < 2} {
+    set clean 0
+  }
+}
+if {$clean} {
+  puts "ECO: routed database is clean, nothing to repair"
+  save_stage 11_eco
+  exit
+}
+
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 2 -setup_margin 0
+repair_timing -hold -hold_margin 8 -setup_margin 0
 join_query_region
 detailed_placement
 check_placement -verbose
 global_connect
 clear_pins_of_straps
+timing_summary "Repaired"
 
 # ------------------------------------------------------------------------------
 # Routing

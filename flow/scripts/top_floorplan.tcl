@@ -67,6 +67,35 @@ if {$banks != 8} {
   error "found $banks partitions, expected 8"
 }
 
+# The partition's abstract leaves a strip of 0.6 um free along its macro
+# edge, which lies on the die's edge in every slot. The router ran scan and
+# port nets along such strips on M2, 160 um and more below the partitions,
+# and their slew reached 0.68 ns once extracted. The strips are obstructed,
+# together with any sliver that the rows' rounding leaves at the die's edge,
+# so that these nets go up the channels to the spine.
+set die   [$block getDieArea]
+set strip [ord::microns_to_dbu 1.0]
+set tech  [$db getTech]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "pge_bank"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] - [$die yMin] < $strip} {
+    set strip_low  [$die yMin]
+    set strip_high [expr {[$box yMin] + $strip}]
+  } elseif {[$die yMax] - [$box yMax] < $strip} {
+    set strip_low  [expr {[$box yMax] - $strip}]
+    set strip_high [$die yMax]
+  } else {
+    continue
+  }
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [$box xMin] $strip_low [$box xMax] $strip_high
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Rows, taps and blockages
 # ------------------------------------------------------------------------------

@@ -44,10 +44,14 @@ foreach corner $top_corners {
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *SEQ_SLVT*/* BUFx*_ASAP7_75t_SL}]
 
+# The first routed run had 125 pins over the 320 ps slew limit once
+# extracted, so slew and load are repaired here with a quarter and a fifth
+# to spare. Hold gets 10 ps, since the first run lost up to 18 ps of it
+# between global route and sign-off.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 5 -setup_margin 0
+repair_timing -hold -hold_margin 10 -setup_margin 0
 join_query_region
 detailed_placement
 global_route -end_incremental \

@@ -53,4 +53,79 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
+# ------------------------------------------------------------------------------
+# Edge rails
+# ------------------------------------------------------------------------------
+
+# pdngen leaves the rails that lie on the die's edge in the channels without
+# vias, because the vias would reach past the die. Each such rail takes a copy
+# of the via stack of the next rail of its net, two rows inside. This is done
+# here, ahead of routing, so that pins are cleared of the copies and the
+# router sees them.
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set pitch [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set joined 0
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set rails {}
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        lappend vias [list $swire $box]
+      } elseif {[[$box getTechLayer] getName] eq "M2"
+                && ([$box yMin] < [$die yMin] || [$box yMax] > [$die yMax])} {
+        lappend rails $box
+      }
+    }
+  }
+  foreach rail $rails {
+    set bottom [expr {[$rail yMin] < [$die yMin]}]
+    set centre [expr {([$rail yMin] + [$rail yMax]) / 2}]
+    set inner  [expr {$bottom ? $centre + $pitch : $centre - $pitch}]
+    set covered 0
+    set copies {}
+    foreach entry $vias {
+      lassign $entry swire box
+      lassign [$box getViaXY] x y
+      if {$x < [$rail xMin] || $x > [$rail xMax]} {
+        continue
+      }
+      if {$y == $centre} {
+        set covered 1
+      } elseif {$y == $inner} {
+        lappend copies $entry
+      }
+    }
+    if {$covered} {
+      continue
+    }
+    foreach entry $copies {
+      lassign $entry swire box
+      lassign [$box getViaXY] x y
+      set shift [expr {$centre - $inner}]
+      set via [$box getBlockVia]
+      if {$via ne "NULL"} {
+        odb::dbSBox_create $swire $via $x [expr {$y + $shift}] [$box getWireShapeType]
+      } else {
+        odb::dbSBox_create $swire [$box getTechVia] $x [expr {$y + $shift}] [$box getWireShapeType]
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] in {M3 M4}
+            && [$box xMin] >= [$rail xMin] && [$box xMax] <= [$rail xMax]
+            && abs(([$box yMin] + [$box yMax]) / 2 - $inner) < 50} {
+          set shift [expr {$centre - $inner}]
+          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $shift}] \
+            [$box xMax] [expr {[$box yMax] + $shift}] [$box getWireShapeType]
+        }
+      }
+    }
+    incr joined
+  }
+}
+puts "Edge rails joined: $joined"
+
 save_stage 3_pdn
