@@ -440,6 +440,14 @@ ready. The query port registers ``query_valid``, ``query_data`` and
 ready register, and those registers sit beside the pins (section 5.3). No
 port has more logic than that between its pins and its registers.
 
+An incoming ready (``group_ready``) never reaches a clock gate enable. Its
+470 ps share is counted from the registers' mean clock arrival, and a clock
+gate is clocked some 190 ps ahead of that mean, so an enable built from it
+missed setup by 28.5 ps in the first routed top. The skid buffer's output
+register is therefore gated by the presence of data alone and holds its
+value through a multiplexer selected by the ready, and its spare register
+takes every accepted beat, since it is empty whenever a beat is accepted.
+
 The partition's port budgets are derived from the placed top, with ideal
 clocks and placement parasitics, by ``flow/scripts/budgets.tcl``. For every
 partition pin of the eight slots it takes the arrival of an input, or the part

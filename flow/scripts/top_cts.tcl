@@ -376,11 +376,12 @@ if {[llength $fence_clock_pins]} {
 # every corner.
 set port_registers [port_registers]
 
-# A port register more than 25 ps early at either corner gets buffers on its
-# clock pin. Late ones are left to the routed stage, which can move them to a
-# nearby leaf net. Moving a register up to its leaf buffer's input, as the
-# first run did, put it on an unbuffered trunk net, with 252 ps of clock slew.
-# The fence's registers have their branch already.
+# A port register more than 25 ps late at either corner moves to the leaf
+# net within 80 um, under the same clock source, whose registers lie closest
+# to the mean. One more than 25 ps early gets buffers on its clock pin.
+# Moving a register up to its leaf buffer's input, as the first run did, put
+# it on an unbuffered trunk net, with 252 ps of clock slew. The fence's
+# registers have their branch already.
 set window 25.0
 proc register_offset {pin} {
   global top_corners
@@ -389,6 +390,62 @@ proc register_offset {pin} {
   return [lmap corner $top_corners {
     expr {[sta::time_sta_ui [dict get $arrival clk $corner]] - [register_mean $corner]}
   }]
+}
+
+proc furthest {offsets} {
+  return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+}
+
+set leaves {}
+foreach clock_pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  set net   [$iterm getNet]
+  if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getInst] getGroup] ne "NULL"
+      || $net eq "NULL" || [dict exists $leaves $net]} {
+    continue
+  }
+  dict set leaves $net [list [furthest [register_offset $clock_pin]] [clock_source $net]]
+}
+
+set reach [ord::microns_to_dbu 80.0]
+set moved 0
+foreach clock_pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  set inst  [$iterm getInst]
+  if {![dict exists $port_registers [$inst getName]] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set offsets [register_offset $clock_pin]
+  if {[tcl::mathfunc::max {*}$offsets] <= $window} {
+    continue
+  }
+  set source [clock_source [$iterm getNet]]
+  lassign [$inst getLocation] x y
+  set best NULL
+  set best_offset [expr {[furthest $offsets] - 5.0}]
+  dict for {net entry} $leaves {
+    lassign $entry offset net_source
+    if {$net_source ne $source || $offset >= $best_offset} {
+      continue
+    }
+    set driver [clock_driver [lindex [$net getITerms] 0]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) < $reach} {
+      set best $net
+      set best_offset $offset
+    }
+  }
+  if {$best ne "NULL"} {
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+  }
+}
+if {$moved} {
+  estimate_parasitics -placement
 }
 
 set delayed 0
@@ -411,7 +468,7 @@ foreach clock_pin [sta::all_registers -clock_pins] {
     incr delayed
   }
 }
-puts "Port registers: [dict size $port_registers], $delayed delay buffers"
+puts "Port registers: [dict size $port_registers], $moved moved, $delayed delay buffers"
 
 # ------------------------------------------------------------------------------
 # Timing repair

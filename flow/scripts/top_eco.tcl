@@ -51,7 +51,8 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *SEQ_SLVT*/* BUFx
 
 # A register on a port path more than 40 ps from the registers' mean at
 # either corner, against sign-off's 50 ps, moves to the leaf clock net within
-# 80 um whose registers lie closest to the mean.
+# 80 um, under the same clock source, whose registers lie closest to the
+# mean.
 set means [lmap corner $top_corners {mean_clock_arrival clk $corner}]
 proc mean_offsets {pin} {
   global top_corners means
@@ -72,7 +73,7 @@ foreach clock_pin [sta::all_registers -clock_pins] {
     continue
   }
   if {$net ne "NULL" && ![dict exists $leaves $net]} {
-    dict set leaves $net [furthest [mean_offsets $clock_pin]]
+    dict set leaves $net [list [furthest [mean_offsets $clock_pin]] [clock_source $net]]
   }
 }
 
@@ -90,9 +91,14 @@ foreach clock_pin [sta::all_registers -clock_pins] {
     continue
   }
   lassign [$inst getLocation] x y
+  set source [clock_source [$iterm getNet]]
   set best NULL
   set best_offset [expr {$now - 5.0}]
-  dict for {net offset} $leaves {
+  dict for {net entry} $leaves {
+    lassign $entry offset net_source
+    if {$net_source ne $source} {
+      continue
+    }
     set driver NULL
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} {

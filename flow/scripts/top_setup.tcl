@@ -237,6 +237,37 @@ proc clear_pins_of_straps {} {
   return $moved
 }
 
+# The first cell above a clock net that is not a buffer: a clock gate, or
+# the clock port. A register may move to another leaf net only under the
+# same source, or its gating would change.
+proc clock_source {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return port
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+      }
+    }
+    if {$input eq "NULL"} {
+      return [$inst getName]
+    }
+    set net [$input getNet]
+  }
+}
+
 # Registers on port paths, found by walking from each port through its logic
 # cone to the flops, forward from inputs and back from outputs. Scan enable
 # is held by case analysis in both modes and starts no path.

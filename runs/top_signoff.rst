@@ -1,0 +1,70 @@
+.. =============================================================================
+.. top_signoff.rst    Top clock tree, routing and sign-off runs
+.. =============================================================================
+
+===============================================
+Run Record: Top to GDS and Sign-off
+===============================================
+
+1 First pass
+============
+
+The first routed top (top-route-1, then an ECO round that routed every net
+again) reached GDS, and its whole sign-off run (``top_full``, at commit
+``b2bc267``) failed in five checks. IR drop (2.27% on each rail), DRC, LVS
+and the level check passed. The tool's lines are listed below.
+
+===========  ===================================================================
+Check        Tool's line
+===========  ===================================================================
+clocks       slew/func/TT 252.25 ps (at most 60),
+             u_collector/lane_row_credit[3]$_SDFF_PP0_/CLK; 2 of 7363 pins
+             over. port_skew/func/FF/clk 0.050141 ns (at most 0.05)
+electrical   slew/func/SS 125 pins over; worst wire22887/A 0.6767 ns (at most
+             0.32), wire5500/A 0.4193 ns
+slack        setup/func/SS -0.028521 ns, group_ready to
+             u_group_skid/u_spare_gate/u_icg/ENA; hold/func/FF -0.01786 ns,
+             u_bank_5/bank_rsp_data[128] to u_crossbar/rsp_data[1][258]; 226
+             of 17505 endpoints miss
+routing      rules/Metal_Spacing/M3 1, VSS and scan_out[33] at 335.062 0.024
+             um, and one Lef58EolKeepOut marker at the same place
+record       runs/signoff.csv has no row for pge_top
+===========  ===================================================================
+
+2 Diagnosis and fixes
+=====================
+
+The clock slew and the port skew came from one register. The clock tree
+stage had moved port registers that arrived late up to the input of their
+leaf buffer, and this one landed on a trunk net with no buffer near it. That
+step is gone. Late port registers are left to the ECO stage, which moves a
+register only onto another leaf net within 80 um.
+
+The worst slew misses were on nets that ran along the die's south edge on
+M2, for 165 um below the south partitions. The partition's abstract
+obstructs M1 to M6 except a 0.6 um strip along its macro edge, and in every
+slot that edge lies on the die's edge. ``wire22887`` was fed from the centre
+channel at (332, 16) over such a strip to the channel at x = 167, and
+``wire5500`` was the first buffer of ``scan_in[10]``. The floorplan now
+obstructs those strips on M1 to M6, so these nets go up the channels to the
+spine. The other misses were within 30% of the limit, on the scan enable
+tree of the crossbar queues and on collector inputs. Global route now
+repairs slew with a 25% margin and load with 20%.
+
+The setup miss was structural. ``group_ready`` has 470 ps counted from the
+registers' mean clock arrival, and the output skid buffer's clock gates,
+which the ready enabled, were clocked 190 ps ahead of that mean. The RTL
+keeps the ready out of both enables (commit ``5151e37``, specification
+section 11).
+
+The hold misses were on partition-to-crossbar paths. The tree had been
+balanced to the latency of the placed partition's abstract, which was later
+replaced by the final views. The tree is now built with the final views in
+place, and hold is repaired to 10 ps at global route and 8 ps in the ECO.
+
+The two routing markers were between a pin and vias that the final stage
+had added to the supply rails on the die's edge, after routing. That step
+now runs in the grid stage, before the pins are cleared of the straps.
+
+The ECO round routed every net again and lost up to 18 ps of hold doing so.
+It is now skipped when the routed database is clean at both corners.
