@@ -44,8 +44,7 @@ top-final:     $(TOP_DIR)/6_final.odb
 top-gds:       $(TOP_DIR)/6_final.gds
 top-bumps:     $(TOP_DIR)/bumps.sum
 
-top-views:
-	@echo $(TOP_ABSTRACT)
+top-views:     $(TOP_DIR)/views/pge_top.lef
 
 # ------------------------------------------------------------------------------
 # Stamps
@@ -120,7 +119,7 @@ $(BANK_VIEWS)/pge_bank_%.lib: $(BANK_VIEWS)/abstract.sum
 	@start=$$(date +%s); \
 	ABSTRACT_DB=$(BANK_PLACED) ABSTRACT_SDC=$(BANK_SDC) ABSTRACT_CORNER=$* \
 	ABSTRACT_DIR=$(BANK_VIEWS) \
-	  openroad -no_init -no_splash -exit -threads $(TOP_THREADS) $(TOP_SCRIPTS)/abstract.tcl \
+	  openroad -no_init -no_splash -exit -threads $(TOP_THREADS) $(TOP_SCRIPTS)/top_views.tcl \
 	  > $(BANK_VIEWS)/abstract_$*.log 2>&1 || { tail -20 $(BANK_VIEWS)/abstract_$*.log; exit 1; }; \
 	echo "abstract $* $$(( $$(date +%s) - start )) s"
 
@@ -180,8 +179,13 @@ $(TOP_DIR)/global_route.sum: $(TOP_DIR)/8_cts.odb FORCE
 $(TOP_DIR)/detail_route.sum: $(TOP_DIR)/9_global_route.odb FORCE
 	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_detail_route.tcl)
 
+# TOP_ECO = 0 takes the routed database to the final stage as it is, without
+# the ECO round and the second routing of every net that it brings.
+TOP_ECO ?= 1
 $(TOP_DIR)/eco.sum: $(TOP_DIR)/10_detail_route.odb FORCE
-	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_eco.tcl)
+	@sha256sum $< $(TOP_COMMON) $(TOP_SCRIPTS)/top_eco.tcl | cut -d' ' -f1 > $@.new
+	@echo "TOP_ECO=$(TOP_ECO)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_DIR)/final.sum: $(TOP_DIR)/11_eco.odb FORCE
 	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_final.tcl)
@@ -196,7 +200,11 @@ $(TOP_DIR)/10_detail_route.odb: $(TOP_DIR)/detail_route.sum
 	$(call top_stage,detail_route)
 
 $(TOP_DIR)/11_eco.odb: $(TOP_DIR)/eco.sum
+ifeq ($(TOP_ECO),0)
+	cp $(TOP_DIR)/10_detail_route.odb $@
+else
 	$(call top_stage,eco)
+endif
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.sum $(TOP_SCRIPTS)/top_relink.tcl
 	$(call top_stage,final)
@@ -247,3 +255,26 @@ $(TOP_DIR)/bumps.sum: $(TOP_DIR)/6_final.odb FORCE
 	    openroad -no_init -no_splash -exit $(TOP_SCRIPTS)/top_bumps.tcl \
 	    > $(TOP_DIR)/logs/bumps.log 2>&1 || { tail -20 $(TOP_DIR)/logs/bumps.log; rm $@.new; exit 1; }; \
 	  grep -E 'bumps|straps' $(TOP_DIR)/logs/bumps.log; mv $@.new $@; fi
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# LEF, Liberty at each corner in a session of its own, netlist, SPEF and
+# SDC of the routed top, timed through the partition's views
+$(TOP_DIR)/views.sum: $(TOP_DIR)/6_final.odb FORCE
+	$(call top_stamp,$< $(TOP_DIR)/6_final.spef $(TOP_VIEWS) $(TOP_SDC) \
+	  constraints/pge_top.shift.sdc $(TOP_SCRIPTS)/top_views.tcl)
+
+$(TOP_DIR)/views/pge_top.lef: $(TOP_DIR)/views.sum
+	@mkdir -p $(TOP_DIR)/views
+	@start=$$(date +%s); \
+	for corner in slow typical fast; do \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(TOP_DIR)/views ABSTRACT_DB=$(TOP_DIR)/6_final.odb \
+	  ABSTRACT_SDC=$(TOP_SDC) ABSTRACT_SPEF=$(TOP_DIR)/6_final.spef \
+	  ABSTRACT_PARTITION_VIEWS=$(TOP_ABSTRACT) ABSTRACT_THREADS=$(TOP_THREADS) \
+	    openroad -no_init -no_splash -exit -threads $(TOP_THREADS) $(TOP_SCRIPTS)/top_views.tcl \
+	    > $(TOP_DIR)/logs/views_$$corner.log 2>&1 || { tail -20 $(TOP_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done; \
+	cp $(TOP_SDC) constraints/pge_top.shift.sdc $(TOP_DIR)/views/; \
+	echo "views $$(( $$(date +%s) - start )) s" | tee -a $(TOP_DIR)/logs/times.txt

@@ -67,11 +67,47 @@ at TT, power 44.9 mW with 27.9 mW in the SRAMs, no DRC marker beyond those of
 a stock block on the windows checked, and LVS, equivalence and gate-level
 simulation passing.
 
-4 Weak points
+4 Third pass
+============
+
+Flat timing of a block with its top is known to read hold inside the block
+4 to 6 ps worse than the block alone, and +0.9 ps left no room for that. An
+ECO round on the routed database was tried first: 55 hold buffers, with
+every unchanged wire kept, and a detailed route over them. The router ended
+with 1,346,529 markers and a segmentation fault ("checkConnectivity break,
+net clk"), so that stage was dropped. Global route now repairs hold to
+25 ps instead of 15, and the run was taken again from there (bank-route-3).
+
+================  =======  ========  ==========  ========  ========  ========
+Stage             Cells    Util.     Setup SS    Hold SS   Setup FF  Hold FF
+================  =======  ========  ==========  ========  ========  ========
+Global route      56,354   55.28%    +15.0 ps    +36.1 ps  +146 ps   +25.0 ps
+Final, extracted  56,354   55.28%    +37.3 ps    +35.5 ps  +169 ps   +9.7 ps
+================  =======  ========  ==========  ========  ========  ========
+
+The repair added 6,799 hold buffers, and utilization rose by 2.0 points,
+still within the specification's 54% and 2 points. Detailed routing ended
+with no marker after 1,875 s. The whole sign-off run (``build/signoff/
+pge_bank``, commit ``0524556``, recorded with ``--record``) gave SIGNOFF PASS
+with the figures below.
+
+=========================  ============================================
+Figure                     Value
+=========================  ============================================
+Setup, SS                  +37.3 ps (u_lane/u_pool, copy to part)
+Hold, SS / TT / FF         +35.5 / +25.0 / +13.6 ps (load FIFO entry)
+Port skew, SS              15.2 ps
+Clock slew, TT             25.7 ps
+IR drop, VDD / VSS         0.313% / 0.285%
+Power, TT                  44.9 mW
+Cell area                  7,206 um2
+=========================  ============================================
+
+5 Weak points
 =============
 
-Hold at FF is +0.9 ps, below the 4 to 6 ps that flat timing is known to lose
-against a block timed alone. Global route was repaired to a 15 ps hold
-margin and extraction took about 14 ps of it. The power of 44.9 mW is almost
-twice the plan's 24 mW, because the SRAMs alone draw 27.9 mW at the
-specification's read rate and the cell count is higher than planned.
+The partition's flow reads 9.7 ps of hold at FF where sign-off reads
+13.6 ps, and extraction took 15 ps of the margin that global route left. The
+power of 44.9 mW is almost twice the plan's 24 mW, because the SRAMs alone
+draw 27.9 mW at the specification's read rate and the cell count is higher
+than planned.

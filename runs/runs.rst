@@ -23,6 +23,9 @@ top-place-3   pge_top   first      placement       -112.9   -550                
 bank-route-1  pge_bank  8 MACs     GDS, extracted  +33.8    0        +0.8      0     0    6,654      bank_signoff.rst
 bank-route-2  pge_bank  8 MACs     GDS, sign-off   +39.2    0        +0.9      0     0    6,711      bank_signoff.rst
 top-route-1   pge_top   pin ports  global route    -84.2    -262     -6.3                            README status
+top-full-1    pge_top   pin ports  GDS, sign-off   -28.5    -51      -17.9     0     2               top_signoff.rst
+bank-eco-1    pge_bank  8 MACs     ECO, crashed    +39.2    0        +0.9            1.3M            bank_signoff.rst
+bank-route-3  pge_bank  8 MACs     GDS, sign-off   +37.3    0        +13.6     0     0    7,206      bank_signoff.rst
 ============  ========  =========  ==============  =======  =======  ========  ====  ===  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst

@@ -122,10 +122,65 @@ foreach clock_pin [sta::all_registers -clock_pins] {
       [$inst getName] $now [$best getName] $best_offset]
   }
 }
+
+# A port register behind a clock gate is clocked up to 90 ps ahead of the
+# reference that its port delay counts from, once the tree's 5% derate is
+# applied to its 700 ps, so the group port's ready path missed setup by 34 ps
+# at global route. Such a gate gets delay buffers ahead of its clock pin, one
+# at a time, while its registers' port inputs miss setup and keep less slack
+# than their port outputs, since the delay moves slack from one to the other.
+# Hold repair below takes up what the delay costs.
+proc path_slack {side args} {
+  set path [lindex [find_timing_paths -path_delay $side {*}$args -group_path_count 1] 0]
+  return [expr {$path eq "" ? 1e9 : [sta::time_sta_ui [$path slack]]}]
+}
+
+set gated {}
+foreach name [dict keys $port_registers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set source [$block findInst [clock_source [$clock_pin getNet]]]
+  if {$source ne "NULL" && [string match ICG* [[$source getMaster] getName]]} {
+    dict lappend gated [$source getName] $name
+  }
+}
+
+set gate_buffers 0
+dict for {gate registers} $gated {
+  set data_pins  [lmap name $registers {sta::find_pin $name/D}]
+  set clock_pins [lmap name $registers {sta::find_pin $name/CLK}]
+  set added 0
+  while {$added < 8} {
+    set input_slack  [path_slack max -from [all_inputs] -to $data_pins]
+    set output_slack [path_slack max -from $clock_pins -to [all_outputs]]
+    if {$input_slack >= 10.0 || $output_slack - $input_slack < 15.0} {
+      break
+    }
+    set gate_inst [$block findInst $gate]
+    lassign [$gate_inst getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [sta::find_pin $gate/CLK] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name gate_clk_delay -net_name gate_clk_delay_net
+    incr added
+    incr gate_buffers
+  }
+  if {$added} {
+    puts [format "Clock gate %s: %d delay buffers, port input slack %.1f ps, output slack %.1f ps" \
+      $gate $added [path_slack max -from [all_inputs] -to $data_pins] \
+      [path_slack max -from $clock_pins -to [all_outputs]]]
+  }
+}
+
 # A routed database that is clean at both corners, with no register to move,
 # is taken as it is, since routing every net again costs 40 minutes and
 # some of the margin that it was routed with.
-set clean [expr {$electrical == 0 && $moved == 0}]
+set clean [expr {$electrical == 0 && $moved == 0 && $gate_buffers == 0}]
 foreach corner $top_corners {
   if {[worst_slack -corner $corner -max] < 0 || [worst_slack -corner $corner -min] < 2} {
     set clean 0
