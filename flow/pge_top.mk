@@ -119,7 +119,7 @@ $(BANK_VIEWS)/pge_bank_%.lib: $(BANK_VIEWS)/abstract.sum
 	@start=$$(date +%s); \
 	ABSTRACT_DB=$(BANK_PLACED) ABSTRACT_SDC=$(BANK_SDC) ABSTRACT_CORNER=$* \
 	ABSTRACT_DIR=$(BANK_VIEWS) \
-	  openroad -no_init -no_splash -exit -threads $(TOP_THREADS) $(TOP_SCRIPTS)/top_views.tcl \
+	  openroad -no_init -no_splash -exit -threads $(TOP_THREADS) $(TOP_SCRIPTS)/abstract.tcl \
 	  > $(BANK_VIEWS)/abstract_$*.log 2>&1 || { tail -20 $(BANK_VIEWS)/abstract_$*.log; exit 1; }; \
 	echo "abstract $* $$(( $$(date +%s) - start )) s"
 
