@@ -68,3 +68,47 @@ now runs in the grid stage, before the pins are cleared of the straps.
 
 The ECO round routed every net again and lost up to 18 ps of hold doing so.
 It is now skipped when the routed database is clean at both corners.
+
+3 Second pass
+=============
+
+The second pass (top-route-2) was built by make from commit ``66fdd65``
+with the partition's views of bank-route-3, from synthesis on, since the
+RTL and the shared stage setup had changed. Its stage figures are below,
+from each stage's log and report.
+
+==================  =======  ==========  ========  ========  ====================
+Stage               Cells    Setup SS    Hold SS   Hold FF   Note
+==================  =======  ==========  ========  ========  ====================
+Placement           30,468   +47.7 ps                        estimates
+Clock tree          39,830   +20.9 ps    -7.4 ps   -3.7 ps   estimates
+Global route                 -34.8 ps    +14.8 ps  -13.5 ps  after repair
+Final, extracted             -54.8 ps    -21.7 ps  -32.6 ps  TOP_ECO=0
+==================  =======  ==========  ========  ========  ====================
+
+Detailed routing took 2,077 s and left 2 markers, both between the pin of
+``scan_in[15]`` at (340.12, 0.05) on M4 and the new obstruction over the
+strip of ``u_bank_6``, which starts at the same x as the channel's pin
+region ends. The obstruction should stop 1.08 um short of the partition's
+sides, where the abstract's own free strips continue the channel.
+
+Global route had no overflow on any layer. Before its repair it read
+-519 ps of setup at SS, from 778 slew misses against the 25% margin; repair
+inserted 459 buffers and resized 256 cells. Hold repair then took 2,816
+buffers and most of the stage's 4,243 s. Setup repair left -34.8 ps on 154
+endpoints, all from ``group_ready`` into the output skid buffer's registers.
+
+That path now runs from the pin through the ready logic to a multiplexer
+ahead of each of the 145 registers, in 374 ps. The registers sit behind the
+main clock gate and are clocked at 671 ps at SS with the early derate, while
+the port delay counts from a mean arrival of 778 ps with the late derate, so
+the 5% derates on a tree of about 700 ps take 107 ps of the port's 470 ps.
+The ECO stage now moves such a gate's clock later while the inputs miss
+and the outputs have more slack, which was seen to work on the clock-tree
+database in a scratch session (two buffers moved 16 ps from the output side
+to the input side), but this pass took the routed database to the final
+stage without the ECO round (``TOP_ECO=0``) to leave time for its sign-off
+run. The lasting fix is a shorter tree: the register tree takes seven
+delay buffers at its root to wait for the partitions' tree.
+
+@SIGNOFF@
