@@ -27,6 +27,7 @@ top-full-1    pge_top   pin ports  GDS, sign-off   -28.5    -51      -17.9     0
 bank-eco-1    pge_bank  8 MACs     ECO, crashed    +39.2    0        +0.9            1.3M            bank_signoff.rst
 bank-route-3  pge_bank  8 MACs     GDS, sign-off   +37.3    0        +13.6     0     0    7,206      bank_signoff.rst
 top-route-2   pge_top   freeze     GDS, extracted  -54.8    -253     -32.6     0     2               top_signoff.rst
+top-eco-try   pge_top   freeze     ECO, extracted  +1.9     0        -16.2     0     2               top_signoff.rst
 flat-1        both      freeze     flat, extracted -138.0   -11045   -29.5                           flat_timing.rst
 ============  ========  =========  ==============  =======  =======  ========  ====  ===  =========  ==================
 

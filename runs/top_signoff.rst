@@ -111,4 +111,57 @@ stage without the ECO round (``TOP_ECO=0``) to leave time for its sign-off
 run. The lasting fix is a shorter tree: the register tree takes seven
 delay buffers at its root to wait for the partitions' tree.
 
-@SIGNOFF@
+4 Sign-off of the second pass
+=============================
+
+The sign-off run of top-route-2 (``build/signoff/top_route2``, commit
+``4b05eb2``) ran every check but DRC, which took 89 minutes of the first
+run and was left out for time. The partition's level check read its
+SIGNOFF PASS. Bench, coverage, mutants, gate-level simulation, equivalence
+to the RTL, crossings, placement, grid, power, IR drop, LVS, SDC and
+exception checks pass. The misses are listed below with the tool's lines.
+
+===========  ===================================================================
+Check        Tool's line
+===========  ===================================================================
+slack        output_setup/func/SS -0.048135 ns, u_bank_7/scan_out[2] to
+             scan_out[30]; setup/func/SS -0.030205 ns, ingest_data[70] to
+             u_ingest_skid/out_data[70]; hold/func/FF -0.032591 ns,
+             u_bank_5/bank_rsp_data[102] to u_crossbar/rsp_data[1][232], 565
+             of 17505 endpoints miss
+clocks       port_skew/func/SS/clk 0.057179 ns,
+             u_collector/lane_row_credit[3]; slew/func/TT 94.919 ps,
+             u_crossbar/rsp_data[1][43]/CLK, 1 of 7363 pins over
+electrical   slew/func/SS 103 pins over; worst output21041/A 0.453 ns
+routing      rules/Metal_Spacing/M4 1 and rules/Lef58SpacingEndOfLine/M4 1,
+             obstruction and scan_in[15] at 340.121 0.060 um
+===========  ===================================================================
+
+The group port, which failed the first run, now passes. The ingest port
+fails in its place: its skid buffer's registers are clocked early behind
+their gate, as the group port's were at global route. The hold misses sit
+behind one leaf clock net of the crossbar with 94.9 ps of slew, and the
+slew misses on the output port buffers, which drive the long wires to the
+pins. All of these are what the ECO round repairs.
+
+The ECO script was run on the same routed database in a scratch folder,
+outside make, while the sign-off ran. Before its second routing it moved
+``lane_row_credit[3]`` from 57.2 ps to a leaf net at 44.0 ps, put two delay
+buffers ahead of the ingest skid buffer's main clock gate (input slack
++11.2 ps), and repaired the 103 slew and load misses, to setup +6.5 ps and
+hold +8.0 ps at SS and +8.0 ps at FF with extraction. After the second
+routing (2 markers, the same two) and the final stage it read setup +1.9 ps
+at SS and hold +10.9 ps at SS and -16.2 ps at FF with extraction. That
+database was not signed off, and the ECO stage of make has not yet produced
+it.
+
+5 Next steps
+============
+
+In order: take the ECO round in the make flow and sign off its database
+with DRC; stop the edge-strip obstructions 1.08 um short of each partition's
+sides; take the flat timing's port reference from the top's own registers;
+and shorten the register tree, whose root waits on seven delay buffers for
+the partitions' tree, since the derates on its 700 ps cost every port path
+about 100 ps.
+
