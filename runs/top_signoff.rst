@@ -102,7 +102,8 @@ That path now runs from the pin through the ready logic to a multiplexer
 ahead of each of the 145 registers, in 374 ps. The registers sit behind the
 main clock gate and are clocked at 671 ps at SS with the early derate, while
 the port delay counts from a mean arrival of 778 ps with the late derate, so
-the 5% derates on a tree of about 700 ps take 107 ps of the port's 470 ps.
+107 ps of the port's 470 ps go to the gap between the two, much of it the
+5% derates on a tree of about 700 ps.
 The ECO stage now moves such a gate's clock later while the inputs miss
 and the outputs have more slack, which was seen to work on the clock-tree
 database in a scratch session (two buffers moved 16 ps from the output side
@@ -139,10 +140,11 @@ routing      rules/Metal_Spacing/M4 1 and rules/Lef58SpacingEndOfLine/M4 1,
 
 The group port, which failed the first run, now passes. The ingest port
 fails in its place: its skid buffer's registers are clocked early behind
-their gate, as the group port's were at global route. The hold misses sit
-behind one leaf clock net of the crossbar with 94.9 ps of slew, and the
-slew misses on the output port buffers, which drive the long wires to the
-pins. All of these are what the ECO round repairs.
+their gate, as the group port's were at global route. The worst hold
+endpoints are registers of ``u_crossbar/rsp_data[1]``, the group that also
+holds the one clock pin over the slew limit. The slew misses sit on the
+output port buffers, which drive the long wires to the pins. The ECO round
+is meant to repair all of these but the routing markers.
 
 The ECO script was run on the same routed database in a scratch folder,
 outside make, while the sign-off ran. Before its second routing it moved

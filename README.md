@@ -27,7 +27,9 @@ of the centre channel, and repair and hold buffers grey.*
 The table gives each target of the specification against the latest measured
 figure and the run that gave it. Run names are those of runs/runs.rst. The
 partition's figures come from its whole sign-off run at commit `0524556`,
-and the top's from the run named in each row.
+and the top's from top-route-2, built by make at commit `66fdd65` with
+`TOP_ECO=0` and run through sign-off at `4b05eb2`, whose flow scripts are
+the same.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -74,9 +76,10 @@ the same reason. It fails in:
 - slack: setup -48.1 ps from a partition's chain end to `scan_out[30]` and
   -30.2 ps from `ingest_data` into the ingest skid buffer, whose registers
   are clocked early behind their clock gate; hold -32.6 ps at FF from
-  `u_bank_5` into `u_crossbar/rsp_data[1]`, whose leaf clock has 94.9 ps of
-  slew;
-- clocks: that slew, and port skew of 57.2 ps at one collector register;
+  `u_bank_5` into `u_crossbar/rsp_data[1]`, the register group that also
+  holds the one clock pin over the slew limit;
+- clocks: 94.9 ps of clock slew at that pin at TT, and port skew of
+  57.2 ps at one collector register;
 - electrical: 103 pins over the 320 ps slew limit, at worst 453 ps, on the
   output port buffers in front of long wires to the pins;
 - routing: 2 M4 markers between the pin of `scan_in[15]` and the new
