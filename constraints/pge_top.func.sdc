@@ -29,8 +29,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 2 [all_outputs]
 
+# Port delays count from the register nearest the mean clock arrival. Flat
+# timing across both levels names that register from the top's own, since
+# the partitions' registers would move the mean there.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[info exists ::top_port_reference]} {
+  set outside [list -clock clk -reference_pin [get_pins $::top_port_reference]]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # ------------------------------------------------------------------------------
 # Ingest, west edge

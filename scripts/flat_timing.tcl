@@ -109,11 +109,60 @@ if {$unannotated} {
 }
 
 # ------------------------------------------------------------------------------
+# Port reference
+# ------------------------------------------------------------------------------
+
+# The top's SDC counts its port delays from the register nearest the mean
+# clock arrival. Flat, the partitions' registers would join that mean and put
+# it about 95 ps after the top's own, so the register is chosen here from the
+# top's registers alone and handed to the SDC. The clock is defined again by
+# the SDC.
+source /opt/signoff/sdc.tcl
+create_clock -name clk -period 1000 [get_ports clk]
+set_propagated_clock [all_clocks]
+sta::worst_slack_cmd max
+
+set prefixes [lmap partition $partitions {string cat [get_full_name $partition] /}]
+set top_arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set pin_name [get_full_name $pin]
+  set inside 0
+  foreach prefix $prefixes {
+    if {[string first $prefix $pin_name] == 0} {
+      set inside 1
+    }
+  }
+  set vertex [lindex [$pin vertices] 0]
+  if {$inside || [::clock_arrival::active_edge $vertex] ne "rise"} {
+    continue
+  }
+  set arrival [::clock_arrival::at_vertex $vertex rise 1]
+  if {[dict exists $arrival clk]} {
+    dict set top_arrivals $pin [lindex [dict values [dict get $arrival clk]] 0]
+  }
+}
+if {[dict size $top_arrivals] == 0} {
+  fail "no top register reached by clk"
+  exit 1
+}
+
+set top_mean [expr {[tcl::mathop::+ {*}[dict values $top_arrivals]] / [dict size $top_arrivals]}]
+set ::top_port_reference ""
+set nearest 1.0
+dict for {pin arrival} $top_arrivals {
+  if {abs($arrival - $top_mean) < $nearest} {
+    set nearest [expr {abs($arrival - $top_mean)}]
+    set ::top_port_reference $pin
+  }
+}
+puts [format "Port reference: %s, %.1f ps from the mean of %d top registers at %.1f ps" \
+  [get_full_name $::top_port_reference] [sta::time_sta_ui $nearest] \
+  [dict size $top_arrivals] [sta::time_sta_ui $top_mean]]
+
+# ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
 
-# The top's SDC with the tree built, so that its port delays count from the
-# registers' mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]

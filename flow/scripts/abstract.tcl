@@ -50,6 +50,9 @@ if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $output/${design}_$corner.spef
+  # Extraction alone leaves the timer without wire parasitics, and the first
+  # views came out with about 140 ps too little clock-to-output.
+  read_spef $output/${design}_$corner.spef
   set ::clock_tree_built 1
 } else {
   estimate_parasitics -placement

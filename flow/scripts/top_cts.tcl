@@ -369,6 +369,79 @@ if {[llength $fence_clock_pins]} {
 }
 
 # ------------------------------------------------------------------------------
+# Stray registers
+# ------------------------------------------------------------------------------
+
+# The tree builder's clustering left a few crossbar registers 90 to 113 um
+# from their leaf buffer. One was clocked over 100 um of M2, with 95 ps of
+# clock slew and 33 ps of hold miss at the fast corner. A flop more than
+# 60 um from its leaf buffer moves to the nearest leaf net under the same
+# clock source, whose arrival the tree has balanced.
+proc register_leaf {iterm} {
+  set inst [$iterm getInst]
+  set net  [$iterm getNet]
+  if {[$inst getGroup] ne "NULL" || $net eq "NULL"
+      || ![string match *DF* [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  set driver [clock_driver $iterm]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return $driver
+}
+
+set leaf_places {}
+foreach clock_pin [sta::all_registers -clock_pins] {
+  set iterm  [sta::sta_to_db_pin $clock_pin]
+  set driver [register_leaf $iterm]
+  if {$driver ne "NULL" && ![dict exists $leaf_places [$iterm getNet]]} {
+    dict set leaf_places [$iterm getNet] \
+      [list {*}[[$driver getInst] getLocation] [clock_source [$iterm getNet]]]
+  }
+}
+
+set stray_reach [ord::microns_to_dbu 60.0]
+set strays 0
+foreach clock_pin [sta::all_registers -clock_pins] {
+  set iterm  [sta::sta_to_db_pin $clock_pin]
+  set driver [register_leaf $iterm]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  if {abs($driver_x - $x) + abs($driver_y - $y) <= $stray_reach} {
+    continue
+  }
+  set source [clock_source [$iterm getNet]]
+  set best NULL
+  set best_distance $stray_reach
+  dict for {net place} $leaf_places {
+    lassign $place leaf_x leaf_y leaf_source
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$leaf_source eq $source && $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best ne "NULL"} {
+    puts [format "Stray register %s: %.1f um from its leaf buffer, moved to %s at %.1f um" \
+      [[$iterm getInst] getName] \
+      [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]] \
+      [$best getName] [ord::dbu_to_microns $best_distance]]
+    $iterm disconnect
+    $iterm connect $best
+    incr strays
+  }
+}
+if {$strays} {
+  estimate_parasitics -placement
+  forget_mean
+}
+puts "Stray registers moved: $strays"
+
+# ------------------------------------------------------------------------------
 # Port registers
 # ------------------------------------------------------------------------------
 

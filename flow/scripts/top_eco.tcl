@@ -42,6 +42,13 @@ proc timing_summary {title} {
 }
 set electrical [timing_summary "Routed"]
 
+# The routed database keeps its global routing guides. Global routing starts
+# from them here, so that only the nets that the repair touches get new
+# guides.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
@@ -192,9 +199,12 @@ if {$clean} {
   exit
 }
 
+# The second detailed route moved slack by up to 24 ps when it followed a
+# fresh global route, and stays within about 7 ps on the kept guides. Hold is
+# repaired to 15 ps and setup to 5 ps to cover that.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 8 -setup_margin 0
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 15 -setup_margin 0
 join_query_region
 detailed_placement
 check_placement -verbose
@@ -206,8 +216,13 @@ timing_summary "Repaired"
 # Routing
 # ------------------------------------------------------------------------------
 
-# An incremental detailed route on top of the old wires diverged, so every
-# signal and clock net is routed again from a fresh global route.
+# An incremental detailed route on top of the old wires diverged, and one
+# after a fresh global route moved the clock wires and with them the hold
+# slack. Every signal and clock wire is therefore removed, and the detailed
+# router follows the kept guides, updated for the touched nets.
+global_route -end_incremental \
+  -congestion_report_file $build/reports/11_eco_congestion.rpt
+
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -217,11 +232,6 @@ foreach net [$block getNets] {
 }
 puts "ECO: $cleared nets to route again"
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-pin_access
-global_route -congestion_iterations 50 \
-  -congestion_report_file $build/reports/11_eco_congestion.rpt
 detailed_route \
   -output_drc $build/reports/11_eco_drc.rpt \
   -drc_report_iter_step 5 \

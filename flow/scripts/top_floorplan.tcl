@@ -72,9 +72,12 @@ if {$banks != 8} {
 # port nets along such strips on M2, 160 um and more below the partitions,
 # and their slew reached 0.68 ns once extracted. The strips are obstructed,
 # together with any sliver that the rows' rounding leaves at the die's edge,
-# so that these nets go up the channels to the spine.
+# so that these nets go up the channels to the spine. Each obstruction stops
+# 1.08 um short of the partition's sides, since a port pin in the channel
+# beside it broke M4 spacing against its corner.
 set die   [$block getDieArea]
 set strip [ord::microns_to_dbu 1.0]
+set inset [ord::microns_to_dbu 1.08]
 set tech  [$db getTech]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "pge_bank"} {
@@ -92,7 +95,7 @@ foreach inst [$block getInsts] {
   }
   foreach layer {M1 M2 M3 M4 M5 M6} {
     odb::dbObstruction_create $block [$tech findLayer $layer] \
-      [$box xMin] $strip_low [$box xMax] $strip_high
+      [expr {[$box xMin] + $inset}] $strip_low [expr {[$box xMax] - $inset}] $strip_high
   }
 }
 
