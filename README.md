@@ -102,7 +102,6 @@ top's scan flush passes on all 36 chains of the final netlist (with a
 time limit of 1,800 s; the default 300 s ran out on the loaded machine).
 
 ## Using the repository
-## Using the repository
 
 The test command, which `.ci/run` calls, is:
 
