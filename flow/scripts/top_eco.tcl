@@ -56,6 +56,26 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *SEQ_SLVT*/* BUFx*_ASAP7_75t_SL}]
 
+# The partition's view puts 17 fF on its clock pin, and the BUFx2 delay
+# buffer that the clock tree stage left in front of it gave 111 ps of slew
+# there at SS, and 442 ps from the pin to a chain end. Each such buffer
+# becomes a BUFx6f, which brings the partition's registers about 40 ps
+# earlier; the repair below takes up the hold that this costs.
+set partition_drivers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach other [[[$inst findITerm clk] getNet] getITerms] {
+    set driver [$other getInst]
+    if {[$other isOutputSignal] && [[$driver getMaster] getName] eq "BUFx2_ASAP7_75t_L"} {
+      replace_cell [get_cells [$driver getName]] BUFx6f_ASAP7_75t_L
+      incr partition_drivers
+      puts "Partition [$inst getName]: clock pin driver [$driver getName] resized to BUFx6f"
+    }
+  }
+}
+
 # A register on a port path more than 40 ps from the registers' mean at
 # either corner, against sign-off's 50 ps, moves to the leaf clock net within
 # 80 um, under the same clock source, whose registers lie closest to the
@@ -187,7 +207,7 @@ dict for {gate registers} $gated {
 # A routed database that is clean at both corners, with no register to move,
 # is taken as it is, since routing every net again costs 40 minutes and
 # some of the margin that it was routed with.
-set clean [expr {$electrical == 0 && $moved == 0 && $gate_buffers == 0}]
+set clean [expr {$electrical == 0 && $moved == 0 && $gate_buffers == 0 && $partition_drivers == 0}]
 foreach corner $top_corners {
   if {[worst_slack -corner $corner -max] < 0 || [worst_slack -corner $corner -min] < 2} {
     set clean 0
