@@ -20,10 +20,10 @@ The script was first seen to fail on a bad input: with ``FLAT_BANK_SPEF``
 pointing at a missing file it stopped with "FAIL: missing
 build/flow/pge_bank/missing.spef" and the target failed.
 
-2 Results
-=========
+2 First run
+===========
 
-The four sessions gave the figures below. Crossing is the worst slack of a
+The four sessions of flat-1 gave the figures below. Crossing is the worst slack of a
 path through a partition pin.
 
 =====  ======  ==========  ========  ============  ============  ======
@@ -42,16 +42,55 @@ top's own, into ``u_crossbar/rsp_data[1]``, which the top's final stage also
 reports (-32.6 ps at FF), since this top had no ECO round. Seven of the
 listed hold endpoints lie inside partitions.
 
-3 Weak points
+3 Port reference and partition views
+====================================
+
+flat-1 read the top's SDC as it stands, so its port delays counted from the
+register nearest the mean arrival of every register in the session,
+partitions included. That register was clocked at 786 ps at SS, inside
+``u_bank_3``, where the top's own registers had a mean of 691 ps. The script
+now picks the reference from the top's registers alone, with a clock of its
+own defined before the SDC, and hands it to the SDC, which uses it in place
+of its own choice (commit ``f6bd2ec``).
+
+A first session with the new reference (flat-2, func SS only, on the same
+netlists as flat-1) read -221.0 ps at ``scan_out[30]``, against -48.1 ps at
+the top's own sign-off. The difference lay in the partition's views, which
+had been written without wire parasitics (Run Record: Partition Timing
+Views). flat-1's reference, clocked late, had hidden it.
+
+4 Third run
+===========
+
+flat-3 read the final netlists of top-route-3 (commit ``074a0b0``) and
+bank-route-3, with the reference chosen as above
+(``u_crossbar/lane_req_credit[7]``, 747.7 ps at SS, the mean of 7,363 top
+registers). Every loaded driver had parasitics in all four sessions.
+
+=====  ======  ==========  ========  ============  ============  ======
+Mode   Corner  Setup       Hold      Crossing, S   Crossing, H   Result
+=====  ======  ==========  ========  ============  ============  ======
+func   SS      -15.0 ps    -5.5 ps   +9.0 ps       -5.5 ps       FAIL
+func   FF      +89.9 ps    -1.7 ps   +197.3 ps     -1.7 ps       FAIL
+shift  SS      +6,209 ps   -5.5 ps   +6,209 ps     -5.5 ps       FAIL
+shift  FF      +9,430 ps   -1.7 ps   +9,447 ps     -1.7 ps       FAIL
+=====  ======  ==========  ========  ============  ============  ======
+
+The setup misses are port inputs: ``scan_in[32]`` into
+``u_decoder/load_data[54]`` (-15.0 ps), ``query_data[5]`` (-12.2 ps) and
+``ingest_data[62]`` (-12.2 ps). The top's final stage read -0.5 and +2.3 ps
+on the first two. The hold misses run from the partitions' read registers
+into ``u_crossbar/rsp_data`` (-5.5 ps at SS from ``u_bank_3``, -1.7 ps at FF
+from ``u_bank_6``), where the top's final stage, timed through the views,
+read at least +5.8 ps. Both differences are of the size that the partition's
+view leaves out (its clock pin's load and the slew at its first clock
+buffer), and neither was examined further in this run.
+
+5 Weak points
 =============
 
-The top's SDC counts its port delays from the mean clock arrival of all
-registers in the session. Flat, that mean takes in the partitions' registers,
-and the reference pin that it picks is clocked at 786 ps at SS (inside
-``u_bank_3``), against a mean of 691 ps for the top's own registers after
-its clock tree stage. Every port path thus reads about 95 ps worse than at
-the top's own sign-off, and the ingest and scan port misses above are partly
-that. The script should take the reference from the top's registers alone.
-Until it does, its port paths are
-pessimistic and its register-to-register and crossing figures are the ones
-to read.
+The reference register that the script picks is the top register nearest
+the mean at the session's one corner. The top's own sign-off picks the one
+nearest at every corner, so the two can count port delays from different
+registers, and the port paths above can differ by that register's offset
+and derate alone. This was not measured.

@@ -157,13 +157,76 @@ at SS and hold +10.9 ps at SS and -16.2 ps at FF with extraction. That
 database was not signed off, and the ECO stage of make has not yet produced
 it.
 
-5 Next steps
+5 Third pass
 ============
 
-In order: take the ECO round in the make flow and sign off its database
-with DRC; stop the edge-strip obstructions 1.08 um short of each partition's
-sides; take the flat timing's port reference from the top's own registers;
-and shorten the register tree, whose root waits on seven delay buffers for
-the partitions' tree, since the derates on its 700 ps cost every port path
-about 100 ps.
+Flat timing with the port reference taken from the top's registers found
+that the partition's views had been written without wire parasitics (Run
+Record: Partition Timing Views). The views were written again from
+bank-route-3, and the third pass (top-route-3) was built by make from the
+clock tree stage on, at commit ``1d058cb``, with these changes besides:
 
+- the die-edge obstructions stop 1.08 um short of each partition's sides;
+- a flop more than 60 um from its leaf buffer moves to the nearest leaf net
+  under the same clock source, which moved three crossbar registers that sat
+  93 to 114 um from theirs;
+- the ECO stage sizes up the delay buffer in front of each partition's clock
+  pin, since the pin now carries 17 fF, and its second detailed route follows
+  the kept global routing guides instead of a fresh global route.
+
+The ECO script with kept guides was first run outside make on top-route-2's
+routed database (eco-try-2): its detailed route took 3,809 s on six threads
+and ended with the same 2 markers as before, which lie where the old
+obstruction met the channel.
+
+Stage figures of top-route-3, from each stage's log and report:
+
+=====================  ==========  ========  ========  ================================
+Stage                  Setup SS    Hold SS   Hold FF   Note
+=====================  ==========  ========  ========  ================================
+Clock tree             -24.6 ps    -50.9 ps  -11.9 ps  estimates, 8,169 hold buffers
+Global route           -64.3 ps    +16.7 ps  -4.2 ps   after repair, 2,079 hold buffers
+Routed, extracted      -109.4 ps   -10.9 ps  -19.7 ps  before the ECO, 75 slew misses
+ECO, repaired          -25.0 ps    +17.4 ps  +15.0 ps  before its routing, 1 slew miss
+Final, before swaps    -55.6 ps              +3.7 ps   after the ECO's routing
+Final, extracted       -0.5 ps     +5.8 ps   +10.9 ps  after 133 SLVT swaps
+=====================  ==========  ========  ========  ================================
+
+The new views put the partition's latency at 251.8 ps at SS, against
+170.9 ps before. The tree builder answered with a later register tree: the
+mean register arrival at SS is 808.5 ps, against 695.6 ps in top-route-2,
+and the partitions' pins still took one to four delay buffers each to come
+within 15 ps of it. Global route had no overflow and detailed routing left no
+marker, in 3,819 s and 1,771 s.
+
+At the routed database the worst paths ran from the chain ends of
+``u_bank_7`` and ``u_bank_4`` to ``scan_out`` (-109.4 ps), across about
+450 um to the scan pins in the centre channel, and began with 111 ps of slew
+at the partition's clock pin. The ECO's larger driver there brought that
+slew to 42 ps, and the chain-end paths were repaired. It left -25.0 ps on
+two endpoints, from ``query_data`` into the query port registers. That path
+holds ten hold buffers (275 ps at SS) where about six would do: hold at FF
+needs the data 81 ps after the reference register's early arrival, since the
+5% derates on a tree of about 500 ps at FF set the reference and the port
+register 72 ps apart, and repair put in more than that, at slack +41.6 ps at
+FF (placement estimates on the global-route database).
+
+The ECO's second detailed route followed the kept guides and ended with no
+marker after 3,415 s, but setup at SS came back 30.6 ps worse than at its
+repair (-55.6 ps), and hold at FF 11.3 ps worse (+3.7 ps). The final stage
+then swapped 133 buffers on the failing paths to their SLVT twins, which
+left -0.5 ps at SS, from ``scan_in[32]`` into ``u_decoder/load_data[54]``,
+and +10.9 ps of hold at FF. The count of 133 includes 14 swaps that found
+the cell already swapped for another endpoint in the same round, so 119
+cells are SLVT (0.24%, scripts/vt_share.py). The top has 49,433 cells of its
+own, taps and fill aside.
+
+6 Next steps
+============
+
+In order: remove surplus hold buffers on port input paths that miss setup
+(one at a time, while hold keeps its margin at both corners), as a scripted
+round on the routed database; give the partitions' clock pins a stronger
+last stage in the clock tree stage itself; shorten the register tree, whose
+derates cost every port path about 80 ps; and place the scan pins of the
+outer partitions' chains nearer to them.
