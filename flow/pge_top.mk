@@ -188,7 +188,7 @@ $(TOP_DIR)/eco.sum: $(TOP_DIR)/10_detail_route.odb FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_DIR)/final.sum: $(TOP_DIR)/11_eco.odb FORCE
-	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_final.tcl)
+	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_final.tcl $(TOP_SCRIPTS)/slvt_swap.tcl)
 
 $(TOP_DIR)/8_cts.odb: $(TOP_DIR)/cts.sum
 	$(call top_stage,cts)

@@ -40,10 +40,8 @@ puts "Nets renamed apart from instances: $renamed"
 
 # Hold repair works at both corners at once and can leave more buffers on a
 # port path than hold at FF needs, and the ECO's setup repair does not take
-# them out. On each path that still misses setup at SS, one LVT buffer a
-# round is swapped for its SLVT twin, which has the same footprint and pins,
-# so no wire moves. A swap is kept only while the endpoint keeps 10 ps of
-# hold at both corners.
+# them out. The paths that still miss setup at SS get SLVT twins of their
+# LVT cells, one a round, while hold keeps 10 ps (slvt_swap.tcl).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final_swap.spef
@@ -53,53 +51,10 @@ foreach corner $top_corners {
 puts [format "Before swaps: setup %.1f ps at SS, hold %.1f ps at FF" \
   [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
 
-proc endpoint_slack {side corner pin} {
-  set ends [find_timing_paths -path_delay $side -corner $corner -to $pin -group_path_count 1]
-  if {![llength $ends]} {
-    return 1e9
-  }
-  return [sta::time_sta_ui [[lindex $ends 0] slack]]
-}
-
-set swapped 0
-for {set round 0} {$round < 20} {incr round} {
-  # The next search frees these path ends, so names are taken first
-  set candidates {}
-  foreach end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
-                 -group_path_count 200 -endpoint_path_count 1] {
-    set names {}
-    foreach pin [[$end path] pins] {
-      set cell [get_cells -of_objects $pin]
-      if {$cell ne "" && [regexp {^BUFx[0-9a-z]+_ASAP7_75t_L$} [get_property $cell ref_name]]} {
-        lappend names [get_full_name $cell]
-      }
-    }
-    lappend candidates [list [get_full_name [$end pin]] [lsort -unique $names]]
-  }
-
-  set changed 0
-  foreach entry $candidates {
-    lassign $entry endpoint names
-    set endpoint [sta::find_pin $endpoint]
-    foreach name $names {
-      set master [get_property [sta::find_instance $name] ref_name]
-      regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL twin
-      replace_cell [sta::find_instance $name] $twin
-      if {[endpoint_slack min fast $endpoint] < 10.0 || [endpoint_slack min slow $endpoint] < 10.0} {
-        replace_cell [sta::find_instance $name] $master
-        continue
-      }
-      incr swapped
-      set changed 1
-      break
-    }
-  }
-  if {!$changed} {
-    break
-  }
-}
-puts [format "After %d swaps: setup %.1f ps at SS, hold %.1f ps at FF" $swapped \
-  [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
+source [file dirname [info script]]/slvt_swap.tcl
+lassign [swap_setup_misses $top_corners 40 10.0] swapped rounds refused
+puts [format "After %d swaps in %d rounds (%d refused for hold): setup %.1f ps at SS, hold %.1f ps at FF" \
+  $swapped $rounds $refused [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
 file delete $build/6_final_swap.spef
 
 # ------------------------------------------------------------------------------
