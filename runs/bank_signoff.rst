@@ -111,3 +111,20 @@ The partition's flow reads 9.7 ps of hold at FF where sign-off reads
 power of 44.9 mW is almost twice the plan's 24 mW, because the SRAMs alone
 draw 27.9 mW at the specification's read rate and the cell count is higher
 than planned.
+
+6 Rebuild on a new machine
+==========================
+
+The build products of bank-route-3 went with the machine that made them. The
+partition was built again by make at commit ``7d10d7e``, whose partition
+flow is that of ``0524556``, on four threads (bank-route-4), and gave the
+same final report: 56,354 cells, 55.28% utilization, setup +37.3 ps at SS
+and hold +9.7 ps at FF, extracted. Global route took 2,755 s and detailed
+routing 7,202 s (0 markers). Its whole sign-off run (``build/signoff/
+pge_bank``, ``--record``) gave SIGNOFF PASS again, 27 checks passed, with
+the same 15 figures in runs/signoff.csv, which therefore did not change:
+setup +37.3 ps, hold +13.6 ps, power 44.9 mW. The drc check ran on 55 of
+the die's 272 windows, as it draws them, and 26,686 markers in 14 rules
+that stock blocks break too were not judged, as the tool states. The routed
+floorplan check (12 of 12), the SLVT share (0.28%) and the scan flush of
+the final netlist passed on the same database.

@@ -32,6 +32,7 @@ flat-1        both      freeze     flat, extracted   -138.0   -11045   -29.5    
 eco-try-2     pge_top   freeze     ECO, kept guides                                     2                top_signoff.rst
 flat-2        both      freeze     flat, func SS     -221.0   -1124                                     partition_views.rst
 top-route-3   pge_top   freeze     GDS, extracted    -0.5     -0.5     +10.9     0     0                top_signoff.rst
+bank-route-4  pge_bank  freeze     GDS, sign-off     +37.3    0        +13.6     0     0     7,206      bank_signoff.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ====  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst

@@ -230,3 +230,35 @@ round on the routed database; give the partitions' clock pins a stronger
 last stage in the clock tree stage itself; shorten the register tree, whose
 derates cost every port path about 80 ps; and place the scan pins of the
 outer partitions' chains nearer to them.
+
+7 Rebuild on a new machine
+==========================
+
+The whole sign-off run of top-route-3 was under way when its machine was
+replaced, and that run ended with it. Its results were not kept, so none of
+its checks is counted here, and top-route-3 has no sign-off run. Every build
+product went with the machine too.
+
+Both levels were built again from commit ``7d10d7e`` with make. The partition
+(bank-route-4, ``make bank-views bank-final``, four threads) gave the same
+final report as bank-route-3: 56,354 cells, 7,206.3 um2 of cell area,
+55.28% utilization, setup +37.3 ps at SS, hold +35.5 ps at SS and +9.7 ps at
+FF, extracted. Its stages took 3.1 hours: global route 2,755 s, of which most
+is hold repair, and detailed routing 7,202 s, against 1,875 s for the same
+routing in bank-route-3.
+
+Reading the final stage again found a fault in its SLVT swaps: a timing
+path's pins run from the endpoint back through the launch clock's tree to
+the clock port, and the loop took every buffer among them, clock buffers
+included. A swapped clock buffer moves the arrival of every register below
+it, while the swap was judged by one endpoint's hold. The figures that
+top-route-3's final stage reported were read after all its swaps, so they
+stand as measured, but how many of its 119 SLVT cells sit in the clock tree
+was not counted. The swaps now stop at the launching register's clock pin,
+never touch a cell that drives a clock net, keep the design's worst hold at
+both corners where it stood or above 10 ps, try the path's other LVT
+combinational cells after its buffers, and count each cell once
+(flow/scripts/slvt_swap.tcl). ``make slvt-swap-test`` runs them on the routed
+partition with 60 ps more setup uncertainty: setup went from -22.7 ps to
++0.3 ps with 18 swaps and the test passed; the old walk, given to the same
+test, swapped 16 clock buffers and failed it.
