@@ -82,7 +82,7 @@ include scripts/checks.mk
 # fails the target.
 SIGNOFF_STEPS := bank-views top-gds top-bumps signoff-bank signoff-top flat-timing \
                  bank-routed-check top-outline-check scan-flush-final vt-share-final \
-                 four-state latency slvt-swap-test
+                 four-state latency slvt-swap-test hold-trim-test
 
 signoff-bank: bank-views bank-final
 	signoff run signoff/pge_bank.toml --out $(BUILD)/signoff/pge_bank -j $(SIGNOFF_CORES)

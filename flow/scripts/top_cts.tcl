@@ -480,15 +480,26 @@ foreach clock_pin [sta::all_registers -clock_pins] {
   dict set leaves $net [list [furthest [register_offset $clock_pin]] [clock_source $net]]
 }
 
-set reach [ord::microns_to_dbu 80.0]
-set moved 0
+# Every port register's offset is read before any register moves or gets a
+# buffer: a move changes the clock network, and reading an offset after it
+# costs a timing update of the whole design, which made one update per
+# register take more than an hour. A move or a buffer on one register's
+# clock pin leaves the others' arrivals within a fraction of a picosecond.
+set port_offsets {}
 foreach clock_pin [sta::all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $clock_pin]
   set inst  [$iterm getInst]
   if {![dict exists $port_registers [$inst getName]] || [$inst getGroup] ne "NULL"} {
     continue
   }
-  set offsets [register_offset $clock_pin]
+  dict set port_offsets $clock_pin [register_offset $clock_pin]
+}
+
+set reach [ord::microns_to_dbu 80.0]
+set moved 0
+dict for {clock_pin offsets} $port_offsets {
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  set inst  [$iterm getInst]
   if {[tcl::mathfunc::max {*}$offsets] <= $window} {
     continue
   }
@@ -521,27 +532,36 @@ if {$moved} {
   estimate_parasitics -placement
 }
 
-set delayed 0
-foreach clock_pin [sta::all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $clock_pin]
-  set inst  [$iterm getInst]
-  if {![dict exists $port_registers [$inst getName]] || [$inst getGroup] ne "NULL"} {
-    continue
+# Early registers get their delay buffers in rounds of one buffer each, with
+# one timing update a round, at most six rounds. Registers that moved are
+# read again first.
+set early {}
+dict for {clock_pin offsets} $port_offsets {
+  if {$moved} {
+    set offsets [register_offset $clock_pin]
   }
-  set offsets [register_offset $clock_pin]
-  set added 0
-  while {[tcl::mathfunc::min {*}$offsets] < -$window && $added < 6} {
-    lassign [$inst getLocation] x y
+  if {[tcl::mathfunc::min {*}$offsets] < -$window} {
+    lappend early $clock_pin
+  }
+}
+set delayed 0
+set rounds 0
+while {[llength $early] && $rounds < 6} {
+  foreach clock_pin $early {
+    lassign [[[sta::sta_to_db_pin $clock_pin] getInst] getLocation] x y
     insert_buffer -buffer_cell $delay_cell -load_pins $clock_pin \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name port_clk_delay -net_name port_clk_delay_net
-    estimate_parasitics -placement
-    set offsets [register_offset $clock_pin]
-    incr added
     incr delayed
   }
+  estimate_parasitics -placement
+  incr rounds
+  puts "Port register delay round $rounds: [llength $early] buffers"
+  set early [lmap clock_pin $early {
+    expr {[tcl::mathfunc::min {*}[register_offset $clock_pin]] < -$window ? $clock_pin : [continue]}
+  }]
 }
-puts "Port registers: [dict size $port_registers], $moved moved, $delayed delay buffers"
+puts "Port registers: [dict size $port_registers], $moved moved, $delayed delay buffers in $rounds rounds"
 
 # ------------------------------------------------------------------------------
 # Timing repair

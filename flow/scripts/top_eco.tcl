@@ -204,10 +204,21 @@ dict for {gate registers} $gated {
   }
 }
 
+# Hold repair leaves port paths with more hold buffers than hold at FF
+# needs (top-route-3: ten on a query_data path at +41.6 ps of hold at FF),
+# and the setup repair below does not take them out. On the paths that miss
+# setup at SS they are taken out one at a time while hold keeps 15 ps at
+# both corners (hold_trim.tcl).
+source [file dirname [info script]]/hold_trim.tcl
+lassign [trim_hold_buffers $top_corners 20 15.0] trimmed trim_rounds trim_refused
+puts [format "Hold buffers trimmed: %d in %d rounds, %d put back; setup %.1f ps at SS, hold %.1f ps at FF" \
+  $trimmed $trim_rounds $trim_refused [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
+
 # A routed database that is clean at both corners, with no register to move,
 # is taken as it is, since routing every net again costs 40 minutes and
 # some of the margin that it was routed with.
-set clean [expr {$electrical == 0 && $moved == 0 && $gate_buffers == 0 && $partition_drivers == 0}]
+set clean [expr {$electrical == 0 && $moved == 0 && $gate_buffers == 0 && $partition_drivers == 0
+                 && $trimmed == 0}]
 foreach corner $top_corners {
   if {[worst_slack -corner $corner -max] < 0 || [worst_slack -corner $corner -min] < 2} {
     set clean 0
@@ -224,7 +235,61 @@ if {$clean} {
 # repaired to 15 ps and setup to 5 ps to cover that.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5
+
+# Hold from the partitions into the top's registers read up to 11 ps lower
+# in flat timing, with the partitions' netlists and wires, than through
+# their timing views, which leave out the clock pin's load and the slew at
+# the partition's first clock buffer (Run Record: Flat Timing, third run).
+# The registers that capture from a partition are repaired with 10 ps more
+# hold uncertainty; their setup uncertainty is set again as it stands, since
+# a pin's uncertainty replaces the clock's.
+set stream [open $sdc_func]
+set sdc_text [read $stream]
+close $stream
+if {![regexp {set_clock_uncertainty -setup (\S+) \[get_clocks clk\]} $sdc_text -> setup_uncertainty]
+    || ![regexp {set_clock_uncertainty -hold (\S+) \[get_clocks clk\]} $sdc_text -> hold_uncertainty]} {
+  error "ECO: clock uncertainty not found in $sdc_func"
+}
+set partition_outputs {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == pge_bank" *]] {
+  if {[get_property $pin direction] eq "output"} {
+    lappend partition_outputs $pin
+  }
+}
+set crossing_registers {}
+foreach end [get_fanout -from $partition_outputs -endpoints_only -flat] {
+  if {[$end is_top_level_port]} {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $end] getInst]
+  if {![[$inst getMaster] isBlock]} {
+    dict set crossing_registers [$inst getName] 1
+  }
+}
+set crossing_clock_pins {}
+foreach clock_pin [sta::all_registers -clock_pins] {
+  if {[dict exists $crossing_registers [[[sta::sta_to_db_pin $clock_pin] getInst] getName]]} {
+    lappend crossing_clock_pins $clock_pin
+  }
+}
+if {![llength $crossing_clock_pins]} {
+  error "ECO: no register captures from a partition"
+}
+proc crossing_hold {} {
+  global top_corners crossing_clock_pins
+  set data_pins [get_pins -of_objects [get_cells -of_objects $crossing_clock_pins] -filter "direction == input"]
+  return [lmap corner $top_corners {
+    format %.1f [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -corner $corner \
+      -to $data_pins -group_path_count 1] 0] slack]]
+  }]
+}
+puts "Crossing registers: [llength $crossing_clock_pins], hold [crossing_hold] ps"
+set_clock_uncertainty -setup $setup_uncertainty $crossing_clock_pins
+set_clock_uncertainty -hold [expr {$hold_uncertainty + 10}] $crossing_clock_pins
+puts "Crossing registers with 10 ps more hold uncertainty: hold [crossing_hold] ps"
 repair_timing -hold -hold_margin 15 -setup_margin 0
+set_clock_uncertainty -hold $hold_uncertainty $crossing_clock_pins
+puts "Crossing registers repaired: hold [crossing_hold] ps"
 join_query_region
 detailed_placement
 check_placement -verbose
