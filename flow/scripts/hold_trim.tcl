@@ -106,7 +106,9 @@ proc trim_one_buffer {name endpoint corners margin floors} {
 }
 
 # Returns {removed rounds refused}. The first corner is the setup corner.
-proc trim_hold_buffers {corners max_rounds hold_margin} {
+# Each trial costs a few timing updates, so at most max_trials buffers are
+# tried, in the order of the failing paths.
+proc trim_hold_buffers {corners max_rounds hold_margin {max_trials 400}} {
   set setup_corner [lindex $corners 0]
   foreach corner $corners {
     set floor($corner) [expr {min([worst_slack -corner $corner -min], $hold_margin)}]
@@ -133,7 +135,7 @@ proc trim_hold_buffers {corners max_rounds hold_margin} {
       set endpoint [sta::find_pin $endpoint]
       foreach name $names {
         # A buffer put back once is not tried again
-        if {[dict exists $tried $name]} {
+        if {[dict exists $tried $name] || [dict size $tried] >= $max_trials} {
           continue
         }
         dict set tried $name 1
@@ -145,7 +147,7 @@ proc trim_hold_buffers {corners max_rounds hold_margin} {
         incr refused
       }
     }
-    if {!$changed} {
+    if {!$changed || [dict size $tried] >= $max_trials} {
       break
     }
   }

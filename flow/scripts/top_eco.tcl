@@ -210,7 +210,7 @@ dict for {gate registers} $gated {
 # setup at SS they are taken out one at a time while hold keeps 15 ps at
 # both corners (hold_trim.tcl).
 source [file dirname [info script]]/hold_trim.tcl
-lassign [trim_hold_buffers $top_corners 20 15.0] trimmed trim_rounds trim_refused
+lassign [trim_hold_buffers $top_corners 20 15.0 400] trimmed trim_rounds trim_refused
 puts [format "Hold buffers trimmed: %d in %d rounds, %d put back; setup %.1f ps at SS, hold %.1f ps at FF" \
   $trimmed $trim_rounds $trim_refused [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
 
