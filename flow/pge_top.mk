@@ -183,7 +183,7 @@ $(TOP_DIR)/detail_route.sum: $(TOP_DIR)/9_global_route.odb FORCE
 # the ECO round and the second routing of every net that it brings.
 TOP_ECO ?= 1
 $(TOP_DIR)/eco.sum: $(TOP_DIR)/10_detail_route.odb FORCE
-	@sha256sum $< $(TOP_COMMON) $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/hold_trim.tcl | cut -d' ' -f1 > $@.new
+	@sha256sum $< $(TOP_COMMON) $(TOP_SCRIPTS)/top_eco.tcl | cut -d' ' -f1 > $@.new
 	@echo "TOP_ECO=$(TOP_ECO)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

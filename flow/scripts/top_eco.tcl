@@ -100,11 +100,18 @@ proc furthest {offsets} {
   return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
 }
 
+# Only the tree's own leaf nets take registers. A net that the clock tree
+# stage made for one register's delay buffer took 84 ingest skid registers
+# in top-route-5's first ECO run, all on one BUFx2. A leaf takes at most
+# four moved registers.
 set leaves {}
 foreach clock_pin [sta::all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $clock_pin]
   set net [$iterm getNet]
   if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getInst] getGroup] ne "NULL"} {
+    continue
+  }
+  if {$net ne "NULL" && [string match *clk_delay* [$net getName]]} {
     continue
   }
   if {$net ne "NULL" && ![dict exists $leaves $net]} {
@@ -115,6 +122,7 @@ foreach clock_pin [sta::all_registers -clock_pins] {
 set port_registers [port_registers]
 set reach [ord::microns_to_dbu 80.0]
 set moved 0
+set taken {}
 foreach clock_pin [sta::all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $clock_pin]
   set inst  [$iterm getInst]
@@ -131,7 +139,7 @@ foreach clock_pin [sta::all_registers -clock_pins] {
   set best_offset [expr {$now - 5.0}]
   dict for {net entry} $leaves {
     lassign $entry offset net_source
-    if {$net_source ne $source} {
+    if {$net_source ne $source || ([dict exists $taken $net] && [dict get $taken $net] >= 4)} {
       continue
     }
     set driver NULL
@@ -152,6 +160,7 @@ foreach clock_pin [sta::all_registers -clock_pins] {
   if {$best ne "NULL"} {
     $iterm disconnect
     $iterm connect $best
+    dict incr taken $best
     incr moved
     puts [format "Port register %s: %.1f ps off the mean, moved to %s at %.1f ps" \
       [$inst getName] $now [$best getName] $best_offset]
@@ -212,21 +221,14 @@ dict for {gate registers} $gated {
   }
 }
 
-# Hold repair leaves port paths with more hold buffers than hold at FF
-# needs (top-route-3: ten on a query_data path at +41.6 ps of hold at FF),
-# and the setup repair below does not take them out. On the paths that miss
-# setup at SS they are taken out one at a time while hold keeps 15 ps at
-# both corners (hold_trim.tcl).
-source [file dirname [info script]]/hold_trim.tcl
-lassign [trim_hold_buffers $top_corners 20 15.0 400] trimmed trim_rounds trim_refused
-puts [format "Hold buffers trimmed: %d in %d rounds, %d put back; setup %.1f ps at SS, hold %.1f ps at FF" \
-  $trimmed $trim_rounds $trim_refused [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
+# The hold buffer trim of hold_trim.tcl is not called here: in top-route-5
+# its seventh removal, made while global routing was incremental, stopped
+# the stage with GRT-0703 (no routing segment reaches a pin).
 
 # A routed database that is clean at both corners, with no register to move,
 # is taken as it is, since routing every net again costs 40 minutes and
 # some of the margin that it was routed with.
-set clean [expr {$electrical == 0 && $moved == 0 && $gate_buffers == 0 && $partition_drivers == 0
-                 && $trimmed == 0}]
+set clean [expr {$electrical == 0 && $moved == 0 && $gate_buffers == 0 && $partition_drivers == 0}]
 foreach corner $top_corners {
   if {[worst_slack -corner $corner -max] < 0 || [worst_slack -corner $corner -min] < 2} {
     set clean 0
