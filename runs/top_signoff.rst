@@ -262,3 +262,69 @@ combinational cells after its buffers, and count each cell once
 partition with 60 ps more setup uncertainty: setup went from -22.7 ps to
 +0.3 ps with 18 swaps and the test passed; the old walk, given to the same
 test, swapped 16 clock buffers and failed it.
+
+8 Fourth pass
+=============
+
+The top was placed again on the new machine by make on twelve threads
+(top-route-4). Its clock tree stage did not finish: it was ended once by the
+machine's stop and once by hand after 52 minutes, both times in the loop
+that gives early port registers delay buffers on their clock pins. A stack
+trace of the process showed it in the timer's arrival search: the loop read
+every register's offset after each buffer, and each read cost a timing
+update of the whole design. The offsets are now read once before any move,
+and the early registers get their buffers in rounds, one buffer each and one
+timing update a round (flow/scripts/top_cts.tcl, commit
+``7adfcdf``). A buffer on one register's clock pin leaves the other
+registers' arrivals as they were. On the same placement, 262 registers took
+654 buffers in three rounds, and the stage took 2,067 s.
+
+The fourth pass (top-route-5) continued from top-route-4's placement, by
+make on twelve threads. The clock tree, global route and detailed route
+stages ran at commit ``7adfcdf`` and the ECO stage at ``e887752``; no stage
+script before the ECO changed between the two, so ``make top-gds
+top-bumps TOP_THREADS=12`` at ``e887752`` rebuilds the same run.
+
+=====================  ==========  ========  ========  ================================
+Stage                  Setup SS    Hold SS   Hold FF   Note
+=====================  ==========  ========  ========  ================================
+Clock tree             +20.6 ps    -36.4 ps  -15.3 ps  estimates, 8,830 hold buffers
+Global route           -88.2 ps    +5.2 ps   +2.7 ps   after repair, 2,795 hold buffers
+Routed, extracted      -30.4 ps    -2.3 ps   -13.2 ps  before the ECO, 0 markers
+ECO, repaired          ECO_SETUP   ECO_HSS   ECO_HFF   before its routing
+Final, extracted       FIN_SETUP   FIN_HSS   FIN_HFF   after FIN_SWAPS SLVT swaps
+=====================  ==========  ========  ========  ================================
+
+Global route had no overflow. Before its repair it read -819.2 ps of setup
+at SS; repair inserted 566 buffers against 917 slew and 6 load misses, and
+setup repair left -62.9 ps. Hold repair then took most of the stage's
+5,748 s. The worst path after it, -88.2 ps from ``scan_in[5]``, ends at the
+pin ``scan_in[1]`` of ``u_bank_1`` with 855 ps of slew and 284 ps on its
+last wire, and the partition's view asks 178.5 ps of setup at that slew.
+The partitions' views carry no slew limit on their pins and the SDC sets
+none, so no stage had buffered such nets. A session on the global route
+database with placement estimates found 813 partition input pins over the
+library's 320 ps limit once ``set_max_transition 320`` was set on the
+design, and none without it. The ECO stage now sets that limit before its
+repair (commit ``40df546``). Detailed routing left no marker after 2,637 s.
+
+The ECO stage's first run on this database stopped twice over. Its port
+register move, which takes the leaf net nearest the registers' mean, put
+84 ingest skid registers on the net of one register's delay buffer, a
+BUFx2 made by the clock tree stage, since that net's one register sat near
+the mean. Then the new hold buffer trim (flow/scripts/hold_trim.tcl, run
+before the setup repair) stopped the stage with GRT-0703, "no segment was
+found in the routing that connects to the pin position", at its seventh
+removal, made while global routing was in its incremental mode. The move
+now takes only the tree's own leaf nets, at most four registers to a leaf,
+and the trim is not called by the stage (commit ``e887752``). The trim's
+test on the partition (``make hold-trim-test``) passes, since it runs with
+no global routing open; the crash on the top is not understood.
+
+The ECO's second run moved ``lane_row_credit[3]`` (47.8 ps off the mean) to
+a leaf at 33.9 ps, gave the group skid buffer's clock gate 8 delay buffers
+(its port inputs at -26.7 ps, the outputs at +64.6 ps) and the ingest skid
+buffer's gate 5, and repaired 874 slew misses with 1,546 buffers. Registers
+that capture from a partition (4,304) were then repaired for hold with 10 ps
+more uncertainty than the SDC's, since flat timing of the third pass read
+up to 11 ps less hold on those paths than the views did.

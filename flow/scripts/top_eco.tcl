@@ -119,6 +119,26 @@ foreach clock_pin [sta::all_registers -clock_pins] {
   }
 }
 
+# The SDC counts the port delays from the register that it found nearest
+# the mean arrival when it was read. A move or a delay buffer that shifts
+# that register's clock shifts every port budget with it: in top-route-5's
+# first ECO runs the reference was u_group_skid/out_data[102], behind the
+# group skid buffer's clock gate, so the gate's eight delay buffers moved
+# every port input 180 ps later and the repair worked on those figures. The
+# reference register is not moved, and its clock gate gets no buffers.
+set reference_insts {}
+foreach key [array names ::clock_arrival::chosen clk,*] {
+  dict set reference_insts [[[sta::sta_to_db_pin $::clock_arrival::chosen($key)] getInst] getName] 1
+}
+if {![dict size $reference_insts]} {
+  error "ECO: the SDC's port reference register is not known"
+}
+set reference_sources {}
+foreach name [dict keys $reference_insts] {
+  dict set reference_sources [clock_source [[[$block findInst $name] findITerm CLK] getNet]] 1
+}
+puts "Port reference: [dict keys $reference_insts], clock source [dict keys $reference_sources]"
+
 set port_registers [port_registers]
 set reach [ord::microns_to_dbu 80.0]
 set moved 0
@@ -126,7 +146,8 @@ set taken {}
 foreach clock_pin [sta::all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $clock_pin]
   set inst  [$iterm getInst]
-  if {![dict exists $port_registers [$inst getName]] || [$inst getGroup] ne "NULL"} {
+  if {![dict exists $port_registers [$inst getName]] || [$inst getGroup] ne "NULL"
+      || [dict exists $reference_insts [$inst getName]]} {
     continue
   }
   set now [furthest [mean_offsets $clock_pin]]
@@ -197,6 +218,10 @@ foreach name [dict keys $port_registers] {
 
 set gate_buffers 0
 dict for {gate registers} $gated {
+  if {[dict exists $reference_sources $gate]} {
+    puts "Clock gate $gate: drives the port reference register, no delay buffers"
+    continue
+  }
   set data_pins  [lmap name $registers {sta::find_pin $name/D}]
   set clock_pins [lmap name $registers {sta::find_pin $name/CLK}]
   set added 0
