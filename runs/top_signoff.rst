@@ -281,9 +281,10 @@ registers' arrivals as they were. On the same placement, 262 registers took
 
 The fourth pass (top-route-5) continued from top-route-4's placement, by
 make on twelve threads. The clock tree, global route and detailed route
-stages ran at commit ``7adfcdf`` and the ECO stage at ``e887752``; no stage
-script before the ECO changed between the two, so ``make top-gds
-top-bumps TOP_THREADS=12`` at ``e887752`` rebuilds the same run.
+stages ran at commit ``7adfcdf`` and the ECO and later stages at
+``3ff11d1``; no script of the stages before the ECO changed between the
+two, so ``make top-gds top-bumps TOP_THREADS=12`` at ``3ff11d1`` rebuilds
+the same run.
 
 =====================  ==========  ========  ========  ================================
 Stage                  Setup SS    Hold SS   Hold FF   Note
@@ -291,8 +292,7 @@ Stage                  Setup SS    Hold SS   Hold FF   Note
 Clock tree             +20.6 ps    -36.4 ps  -15.3 ps  estimates, 8,830 hold buffers
 Global route           -88.2 ps    +5.2 ps   +2.7 ps   after repair, 2,795 hold buffers
 Routed, extracted      -30.4 ps    -2.3 ps   -13.2 ps  before the ECO, 0 markers
-ECO, repaired          ECO_SETUP   ECO_HSS   ECO_HFF   before its routing
-Final, extracted       FIN_SETUP   FIN_HSS   FIN_HFF   after FIN_SWAPS SLVT swaps
+ECO, repaired          -28.8 ps    +19.4 ps  +15.0 ps  7,753 hold buffers, not routed
 =====================  ==========  ========  ========  ================================
 
 Global route had no overflow. Before its repair it read -819.2 ps of setup
@@ -308,23 +308,63 @@ library's 320 ps limit once ``set_max_transition 320`` was set on the
 design, and none without it. The ECO stage now sets that limit before its
 repair (commit ``40df546``). Detailed routing left no marker after 2,637 s.
 
-The ECO stage's first run on this database stopped twice over. Its port
-register move, which takes the leaf net nearest the registers' mean, put
-84 ingest skid registers on the net of one register's delay buffer, a
-BUFx2 made by the clock tree stage, since that net's one register sat near
-the mean. Then the new hold buffer trim (flow/scripts/hold_trim.tcl, run
-before the setup repair) stopped the stage with GRT-0703, "no segment was
-found in the routing that connects to the pin position", at its seventh
-removal, made while global routing was in its incremental mode. The move
-now takes only the tree's own leaf nets, at most four registers to a leaf,
-and the trim is not called by the stage (commit ``e887752``). The trim's
-test on the partition (``make hold-trim-test``) passes, since it runs with
-no global routing open; the crash on the top is not understood.
+The ECO stage took three runs on this routed database. The first moved 84
+ingest skid registers onto the net of one register's delay buffer, a BUFx2
+made by the clock tree stage, since that net's one register sat near the
+mean; it then stopped in the new hold buffer trim (flow/scripts/hold_trim.tcl,
+run before the setup repair) with GRT-0703, "no segment was found in the
+routing that connects to the pin position", at the trim's seventh removal,
+made while global routing was in its incremental mode. The move now takes
+only the tree's own leaf nets, at most four registers to a leaf, and the
+trim is no longer called by the stage (commit ``e887752``). The trim's test
+on the partition (``make hold-trim-test``) passes, since it runs with no
+global routing open; the crash on the top was not examined further.
 
-The ECO's second run moved ``lane_row_credit[3]`` (47.8 ps off the mean) to
-a leaf at 33.9 ps, gave the group skid buffer's clock gate 8 delay buffers
-(its port inputs at -26.7 ps, the outputs at +64.6 ps) and the ingest skid
-buffer's gate 5, and repaired 874 slew misses with 1,546 buffers. Registers
-that capture from a partition (4,304) were then repaired for hold with 10 ps
-more uncertainty than the SDC's, since flat timing of the third pass read
-up to 11 ps less hold on those paths than the views did.
+The second run repaired setup to -180.9 ps at SS, against -30.4 ps routed,
+and was ended by hand in its detailed routing. A session that ran the
+stage's script up to its setup repair on the same database showed the
+cause: the port delays count from the register that the SDC finds nearest
+the mean arrival when it is read, here ``u_group_skid/out_data[102]``,
+which sits behind the group skid buffer's clock gate. The stage then gave
+that gate eight delay buffers to help the ``group_ready`` inputs, which
+moved the reference 180 ps later with the registers, so every port input
+lost 180 ps, the inputs' slack never rose, and hold repair worked on
+output paths against a late reference (11,709 hold buffers). The reference
+register is now left in place and its gate gets no buffers (commit
+``3ff11d1``).
+
+The third run moved ``lane_row_credit[3]`` (47.8 ps off the mean) to a leaf
+at 33.9 ps, gave no gate a delay buffer, and repaired 874 slew misses with
+1,546 buffers. Its setup repair went from -46.2 to -28.8 ps at SS, at
+``u_bank_4/scan_in[0]``; the 27 ps between -46.2 and the routed -30.4 ps
+come from the larger driver at the partitions' clock pins, which brings
+their registers earlier. Registers that capture from a partition (4,304)
+were then repaired for hold with 10 ps more uncertainty than the SDC's,
+since flat timing of the third pass read up to 11 ps less hold on those
+paths than the views did.
+
+The ECO's second detailed route, of 30,576 nets on the kept guides, was
+still running when this record was written (484 markers after its fourth
+pass). The final stage, the GDS and the own checks of top-route-5 follow
+it, and top-route-5 has no sign-off run.
+
+9 Next steps
+============
+
+- Set ``set_max_transition 320`` on the design in the top's SDC, so that the
+  clock tree and global route stages buffer the long nets into partition
+  pins and sign-off's electrical check sees those pins; the ECO stage
+  alone sets it now. This changes every stage's input and needs a rebuild
+  from synthesis.
+- The port reference register of this placement is a group skid register
+  behind its clock gate, so the ``group_ready`` inputs cannot be helped by
+  delaying that gate. A shorter register tree, whose derates cost every
+  port path about 80 ps, is the lasting fix (section 6).
+- Hold repair took 8,830 buffers at the clock tree stage, 2,795 at global
+  route and 7,753 in the ECO; the ECO's share comes mostly from its larger
+  partition clock drivers, its 15 ps margin and the crossing registers'
+  10 ps. The hold trim (hold_trim.tcl) should run again in the ECO once
+  its crash under incremental global routing is understood.
+- Place the scan pins of the outer partitions' chains nearer to them; the
+  worst paths at global route and in the ECO were scan inputs into
+  ``u_bank_1`` and ``u_bank_4``.

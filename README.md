@@ -31,7 +31,9 @@ partition's figures come from its whole sign-off run at commit `0524556`
 report. The top's whole sign-off figures come from top-route-2, built by make
 at `66fdd65` with `TOP_ECO=0` and signed off at `4b05eb2`; the later
 top-route-3, built at `074a0b0`, has figures from its own final stage and
-checks only, since its sign-off run ended with its machine.
+checks only, since its sign-off run ended with its machine. The fourth pass,
+top-route-5 (commit `3ff11d1`), had not reached its final stage when this
+table was written, so none of its figures stands here.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -89,13 +91,22 @@ hold -5.5 ps from `u_bank_3` into `u_crossbar/rsp_data` at SS. Its sign-off
 run ended when the machine was replaced, with its build, and was not
 repeated.
 
-On the new machine both levels were built again by make. The partition
-reproduced bank-route-3 exactly. The top (top-route-4, on twelve threads)
-was still in its clock tree stage's repair when this status was written,
-so it has no figure yet; its placement differs from top-route-3's, which
-was reused from an earlier build. A rebuild from a clean machine takes
-about 3 hours for the partition, 3 to 4 for the top and close to 2 for the
-top's sign-off run, which is more than one working session.
+On the new machine the top was placed again (top-route-4), and its clock
+tree stage twice stayed over an hour in a loop that timed the whole design
+once per port register; the loop now works in rounds. The fourth pass
+(top-route-5, runs/top_signoff.rst section 8) continued from that
+placement: its detailed routing left no marker, and its routed, extracted
+database read setup -30.4 ps and hold -2.3 ps at SS and -13.2 ps at FF
+before the ECO. Its ECO stage needed three runs on that database, which
+found three faults in it: port registers moved onto a delay buffer's net,
+a crash of the new hold buffer trim under incremental global routing
+(the trim is kept, with its test, but no longer called), and delay buffers
+on the clock gate of the SDC's port reference register, which moved every
+port budget. The ECO now also applies the library's 320 ps slew limit to
+the partitions' pins, which the views and the SDC leave without one, and
+repairs the registers that capture from a partition with 10 ps more hold
+uncertainty. The ECO's second detailed routing was still running when this status was
+written, so top-route-5 has no final figure and no sign-off run yet.
 
 Reading the final stage again found that its SLVT swaps could take clock
 buffers from the launch clock's part of a path. They now stop at the
@@ -116,7 +127,7 @@ SLVT share, and the early sign-off of both levels. Other targets:
 `make bench`, `make mutants`, `make coverage`, the flow stages
 (`make bank-place`, `bank-final`, `bank-views`, `top-place`, `top-route`,
 `top-gds`, `top-views`; `TOP_ECO=0` takes the routed top to its final stage
-without the ECO round), `make flat-timing`, `make slvt-swap-test`, and
+without the ECO round), `make flat-timing`, `make slvt-swap-test`, `make hold-trim-test`, and
 `make signoff`, which rebuilds every level to GDS
 and runs the sign-off command at both levels and the project's own checks.
 
