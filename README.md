@@ -92,8 +92,9 @@ run ended when the machine was replaced, with its build, and was not
 repeated.
 
 On the new machine the top was placed again (top-route-4), and its clock
-tree stage twice stayed over an hour in a loop that timed the whole design
-once per port register; the loop now works in rounds. The fourth pass
+tree stage was ended twice in a loop that timed the whole design once per
+port register, after more than 95 minutes by the last stop and after 52
+minutes by hand; the loop now works in rounds. The fourth pass
 (top-route-5, runs/top_signoff.rst section 8) continued from that
 placement: its detailed routing left no marker, and its routed, extracted
 database read setup -30.4 ps and hold -2.3 ps at SS and -13.2 ps at FF
@@ -105,8 +106,9 @@ on the clock gate of the SDC's port reference register, which moved every
 port budget. The ECO now also applies the library's 320 ps slew limit to
 the partitions' pins, which the views and the SDC leave without one, and
 repairs the registers that capture from a partition with 10 ps more hold
-uncertainty. The ECO's second detailed routing was still running when this status was
-written, so top-route-5 has no final figure and no sign-off run yet.
+uncertainty. The ECO's second detailed routing was still running when
+this status was written, so top-route-5 has no final figure and no
+sign-off run yet.
 
 Reading the final stage again found that its SLVT swaps could take clock
 buffers from the launch clock's part of a path. They now stop at the
