@@ -34,7 +34,7 @@ flat-2        both      freeze     flat, func SS     -221.0   -1124             
 top-route-3   pge_top   freeze     GDS, extracted    -0.5     -0.5     +10.9     0     0                top_signoff.rst
 bank-route-4  pge_bank  freeze     GDS, sign-off     +37.3    0        +13.6     0     0     7,206      bank_signoff.rst
 top-route-4   pge_top   freeze     CTS, ended                                                           top_signoff.rst
-top-route-5   pge_top   freeze     ECO, repaired     -28.8             +15.0     0     0                top_signoff.rst
+top-route-5   pge_top   freeze     Final, extracted  -14.1    -16.0    +2.8      0     0                top_signoff.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ====  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst

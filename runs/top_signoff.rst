@@ -293,6 +293,7 @@ Clock tree             +20.6 ps    -36.4 ps  -15.3 ps  estimates, 8,830 hold buf
 Global route           -88.2 ps    +5.2 ps   +2.7 ps   after repair, 2,795 hold buffers
 Routed, extracted      -30.4 ps    -2.3 ps   -13.2 ps  before the ECO, 0 markers
 ECO, repaired          -28.8 ps    +19.4 ps  +15.0 ps  7,753 hold buffers, not routed
+Final, extracted       -14.1 ps    +3.3 ps   +2.8 ps   after 53 SLVT swaps
 =====================  ==========  ========  ========  ================================
 
 Global route had no overflow. Before its repair it read -819.2 ps of setup
@@ -343,10 +344,15 @@ were then repaired for hold with 10 ps more uncertainty than the SDC's,
 since flat timing of the third pass read up to 11 ps less hold on those
 paths than the views did.
 
-The ECO's second detailed route, of 30,576 nets on the kept guides, was
-still running when this record was written (484 markers after its fourth
-pass). The final stage, the GDS and the own checks of top-route-5 follow
-it, and top-route-5 has no sign-off run.
+The ECO's second detailed route, of 30,576 nets on the kept guides, left
+no marker; the stage took 4,653 s. The final stage read -70.9 ps of setup
+at SS before its SLVT swaps and -14.1 ps after 53 of them in 11 rounds, none
+refused for hold, with -16.0 ps of total negative slack: ``scan_in[16]``
+(-14.1 ps) and ``scan_in[5]`` (-2.0 ps), the scan inputs into ``u_bank_4``
+and ``u_bank_1``. Hold reads +3.3 ps at SS and +2.8 ps at FF, within
+``u_crossbar`` at FF. The SLVT share is 0.10%, 53 of 54,526 cells
+(scripts/vt_share.py). The GDS, the other own checks, flat timing and the
+sign-off run of top-route-5 were not run before this record was written.
 
 9 Next steps
 ============

@@ -32,8 +32,9 @@ report. The top's whole sign-off figures come from top-route-2, built by make
 at `66fdd65` with `TOP_ECO=0` and signed off at `4b05eb2`; the later
 top-route-3, built at `074a0b0`, has figures from its own final stage and
 checks only, since its sign-off run ended with its machine. The fourth pass,
-top-route-5 (commit `3ff11d1`), had not reached its final stage when this
-table was written, so none of its figures stands here.
+top-route-5 (commit `3ff11d1`), reached its final stage at the end of this
+session; its final-stage figures stand in the rows that name it, and it has
+no sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,8 +42,8 @@ table was written, so none of its figures stands here.
 | Top sign-off | SIGNOFF PASS | not signed off: slack, clocks, electrical, routing and record open, DRC not run (top-route-2); top-route-3 has no sign-off run | top-route-2 |
 | Setup, partition, SS | no violation at 1.0 GHz | +37.3 ps, extracted | bank-route-3 |
 | Hold, partition, SS / TT / FF | no violation | +35.5 / +25.0 / +13.6 ps | bank-route-3 |
-| Setup, top, SS | no violation at 1.0 GHz | -0.5 ps from `scan_in[32]` into `u_decoder`, the final stage's extraction (-48.1 ps at sign-off of top-route-2) | top-route-3 |
-| Hold, top, FF | no violation | +10.9 ps, final stage's extraction (+5.8 ps at SS) | top-route-3 |
+| Setup, top, SS | no violation at 1.0 GHz | -14.1 ps from `scan_in[16]`, total -16.0 ps, the final stage's extraction (top-route-3: -0.5 ps; -48.1 ps at sign-off of top-route-2) | top-route-5 |
+| Hold, top, FF | no violation | +2.8 ps, final stage's extraction (+3.3 ps at SS) | top-route-5 |
 | Flat setup and hold, SS and FF | no violation | func: setup -15.0 ps and hold -5.5 ps at SS, hold -1.7 ps at FF; shift: hold -5.5 ps at SS, -1.7 ps at FF | flat-3 (runs/flat_timing.rst) |
 | Lane throughput | at most 1.05 x 240/MACs cycles per neighbour | 30.995 at 8 MACs (ratio 1.033) | signoff bench, workload |
 | MACs per lane | 8 to 24, nearest 26,000 partition cells | 8 (42,489 synthesized cells) | bank_outline.rst |
@@ -53,7 +54,7 @@ table was written, so none of its figures stands here.
 | Partition aspect | at most 1.5 | 1.01 (160.1 x 158.2 um) | bank-route-3 |
 | Top outline | about 1.6:1, channels at most 12 um | 670.4 x 416.6 um (1.61:1), 10 um channels | scripts/check_top_outline.py |
 | Scan chains | at most 2,500 flops | 36 top chains of 1,840 to 1,926 flops and 4 per partition of 1,925 and 1,926, all flushed | scripts/scan_flush.sh on top-route-3 and bank-route-3 |
-| SLVT share | at most 35% per level | 0.3% partition, 0.24% top | bank-route-3, top-route-3 |
+| SLVT share | at most 35% per level | 0.3% partition, 0.10% top (53 of 54,526 cells) | bank-route-3, top-route-5 |
 | Static IR drop | 0.5% partition, 2.5% top | 0.313% partition, 2.27% top | bank-route-3, top-route-2 |
 | Clock slew at TT | at most 60 ps | 25.7 ps partition, 94.9 ps at one crossbar register top | bank-route-3, top-route-2 |
 | Coverage | 90% lines and branches | 99.5% lines, 99.4% branches, no exclusion | CI at `0524556` |
@@ -106,9 +107,12 @@ on the clock gate of the SDC's port reference register, which moved every
 port budget. The ECO now also applies the library's 320 ps slew limit to
 the partitions' pins, which the views and the SDC leave without one, and
 repairs the registers that capture from a partition with 10 ps more hold
-uncertainty. The ECO's second detailed routing was still running when
-this status was written, so top-route-5 has no final figure and no
-sign-off run yet.
+uncertainty. The ECO's second detailed routing left no marker (4,653 s
+for the stage), and the final stage read setup -14.1 ps at SS, on scan
+inputs into `u_bank_4` and `u_bank_1`, after 53 SLVT swaps (-70.9 ps
+before them), and hold +3.3 ps at SS and +2.8 ps at FF, with extraction.
+Its GDS, own checks other than the SLVT share, flat timing and sign-off
+run were not run before this status was written.
 
 Reading the final stage again found that its SLVT swaps could take clock
 buffers from the launch clock's part of a path. They now stop at the
