@@ -351,8 +351,9 @@ refused for hold, with -16.0 ps of total negative slack: ``scan_in[16]``
 (-14.1 ps) and ``scan_in[5]`` (-2.0 ps), the scan inputs into ``u_bank_4``
 and ``u_bank_1``. Hold reads +3.3 ps at SS and +2.8 ps at FF, within
 ``u_crossbar`` at FF. The SLVT share is 0.10%, 53 of 54,526 cells
-(scripts/vt_share.py). The GDS, the other own checks, flat timing and the
-sign-off run of top-route-5 were not run before this record was written.
+(scripts/vt_share.py). make then wrote the GDS and the bump list; the
+other own checks, flat timing and the sign-off run of top-route-5 were not
+run.
 
 9 Next steps
 ============

@@ -111,8 +111,8 @@ uncertainty. The ECO's second detailed routing left no marker (4,653 s
 for the stage), and the final stage read setup -14.1 ps at SS, on scan
 inputs into `u_bank_4` and `u_bank_1`, after 53 SLVT swaps (-70.9 ps
 before them), and hold +3.3 ps at SS and +2.8 ps at FF, with extraction.
-Its GDS, own checks other than the SLVT share, flat timing and sign-off
-run were not run before this status was written.
+Its GDS and bump list were written; its own checks other than the SLVT
+share, flat timing and sign-off run were not run.
 
 Reading the final stage again found that its SLVT swaps could take clock
 buffers from the launch clock's part of a path. They now stop at the
