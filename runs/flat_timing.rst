@@ -86,7 +86,47 @@ read at least +5.8 ps. Both differences are of the size that the partition's
 view leaves out (its clock pin's load and the slew at its first clock
 buffer), and neither was examined further in this run.
 
-5 Weak points
+5 Fourth run
+============
+
+flat-4 read the final netlists of top-route-5 (commit ``3ff11d1``) and
+bank-route-4. The reference was ``u_collector/g_lane[3].g_entry[1].stored[80]``
+at SS, the mean of 7,363 top registers. Every loaded driver had parasitics
+in all four sessions.
+
+=====  ======  ==========  ========  ============  ============  ======
+Mode   Corner  Setup       Hold      Crossing, S   Crossing, H   Result
+=====  ======  ==========  ========  ============  ============  ======
+func   SS      -44.6 ps    -21.6 ps  -44.6 ps      -21.6 ps      FAIL
+func   FF      +134.6 ps   -8.2 ps   +146.8 ps     -8.2 ps       FAIL
+shift  SS      +9,037 ps   -21.6 ps  +9,165 ps     -21.6 ps      FAIL
+shift  FF      +6,347 ps   -8.2 ps   +6,347 ps     -8.2 ps       FAIL
+=====  ======  ==========  ========  ============  ============  ======
+
+Four setup paths miss, all scan inputs into partitions: ``scan_in[22]`` and
+``scan_in[20]`` into ``u_bank_5`` (-44.6 and -42.4 ps), ``scan_in[16]`` into
+``u_bank_4`` (-36.2 ps) and ``scan_in[5]`` into ``u_bank_1`` (-29.0 ps). The
+next path has +3.9 ps. The top's chains to these pins double back through
+the channels between partitions (up to 825 um through the buffers for 342
+um of channel and spine), and the last top net of ``scan_in[22]``, on a
+BUFx3 with 37 fF, gives the partition's input buffer ``scan_in_buffer_2`` a
+slew that costs it 188 ps. The partition's view reads that pin 65 ps
+better than the netlist does.
+
+Every hold miss runs from a partition's output register into the crossbar,
+``u_bank_5`` to ``u_crossbar/rsp_data[1]`` first (-21.6 ps at SS, total
+-872.0 ps). The same path through the view, in an sta session on the top's
+netlist and SPEF, reads +3.8 ps. The view's arc from the clock pin to
+``bank_rsp_data[3]`` takes 422.1 ps, where the netlist takes 406.6 ps, and
+the view's clock pin is reached 10.3 ps later, through the 17 fF load that
+the view gives it. The view holds one delay for each arc, with the
+partition's late derate already in it, and the top derates it early again,
+so an output through the view comes about 5% of the partition's own delay
+late. At FF the worst hold reads +2.8 ps at the top's final stage and -8.2
+ps here; that path was not traced. The late ECO stage (Run Record: Top to
+GDS and Sign-off, section 9) repairs both faults.
+
+6 Weak points
 =============
 
 The reference register that the script picks is the top register nearest

@@ -5,7 +5,7 @@
 set top_corners {slow fast}
 source [file dirname [info script]]/top_setup.tcl
 
-read_db $build/11_eco.odb
+read_db $build/12_late_eco.odb
 set ::clock_tree_built 1
 read_top_constraints
 set_propagated_clock [all_clocks]
