@@ -355,8 +355,83 @@ and ``u_bank_1``. Hold reads +3.3 ps at SS and +2.8 ps at FF, within
 other own checks, flat timing and the sign-off run of top-route-5 were not
 run.
 
-9 Next steps
-============
+9 Checks on the fourth pass
+===========================
+
+A sign-off run of top-route-5 with the checks slack, clocks, electrical,
+parasitics, corners, routing and antenna (build/signoff/top_route5_timing,
+four jobs) and flat timing (flat-4, Run Record: Flat Timing of Both Levels)
+followed the final stage. The sign-off run's timing checks gave the
+results below after 36 minutes.
+
+============  ======  ===========================================================
+Check         Result  Figure
+============  ======  ===========================================================
+slack         OPEN    setup -15.2 ps at SS, ``scan_in[16]`` into ``u_bank_4``, 2 of 17,505 endpoints; hold met in both modes at SS, TT and FF
+electrical    OPEN    11 pins over 320 ps at SS, worst 380 ps at ``u_collector/g_lane[5].g_entry[0].stored[3]``; 3 at TT and FF
+parasitics    PASS
+corners       PASS
+============  ======  ===========================================================
+
+Its routing check found 6,301 min-area and 836 corner-spacing markers in
+its first strip alone, and was still splitting that strip into smaller
+ones after two hours. The flow's own detailed routing had left no marker.
+Since commit ``074a0b0`` the final stage has written its DEF after the
+extraction that its SLVT swaps need, and extraction drops the router's
+patches from the wires, which is why the stage wrote its DEF first until
+then. top-route-2, whose final stage had no swaps, left 2 markers in the
+same check. The DEF is now written before any extraction, and the relink
+stage applies the swaps, listed by the final stage, to the DEF that it
+reads back.
+
+Flat timing missed setup on four scan chains into partitions and hold on
+partition outputs into the crossbar (flat-4). Both faults come from the
+top's own chains and from the partition's views and are described in the
+flat timing record.
+
+10 Late ECO
+===========
+
+A stage between the ECO and the final stage (flow/scripts/top_late_eco.tcl)
+repairs what the checks above found, on the ECO's routed database:
+
+- A chain of buffers from an input port into a partition pin with less than
+  80 ps of setup slack at SS, after extraction, is taken out and buffered
+  again every 60 um or less with BUFx12f, up the port's channel and along
+  a track 5 um inside the spine.
+- The partitions' arcs are derated early by 0.905 in place of the SDC's
+  0.95, since the views hold the late delay, and hold is repaired to 8 ps.
+- The library's 320 ps slew limit is set on the design and slew is
+  repaired, for the pins that the sign-off run found over it.
+- Every signal and clock wire is removed and routed again on the kept
+  guides.
+
+The stage's first run routed only the touched nets on top of the old
+wires. The detailed router read many zero-length segments of the old wires
+("Error2: bp.y() >= ep.y()") and stopped with "checkConnectivity break, net
+query_data[12]". The second run (top-route-6) removed every wire as the ECO
+stage does. Its log gives the figures below.
+
+=================================  ==========================================
+Step                               Result
+=================================  ==========================================
+Routed ECO database, extracted     setup -70.9 ps at SS, hold +2.8 ps at FF
+Chains rebuilt                     6, with 50 buffers removed and 34 placed
+Slew repair                        63 buffers on 59 nets
+Hold with the partitions' derate   -16.2 ps at SS, -5.7 ps at FF, 222 endpoints
+Hold repair                        252 buffers, +8.1 ps at SS, +8.0 ps at FF
+=================================  ==========================================
+
+The six chains ran 631 to 825 um through their buffers for 253 to 422 um of
+the planned way. With global-route estimates they read +236 to +377 ps of
+setup at SS and at least +143 ps of hold at FF. ``scan_in[28]`` into
+``u_bank_7`` (+25.2 ps) was left as it was, since its port lies beside the
+channel and the way would cross ``u_bank_6``. After hold repair the stage
+read -33.8 ps of setup at SS with the new chains on wire-load estimates;
+that path was not examined.
+
+11 Next steps
+=============
 
 - Set ``set_max_transition 320`` on the design in the top's SDC, so that the
   clock tree and global route stages buffer the long nets into partition

@@ -35,6 +35,31 @@ foreach net [$block getNets] {
 puts "Nets renamed apart from instances: $renamed"
 
 # ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the wires, and a final stage
+# that wrote its DEF after the extraction for its swaps left 6,301 min-area
+# markers in one strip of top-route-5's sign-off routing check. The DEF is
+# therefore written first, and the relink stage applies the swaps below to
+# it.
+write_def $build/6_final.def
+
+# Partition pins as routed, for the check when the views are read back
+set pins {}
+foreach mterm [[[ord::get_db] findMaster pge_bank] getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend pins [list [$mterm getName] [[$box getTechLayer] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set stream [open $build/6_final.pins w]
+puts $stream $pins
+close $stream
+
+# ------------------------------------------------------------------------------
 # Last setup misses
 # ------------------------------------------------------------------------------
 
@@ -51,35 +76,26 @@ foreach corner $top_corners {
 puts [format "Before swaps: setup %.1f ps at SS, hold %.1f ps at FF" \
   [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
 
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 source [file dirname [info script]]/slvt_swap.tcl
 lassign [swap_setup_misses $top_corners 40 10.0] swapped rounds refused
 puts [format "After %d swaps in %d rounds (%d refused for hold): setup %.1f ps at SS, hold %.1f ps at FF" \
   $swapped $rounds $refused [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
 file delete $build/6_final_swap.spef
 
-# ------------------------------------------------------------------------------
-# Views
-# ------------------------------------------------------------------------------
-
-# Database and DEF are written before extraction, which drops the router's
-# patches.
-write_db      $build/6_final.odb
-write_def     $build/6_final.def
-write_verilog $build/6_final.v
-
-# Partition pins as routed, for the check when the views are read back
-set pins {}
-foreach mterm [[[ord::get_db] findMaster pge_bank] getMTerms] {
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      lappend pins [list [$mterm getName] [[$box getTechLayer] getName] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
+set stream [open $build/6_final.swaps w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters [$inst getName]] ne $master} {
+    puts $stream [list [$inst getName] $master]
   }
 }
-set stream [open $build/6_final.pins w]
-puts $stream $pins
 close $stream
+
+write_verilog $build/6_final.v
 
 # ------------------------------------------------------------------------------
 # Extracted timing

@@ -7,7 +7,8 @@ source [file dirname [info script]]/top_setup.tcl
 # The partition's views can be rewritten after the top was routed. When its
 # pins are unchanged, the final DEF is read back with the current LEF, so that
 # the database holds the partition as it now stands. A changed pin stops the
-# stage, and the top must be rebuilt.
+# stage, and the top must be rebuilt. The final stage's SLVT swaps are
+# applied here, since its DEF is written before them.
 read_top_lefs
 read_def $build/6_final.def
 
@@ -28,4 +29,24 @@ if {[lsort $found] ne [lsort $expected]} {
   error "the partition's pins changed since routing"
 }
 
+# SLVT swaps of the final stage, made after its DEF was written
+set block [ord::get_db_block]
+set stream [open $build/6_final.swaps]
+set swaps [split [string trim [read $stream]] "\n"]
+close $stream
+foreach line $swaps {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set swap_master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $swap_master eq "NULL"} {
+    error "swap $line: no such instance or master"
+  }
+  $inst swapMaster $swap_master
+}
+puts "Swaps applied: [llength $swaps]"
+
 write_db $build/6_final.odb
+write_def $build/6_final.def
