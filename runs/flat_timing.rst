@@ -126,7 +126,29 @@ late. At FF the worst hold reads +2.8 ps at the top's final stage and -8.2
 ps here; that path was not traced. The late ECO stage (Run Record: Top to
 GDS and Sign-off, section 9) repairs both faults.
 
-6 Weak points
+6 Fifth run
+===========
+
+flat-5 read the final netlists of top-route-6, the first build with the
+late ECO stage (commit ``887550b``), and bank-route-4. Every loaded driver
+had parasitics in all four sessions.
+
+=====  ======  ==========  ========  ============  ============  ======
+Mode   Corner  Setup       Hold      Crossing, S   Crossing, H   Result
+=====  ======  ==========  ========  ============  ============  ======
+func   SS      -3.0 ps     +1.2 ps   +30.5 ps      +1.2 ps       FAIL
+func   FF      +135.4 ps   +3.4 ps   +250.9 ps     +3.4 ps       PASS
+shift  SS      +9,037 ps   +7.9 ps   +9,162 ps     +7.9 ps       PASS
+shift  FF      +6,451 ps   +3.4 ps   +6,451 ps     +3.4 ps       PASS
+=====  ======  ==========  ========  ============  ============  ======
+
+The one setup miss is ``scan_in[32]`` into ``u_decoder/load_data[54]``, a
+top register, by 3.0 ps. Its chain of BUFx16f has single hops of 146, 121
+and 121 ps, and the top's final stage read +0.3 ps on it. The rebuilt
+chains into partitions keep at least +30.5 ps, and the crossing hold that
+missed by 21.6 ps in flat-4 keeps +1.2 ps at SS and +3.4 ps at FF.
+
+7 Weak points
 =============
 
 The reference register that the script picks is the top register nearest

@@ -35,6 +35,10 @@ top-route-3   pge_top   freeze     GDS, extracted    -0.5     -0.5     +10.9    
 bank-route-4  pge_bank  freeze     GDS, sign-off     +37.3    0        +13.6     0     0     7,206      bank_signoff.rst
 top-route-4   pge_top   freeze     CTS, ended                                                           top_signoff.rst
 top-route-5   pge_top   freeze     Final, extracted  -14.1    -16.0    +2.8      0     0                top_signoff.rst
+top-route-5   pge_top   freeze     sign-off, part    -15.2    -18.2    +2.8      0     44,615           top_signoff.rst
+flat-4        both      freeze     flat, extracted   -44.6    -152     -8.2                             flat_timing.rst
+top-route-6   pge_top   freeze     Final, extracted  +0.3     0        +9.5      0     0                top_signoff.rst
+flat-5        both      freeze     flat, extracted   -3.0     -3       +3.4                             flat_timing.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ====  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst

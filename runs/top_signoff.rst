@@ -360,29 +360,29 @@ run.
 
 A sign-off run of top-route-5 with the checks slack, clocks, electrical,
 parasitics, corners, routing and antenna (build/signoff/top_route5_timing,
-four jobs) and flat timing (flat-4, Run Record: Flat Timing of Both Levels)
-followed the final stage. The sign-off run's timing checks gave the
-results below after 36 minutes.
+four jobs, 66 minutes) and flat timing (flat-4, Run Record: Flat Timing of
+Both Levels) followed the final stage. The sign-off run gave the results
+below.
 
 ============  ======  ===========================================================
 Check         Result  Figure
 ============  ======  ===========================================================
-slack         OPEN    setup -15.2 ps at SS, ``scan_in[16]`` into ``u_bank_4``, 2 of 17,505 endpoints; hold met in both modes at SS, TT and FF
+slack         OPEN    setup -15.2 ps at SS, ``scan_in[16]`` into ``u_bank_4``, 2 of 17,505 endpoints; hold met in both modes at SS, TT and FF (+2.8 ps)
+clocks        OPEN    port skew 55.1 ps at SS at ``u_collector/lane_row_credit[3]``, 30 of 466 port registers over 50 ps; clock slew 50.2 ps at TT
 electrical    OPEN    11 pins over 320 ps at SS, worst 380 ps at ``u_collector/g_lane[5].g_entry[0].stored[3]``; 3 at TT and FF
+routing       OPEN    44,615 markers: 36,426 min area, 8,166 corner spacing, 23 others
 parasitics    PASS
 corners       PASS
 ============  ======  ===========================================================
 
-Its routing check found 6,301 min-area and 836 corner-spacing markers in
-its first strip alone, and was still splitting that strip into smaller
-ones after two hours. The flow's own detailed routing had left no marker.
-Since commit ``074a0b0`` the final stage has written its DEF after the
-extraction that its SLVT swaps need, and extraction drops the router's
-patches from the wires, which is why the stage wrote its DEF first until
-then. top-route-2, whose final stage had no swaps, left 2 markers in the
-same check. The DEF is now written before any extraction, and the relink
-stage applies the swaps, listed by the final stage, to the DEF that it
-reads back.
+The flow's own detailed routing had left no marker, and the routing
+check noted that no wire had a patch. Since commit ``074a0b0`` the final
+stage has written its DEF after the extraction that its SLVT swaps need,
+and extraction drops the router's patches from the wires, which is why
+the stage wrote its DEF first until then. top-route-2, whose final stage
+had no swaps, left 2 markers in the same check. The DEF is now written
+before any extraction, and the relink stage applies the swaps, listed by
+the final stage, to the DEF that it reads back.
 
 Flat timing missed setup on four scan chains into partitions and hold on
 partition outputs into the crossbar (flat-4). Both faults come from the
@@ -429,6 +429,27 @@ setup at SS and at least +143 ps of hold at FF. ``scan_in[28]`` into
 channel and the way would cross ``u_bank_6``. After hold repair the stage
 read -33.8 ps of setup at SS with the new chains on wire-load estimates;
 that path was not examined.
+
+Detailed routing of the 56,309 nets took 16 iterations to reach no
+marker (27,019 after the first, 56 after the ninth, 4 after the
+fifteenth), and the stage took 7,525 s. The final stage, built by make at
+commit ``887550b``, read -28.2 ps of setup at SS before its swaps and the
+figures below after 76 swaps in 2 rounds, with extraction
+(build/flow/pge_top/reports/6_final.rpt).
+
+==============================  ==========  ==========
+Figure                          SS          FF
+==============================  ==========  ==========
+Worst setup                     +0.3 ps     +138.5 ps
+Total negative setup            0.0 ps      0.0 ps
+Worst hold                      +19.4 ps    +9.5 ps
+==============================  ==========  ==========
+
+The worst setup path is ``scan_in[32]`` into ``u_decoder/load_data[54]``,
+a top register, whose chain of BUFx16f also runs 146 and 121 ps on single
+hops. The SLVT share is 0.14% (76 of 54,825 cells), the outline check
+passes, and the relink stage applied the 76 swaps to the DEF that the
+final stage wrote before its extraction.
 
 11 Next steps
 =============

@@ -10,7 +10,9 @@ cd "$(dirname "$0")/.."
 level=pge_bank
 netlist=
 trace_options=()
-limit=${SCAN_FLUSH_TIMEOUT:-300}
+# The top's flush took 890 s in Icarus on a machine busy with a sign-off
+# run, and timed out at the earlier limit of 300 s.
+limit=${SCAN_FLUSH_TIMEOUT:-1800}
 margin=64
 
 fail() {
