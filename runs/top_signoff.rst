@@ -451,6 +451,32 @@ hops. The SLVT share is 0.14% (76 of 54,825 cells), the outline check
 passes, and the relink stage applied the 76 swaps to the DEF that the
 final stage wrote before its extraction.
 
+A third run of the stage (top-route-7, on the same ECO database) adds the
+port register step, after the sign-off run of top-route-5 found 30 of 466
+port registers more than 50 ps from the mean at SS. Its first try moved
+only registers between leaves and found no nearer leaf for the ingest skid
+registers, which came out 46 to 51 ps early although the clock tree stage
+had given each two BUFx2 delay buffers of its own. An early register with
+no later net nearby now gets up to two more. A try that read the clock
+arrivals without bringing the timing up to date gave each of them two
+buffers, since the offsets did not move; the offsets are now read after a
+timing update. The run that followed, from the same database, gave the
+figures below before routing.
+
+=======================================  ====================================================
+Step                                     Result
+=======================================  ====================================================
+Port registers over 35 ps                207: 205 early, 2 late
+Moved to a nearer leaf                   1, ``u_crossbar/rsp_data[1][130]``, +36.9 to +0.9 ps
+Given one delay buffer                   205, from -35.0 to -50.7 ps, now -18.7 to -33.7 ps
+Left as they were                        ``u_collector/lane_row_credit[3]``, +55.1 ps, no nearer net
+Hold with the partitions' derate         -15.8 ps at SS, -5.7 ps at FF
+Hold repair                              +8.1 ps at SS, +8.0 ps at FF, setup -22.3 ps at SS
+=======================================  ====================================================
+
+The run was in its detailed routing, with six threads beside the sign-off
+run of top-route-6, when this record was written.
+
 11 Next steps
 =============
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# top_late_eco.tcl    Last repair on the routed top, routed incrementally
+# top_late_eco.tcl    Last repair on the routed top before the final stage
 # ==============================================================================
 
 set top_corners {slow fast}
@@ -226,9 +226,197 @@ foreach entry $rebuilt {
   puts "[$port getName]: [llength $names] buffers removed"
 }
 
+# ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+# The ECO stage moves port registers more than 40 ps off the mean to
+# earlier leaves before its hold repair and routing, and the clock tree
+# stage gave early port registers chains of BUFx2 delay buffers of their
+# own. Once routed again, 30 of 466 port registers of top-route-5 were more
+# than the specification's 50 ps off at SS, up to 55.1 ps at
+# u_collector/lane_row_credit[3], and the ingest skid registers, each
+# behind two such delay buffers, came out 46 to 51 ps early. A port
+# register more than 35 ps off at either corner moves to whichever lies
+# nearest the mean: a net higher up its own delay chain, or a leaf net
+# within 80 um under the same clock source whose registers lie within
+# 30 ps, at most two registers to a leaf. Delay buffers left without a
+# load are removed.
+# The moves are made before incremental global routing starts, like the
+# chain removal above, and the nets that change lose their guides. The
+# SDC's port reference register stays where it is.
+set means [lmap corner $top_corners {mean_clock_arrival clk $corner}]
+
+# Offset from the mean at the corner where it is largest, with its sign.
+# The clock arrivals are read from the timer as it stands, so the timing is
+# brought up to date first.
+proc mean_offset {pin} {
+  global top_corners means
+  worst_slack -max
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set worst 0.0
+  foreach corner $top_corners mean $means {
+    set offset [expr {[sta::time_sta_ui [dict get $arrival clk $corner]] - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set leaves {}
+foreach clock_pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || [[$iterm getInst] getGroup] ne "NULL"
+      || [string match *clk_delay* [$net getName]] || [dict exists $leaves $net]} {
+    continue
+  }
+  dict set leaves $net [list [expr {abs([mean_offset $clock_pin])}] [clock_source $net]]
+}
+
+set reference_insts {}
+foreach key [array names ::clock_arrival::chosen clk,*] {
+  dict set reference_insts [[[sta::sta_to_db_pin $::clock_arrival::chosen($key)] getInst] getName] 1
+}
+if {![dict size $reference_insts]} {
+  error "Late ECO: the SDC's port reference register is not known"
+}
+
+set port_registers [port_registers]
+set reach [ord::microns_to_dbu 80.0]
+set moved 0
+set delay_buffers_removed 0
+set early_registers {}
+set taken {}
+foreach clock_pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  set inst [$iterm getInst]
+  if {![dict exists $port_registers [$inst getName]] || [$inst getGroup] ne "NULL"
+      || [dict exists $reference_insts [$inst getName]]} {
+    continue
+  }
+  set now [mean_offset $clock_pin]
+  if {abs($now) <= 35.0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set old_net [$iterm getNet]
+  set best NULL
+  set best_offset [expr {min(abs($now) - 5.0, 30.0)}]
+
+  # Up the register's own delay chain
+  set net $old_net
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match *clk_delay* [[$driver getInst] getName]]} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    set net [$input getNet]
+    set offset [expr {abs([mean_offset [sta::find_pin "[[$driver getInst] getName]/A"]])}]
+    if {$offset < $best_offset} {
+      set best $net
+      set best_offset $offset
+    }
+  }
+
+  # Leaves of the tree nearby
+  set source [clock_source $old_net]
+  dict for {net entry} $leaves {
+    lassign $entry offset net_source
+    if {$net_source ne $source || ([dict exists $taken $net] && [dict get $taken $net] >= 2)} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) < $reach && $offset < $best_offset} {
+      set best $net
+      set best_offset $offset
+    }
+  }
+
+  if {$best eq "NULL"} {
+    if {$now < 0} {
+      lappend early_registers $clock_pin
+    } else {
+      puts [format "Port register %s: %+.1f ps off the mean, no nearer net" [$inst getName] $now]
+    }
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  $best clearGuides
+  if {[dict exists $leaves $best]} {
+    dict incr taken $best
+  }
+  incr moved
+  puts [format "Port register %s: %+.1f ps off the mean, moved to %s at %.1f ps" \
+    [$inst getName] $now [$best getName] $best_offset]
+
+  # Delay buffers left without a load
+  set net $old_net
+  while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match *clk_delay* [[$driver getInst] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    set next [[$buffer findITerm A] getNet]
+    foreach pin [$buffer getITerms] {
+      $pin disconnect
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $next clearGuides
+    incr delay_buffers_removed
+    set net $next
+  }
+  $net clearGuides
+}
+puts "Late ECO: $moved port registers moved, $delay_buffers_removed delay buffers removed"
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
+
+# An early port register with no later net nearby gets BUFx2 delay buffers
+# of its own in front of its clock pin, one at a time, until it is within
+# 35 ps, at most two. The ingest skid registers came out early although
+# the clock tree stage had given each two such buffers.
+set delay_buffers_added 0
+foreach clock_pin $early_registers {
+  set inst [[sta::sta_to_db_pin $clock_pin] getInst]
+  set before [mean_offset $clock_pin]
+  set added 0
+  while {[mean_offset $clock_pin] < -35.0 && $added < 2} {
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $clock_pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name late_clk_delay -net_name late_clk_delay_net
+    incr added
+    incr delay_buffers_added
+  }
+  puts [format "Port register %s: %+.1f ps off the mean, %+.1f ps after %d delay buffers" \
+    [$inst getName] $before [mean_offset $clock_pin] $added]
+}
+puts "Late ECO: $delay_buffers_added delay buffers added"
+
+# ------------------------------------------------------------------------------
+# Rebuffered chains
+# ------------------------------------------------------------------------------
 
 # A BUFx12f every 60 um or less: the chains' own hops of 58 to 78 um on
 # BUFx6f to BUFx10 took 41 to 52 ps each at SS.
