@@ -67,8 +67,9 @@ proc path_data_cells {end} {
   return [concat [lsort -unique $buffers] [lsort -unique $others]]
 }
 
-# Returns {swaps rounds refused}. The first corner is the setup corner.
-proc swap_setup_misses {corners max_rounds hold_margin} {
+# Returns {swaps rounds refused}. The first corner is the setup corner, and
+# paths under the setup margin count as misses.
+proc swap_setup_misses {corners max_rounds hold_margin {setup_margin 0.0}} {
   set setup_corner [lindex $corners 0]
   foreach corner $corners {
     set floor($corner) [expr {min([worst_slack -corner $corner -min], $hold_margin)}]
@@ -80,7 +81,7 @@ proc swap_setup_misses {corners max_rounds hold_margin} {
     incr rounds
     # The next search frees these path ends, so names are taken first
     set candidates {}
-    foreach end [find_timing_paths -path_delay max -corner $setup_corner -slack_max 0 \
+    foreach end [find_timing_paths -path_delay max -corner $setup_corner -slack_max $setup_margin \
                    -group_path_count 200 -endpoint_path_count 1] {
       lappend candidates [list [get_full_name [$end pin]] [path_data_cells $end]]
     }

@@ -66,7 +66,9 @@ close $stream
 # Hold repair works at both corners at once and can leave more buffers on a
 # port path than hold at FF needs, and the ECO's setup repair does not take
 # them out. The paths that still miss setup at SS get SLVT twins of their
-# LVT cells, one a round, while hold keeps 10 ps (slvt_swap.tcl).
+# LVT cells, one a round, while hold keeps 10 ps (slvt_swap.tcl). Paths
+# under 5 ps count as misses: the sign-off run of top-route-6 read -0.3 ps
+# on scan_in[32] into u_decoder/load_data[54], where this stage read +0.3.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final_swap.spef
@@ -81,7 +83,7 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 source [file dirname [info script]]/slvt_swap.tcl
-lassign [swap_setup_misses $top_corners 40 10.0] swapped rounds refused
+lassign [swap_setup_misses $top_corners 40 10.0 5.0] swapped rounds refused
 puts [format "After %d swaps in %d rounds (%d refused for hold): setup %.1f ps at SS, hold %.1f ps at FF" \
   $swapped $rounds $refused [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
 file delete $build/6_final_swap.spef
