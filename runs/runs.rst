@@ -39,6 +39,7 @@ top-route-5   pge_top   freeze     sign-off, part    -15.2    -18.2    +2.8     
 flat-4        both      freeze     flat, extracted   -44.6    -152     -8.2                             flat_timing.rst
 top-route-6   pge_top   freeze     Final, extracted  +0.3     0        +9.5      0     0                top_signoff.rst
 flat-5        both      freeze     flat, extracted   -3.0     -3       +3.4                             flat_timing.rst
+top-route-6   pge_top   freeze     sign-off, part    -0.3     -0.3     met                              top_signoff.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ====  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst

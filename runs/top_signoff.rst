@@ -477,8 +477,48 @@ Hold repair                              +8.1 ps at SS, +8.0 ps at FF, setup -22
 The run was in its detailed routing, with six threads beside the sign-off
 run of top-route-6, when this record was written.
 
-11 Next steps
+11 Sign-off of top-route-6
+==========================
+
+The whole sign-off run of top-route-6 (build/signoff/pge_top, seven jobs,
+started at commit ``887550b``) had not finished when this record was
+written; DRC and the routing check were still running. The checks that had
+reported are listed below.
+
+============  ======  ===========================================================
+Check         Result  Figure
+============  ======  ===========================================================
+slack         OPEN    setup -0.3 ps at SS, ``scan_in[32]`` into ``u_decoder/load_data[54]``, 1 of 17,505 endpoints; hold met in both modes at SS, TT and FF
+clocks        OPEN    port skew 53.1 ps at SS at ``u_collector/lane_row_credit[3]``, 36 of 466 port registers over 50 ps at SS, none at TT or FF; clock slew within 60 ps
+electrical    FAIL    every item met; the pending row from top-route-2 is stale and is removed
+ir            PASS    2.27% on each rail
+lvs           PASS
+others        PASS    lock, size, design, bench, structure, equiv, coverage, placement, gatesim, rtl, mutants, grid, macros, power, crossings, parasitics, corners, exceptions, constrained, sdc
+============  ======  ===========================================================
+
+The strips that the routing check had finished held a few tens of small
+markers each, end of line, corner and metal spacing on M2 to M4 (14 in the
+first strip, against 6,301 min-area markers alone in top-route-5's), where
+the flow's detailed routing had left none. They were not examined further.
+DRC had read 160 of its 572 windows after about 50 minutes of its own.
+
+The final stage's own extraction read +0.3 ps on the path that sign-off
+reads at -0.3 ps, so the stage now swaps paths under 5 ps (commit
+``3e5757b``). The port skew misses are the ingest skid registers, early
+by up to 50.7 ps, and ``u_collector/lane_row_credit[3]``; the late ECO of
+top-route-7 gives the first a delay buffer each.
+
+12 Next steps
 =============
+
+- ``u_collector/lane_row_credit[3]`` sits 62 um from its leaf buffer
+  ``clkbuf_leaf_73_clk_regs`` at the east end of the spine, whose driver is
+  87 um further west, and arrives 53 to 55 ps after the mean at SS. It
+  needs a leaf of its own nearer its parent net.
+- Finish top-route-7 and run the whole sign-off on it, DRC included; at
+  seven jobs the top's DRC took longer than the rest of the run together.
+- Examine the routing check's markers on top-route-6, which the flow's own
+  detailed routing does not report.
 
 - Set ``set_max_transition 320`` on the design in the top's SDC, so that the
   clock tree and global route stages buffer the long nets into partition
