@@ -35,7 +35,7 @@ flat timing from flat-5 on top-route-6 and bank-route-4.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | bank-route-3 |
-| Top sign-off | SIGNOFF PASS | not signed off: slack and clocks open, routing, IR drop and DRC unfinished when this stop landed; 22 checks pass, LVS among them | top-route-6 |
+| Top sign-off | SIGNOFF PASS | not signed off: slack and clocks open, DRC unfinished when this stop landed; 22 checks pass, LVS and IR drop among them, and electrical and routing meet every item | top-route-6 |
 | Setup, partition, SS | no violation at 1.0 GHz | +37.3 ps, extracted | bank-route-3 |
 | Hold, partition, SS / TT / FF | no violation | +35.5 / +25.0 / +13.6 ps | bank-route-3 |
 | Setup, top, SS | no violation at 1.0 GHz | -0.3 ps at sign-off, `scan_in[32]` into `u_decoder/load_data[54]`, 1 of 17,505 endpoints (+0.3 ps in the final stage) | top-route-6 |
@@ -70,23 +70,22 @@ port's ready out of the skid buffer's clock gates (runs/top_signoff.rst).
 Any later RTL change needs its reason from a report, a review or a failing
 test.
 
-The top's latest build is top-route-6 (runs/top_signoff.rst sections 9 and
-10), made at commit `887550b` from the ECO database of top-route-5 through a
-new late ECO stage, which rebuilt six detoured scan chains into partitions,
+The top's latest build is top-route-6 (runs/top_signoff.rst sections 9 to 11),
+made at commit `887550b` from the ECO database of top-route-5 through a new
+late ECO stage, which rebuilt six detoured scan chains into partitions,
 repaired hold against the partition views' late arcs and repaired slew, and
 through a final stage that now writes its DEF before extraction drops the
 router's patches. Its whole sign-off run (build/signoff/pge_top, seven jobs)
-had not finished when this stop landed. Of its checks, 22 pass, among them
-LVS, equivalence, gate-level simulation, crossings, power, IR drop (2.27% on
-each rail), the grid, macros and the SDC. Slack is open at -0.3 ps of setup at
-SS on `scan_in[32]` into `u_decoder/load_data[54]` (hold met everywhere),
-clocks at 53.1 ps of port skew at SS (36 port registers over 50 ps), and
-electrical only reports its pending row as stale, which is removed. DRC and
-the routing check were still running: DRC had read 160 of 572 windows, and the
-routing check had found a few tens of small markers in each strip it had
-finished (end of line, corner and metal spacing on M2 to M4), where
-top-route-5, whose DEF had lost its patches, had 44,615. Flat timing (flat-5)
-misses only that same path, by 3.0 ps, and meets hold in every session.
+had not finished its DRC when this stop landed. Of its other checks, 22 pass,
+among them LVS, equivalence, gate-level simulation, crossings, power, IR drop
+(2.27% on each rail), the grid, macros and the SDC. Electrical and routing
+meet every item and fail only on their pending rows from top-route-2, which
+are removed; top-route-5, whose DEF had lost its patches, had 44,615 routing
+markers. Slack is open at -0.3 ps of setup at SS on `scan_in[32]` into
+`u_decoder/load_data[54]` (hold met everywhere), and clocks at 53.1 ps of port
+skew at SS (36 port registers over 50 ps). DRC had read 239 of 572 windows.
+Flat timing (flat-5) misses only the same path, by 3.0 ps, and meets hold in
+every session.
 
 The flow at the head of main goes further than top-route-6: the late ECO
 also moves or delays port registers more than 35 ps off the mean (205
