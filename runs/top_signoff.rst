@@ -474,8 +474,27 @@ Hold with the partitions' derate         -15.8 ps at SS, -5.7 ps at FF
 Hold repair                              +8.1 ps at SS, +8.0 ps at FF, setup -22.3 ps at SS
 =======================================  ====================================================
 
-The run was in its detailed routing, with six threads beside the sign-off
-run of top-route-6, when this record was written.
+Its detailed routing took 32 iterations to reach no marker, and the stage
+took 8,995 s on six threads beside the sign-off run of top-route-6. The
+final stage, with the 5 ps swap margin of commit ``3e5757b``, read -23.2
+ps of setup at SS before its swaps and the figures below after 91 swaps in
+3 rounds (build/flow/pge_top_v2/reports/6_final.rpt). Its GDS, own checks,
+flat timing and sign-off run were not made before this stop landed.
+
+==============================  ==========  ==========
+Figure                          SS          FF
+==============================  ==========  ==========
+Worst setup                     +9.8 ps     +139.0 ps
+Total negative setup            0.0 ps      0.0 ps
+Worst hold                      +3.8 ps     -3.1 ps
+==============================  ==========  ==========
+
+The hold miss is a scan shift path inside the ingest skid buffer,
+``spare_data[29]`` into ``spare_data[60]``, whose capture register now has
+a delay buffer of its own. The stage repaired hold after adding those
+buffers, with their new clock nets on wire-load estimates, and the routed
+clock came out later than that. The stage's hold repair should run on
+those nets after a global route estimate, or with a margin for them.
 
 11 Sign-off of top-route-6
 ==========================
@@ -500,7 +519,7 @@ others        PASS    lock, size, design, bench, structure, equiv, coverage, pla
 The routing check ended with every item met after 6,725 s (top-route-5:
 44,615 markers). Its strip reports under build/signoff/pge_top/routing list
 a few tens of small end-of-line, corner and metal spacing markers on M2 to
-M4 each; how they relate to its verdict was not examined. DRC had read 239
+M4 each; how they relate to its verdict was not examined. DRC had read 384
 of its 572 windows.
 
 The final stage's own extraction read +0.3 ps on the path that sign-off
@@ -516,8 +535,9 @@ top-route-7 gives the first a delay buffer each.
   ``clkbuf_leaf_73_clk_regs`` at the east end of the spine, whose driver is
   87 um further west, and arrives 53 to 55 ps after the mean at SS. It
   needs a leaf of its own nearer its parent net.
-- Finish top-route-7 and run the whole sign-off on it, DRC included; at
-  seven jobs the top's DRC took longer than the rest of the run together.
+- Repair top-route-7's hold miss at FF (-3.1 ps, section 10), then run the
+  whole sign-off on it, DRC included; at seven jobs the top's DRC took
+  longer than the rest of the run together.
 
 - Set ``set_max_transition 320`` on the design in the top's SDC, so that the
   clock tree and global route stages buffer the long nets into partition

@@ -83,18 +83,21 @@ meet every item and fail only on their pending rows from top-route-2, which
 are removed; top-route-5, whose DEF had lost its patches, had 44,615 routing
 markers. Slack is open at -0.3 ps of setup at SS on `scan_in[32]` into
 `u_decoder/load_data[54]` (hold met everywhere), and clocks at 53.1 ps of port
-skew at SS (36 port registers over 50 ps). DRC had read 239 of 572 windows.
+skew at SS (36 port registers over 50 ps). DRC had read 384 of 572 windows.
 Flat timing (flat-5) misses only the same path, by 3.0 ps, and meets hold in
 every session.
 
-The flow at the head of main goes further than top-route-6: the late ECO
-also moves or delays port registers more than 35 ps off the mean (205
-ingest skid and decoder registers get one BUFx2 each), and the final stage
-swaps paths under 5 ps of setup to SLVT. Its build, top-route-7, was in
-detailed routing when this stop landed and has no figures beyond its
-pre-route log. `u_collector/lane_row_credit[3]`, 62 um from its leaf
-buffer at the east end of the spine, is still 55 ps late at SS there, and
-needs a leaf of its own.
+The flow at the head of main goes further than top-route-6: the late ECO also
+moves or delays port registers more than 35 ps off the mean (205 ingest skid
+and decoder registers get one BUFx2 each), and the final stage swaps paths
+under 5 ps of setup to SLVT. Its build, top-route-7 (runs/top_signoff.rst
+section 10), made with the late ECO of commit `071f4b9` (its build's copy
+lacked that commit's fix to one comment), read setup +9.8 ps at SS in its
+final stage, but hold -3.1 ps at FF on a scan shift path into an ingest skid
+register behind a new delay buffer. Its GDS, own checks, flat timing and
+sign-off run were not made before this stop landed.
+`u_collector/lane_row_credit[3]`, 62 um from its leaf buffer at the east end
+of the spine, is still 55 ps late at SS there, and needs a leaf of its own.
 
 Earlier passes (top-route-2 to top-route-5) and their faults are recorded
 in runs/top_signoff.rst.
