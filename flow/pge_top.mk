@@ -230,9 +230,11 @@ TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_LEFS     := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                 $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                 $(TOP_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                 $(TOP_ABSTRACT)/pge_bank.lef
 TOP_GDS_IN   := $(TOP_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
                 $(TOP_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
+                $(TOP_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
                 $(TOP_BANK_GDS)
 
 $(TOP_DIR)/gds.sum: $(TOP_DIR)/6_final.def FORCE

@@ -28,7 +28,7 @@ set bank_spef    $::env(FLAT_BANK_SPEF)
 set sdc          constraints/pge_top.$mode.sdc
 
 set libraries {}
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*]
     if {[llength $found] != 1} {

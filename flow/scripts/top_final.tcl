@@ -6,6 +6,18 @@ set top_corners {slow fast}
 source [file dirname [info script]]/top_setup.tcl
 
 read_db $build/12_late_eco.odb
+
+# RVT twins for the hold swaps below; no other stage uses them
+read_lef -library $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach corner $top_corners {
+  set process [dict get $processes $corner]
+  foreach group {AO INVBUF OA SIMPLE} {
+    # The kit has a later SIMPLE library beside the 2021 one that the other
+    # Vts and sign-off use
+    read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_RVT_${process}_nldm_2*.lib.gz]] 0]
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${process}_nldm_220123.lib
+}
 set ::clock_tree_built 1
 read_top_constraints
 set_propagated_clock [all_clocks]
@@ -82,10 +94,120 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# ------------------------------------------------------------------------------
+# Late port registers
+# ------------------------------------------------------------------------------
+
+# A port register more than 45 ps after the mean clock arrival at SS gets an
+# SLVT twin of the leaf buffer that drives its clock pin, which has the same
+# footprint and pins, so no wire moves. The specification's bound is 50 ps.
+# u_collector/lane_row_credit[3] of top-route-7 sits 62 um from its leaf
+# buffer at the east end of the spine, with no nearer leaf under the same
+# source for the late ECO to move it to, and read +50.0 ps at SS there. The
+# swap is kept only if that register comes earlier and no port register on
+# the leaf ends more than 45 ps off the mean at any corner.
+# The means are read again after each swap, with the timing brought up to
+# date first.
+proc update_means {} {
+  global top_corners means
+  worst_slack -max
+  set means {}
+  foreach corner $top_corners {
+    dict set means $corner [mean_clock_arrival clk $corner]
+  }
+}
+
+proc clock_offsets {clock_pin} {
+  global top_corners means
+  set arrival [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+  set offsets {}
+  foreach corner $top_corners {
+    dict set offsets $corner \
+      [expr {[sta::time_sta_ui [dict get $arrival clk $corner]] - [dict get $means $corner]}]
+  }
+  return $offsets
+}
+
+proc leaf_port_registers {net port_regs} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $port_regs [[$iterm getInst] getName]]} {
+      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+set port_regs [port_registers]
+update_means
+set leaf_swaps 0
+foreach clock_pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock] || ![dict exists $port_regs [$inst getName]]} {
+    continue
+  }
+  set late [dict get [clock_offsets $clock_pin] slow]
+  if {$late <= 45.0} {
+    continue
+  }
+  set net [$iterm getNet]
+  set buffer NULL
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set buffer [$pin getInst]
+    }
+  }
+  set master [expr {$buffer eq "NULL" ? "" : [[$buffer getMaster] getName]}]
+  if {[string match *_ASAP7_75t_SL $master]} {
+    continue
+  }
+  if {![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL twin]} {
+    puts [format "Port register %s: %+.1f ps at SS, leaf driver %s has no SLVT twin" \
+      [$inst getName] $late $master]
+    continue
+  }
+  replace_cell [sta::find_instance [$buffer getName]] $twin
+  update_means
+  set now [dict get [clock_offsets $clock_pin] slow]
+  set keep [expr {$now < $late}]
+  foreach pin [leaf_port_registers $net $port_regs] {
+    dict for {corner offset} [clock_offsets $pin] {
+      if {abs($offset) > 45.0} {
+        set keep 0
+      }
+    }
+  }
+  if {!$keep} {
+    replace_cell [sta::find_instance [$buffer getName]] $master
+    update_means
+    puts [format "Port register %s: %+.1f ps at SS, SLVT leaf %s refused (%+.1f ps)" \
+      [$inst getName] $late [$buffer getName] $now]
+    continue
+  }
+  incr leaf_swaps
+  puts [format "Port register %s: %+.1f ps at SS, %+.1f ps with SLVT leaf %s" \
+    [$inst getName] $late $now [$buffer getName]]
+}
+puts "Leaf buffers swapped to SLVT: $leaf_swaps"
 source [file dirname [info script]]/slvt_swap.tcl
-lassign [swap_setup_misses $top_corners 40 10.0 5.0] swapped rounds refused
-puts [format "After %d swaps in %d rounds (%d refused for hold): setup %.1f ps at SS, hold %.1f ps at FF" \
-  $swapped $rounds $refused [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
+proc report_swaps {kind result} {
+  lassign $result swapped rounds refused
+  puts [format "After %d %s swaps in %d rounds (%d refused): setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+    $swapped $kind $rounds $refused [worst_slack -corner slow -max] \
+    [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+}
+
+# Hold misses first, on slower twins (slvt_swap.tcl), keeping 10 ps of setup
+# on every path through a swapped cell: top-route-7 read -3.1 ps at FF here,
+# on a scan shift path behind a port register delay buffer that the late ECO
+# added after its hold repair. Then setup misses, then hold once more. The
+# 3 ps of hold margin allows for the gap between this stage's extraction and
+# sign-off's.
+report_swaps hold  [swap_hold_misses  $top_corners 20 3.0 10.0]
+report_swaps setup [swap_setup_misses $top_corners 40 10.0 5.0]
+report_swaps hold  [swap_hold_misses  $top_corners 20 3.0 10.0]
 file delete $build/6_final_swap.spef
 
 set stream [open $build/6_final.swaps w]

@@ -7,9 +7,17 @@ source [file dirname [info script]]/top_setup.tcl
 # The partition's views can be rewritten after the top was routed. When its
 # pins are unchanged, the final DEF is read back with the current LEF, so that
 # the database holds the partition as it now stands. A changed pin stops the
-# stage, and the top must be rebuilt. The final stage's SLVT swaps are
+# stage, and the top must be rebuilt. The final stage's Vt swaps are
 # applied here, since its DEF is written before them.
 read_top_lefs
+read_lef -library $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+# The timer checks a swap against both cells' Liberty, so the RVT twins of
+# the final stage's hold swaps need theirs
+foreach group {AO INVBUF OA SIMPLE} {
+  read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_RVT_SS_nldm_2*.lib.gz]] 0]
+}
+read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 read_def $build/6_final.def
 
 set master [[ord::get_db] findMaster pge_bank]
@@ -29,7 +37,7 @@ if {[lsort $found] ne [lsort $expected]} {
   error "the partition's pins changed since routing"
 }
 
-# SLVT swaps of the final stage, made after its DEF was written
+# Vt swaps of the final stage, made after its DEF was written
 set block [ord::get_db_block]
 set stream [open $build/6_final.swaps]
 set swaps [split [string trim [read $stream]] "\n"]
