@@ -272,15 +272,15 @@ $(TOP_DIR)/bumps.sum: $(TOP_DIR)/6_final.odb FORCE
 # LEF, Liberty at each corner in a session of its own, netlist, SPEF and
 # SDC of the routed top, timed through the partition's views
 $(TOP_DIR)/views.sum: $(TOP_DIR)/6_final.odb FORCE
-	$(call top_stamp,$< $(TOP_DIR)/6_final.spef $(TOP_VIEWS) $(TOP_SDC) \
+	$(call top_stamp,$< $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(TOP_VIEWS) $(TOP_SDC) \
 	  constraints/pge_top.shift.sdc $(TOP_SCRIPTS)/top_views.tcl)
 
 $(TOP_DIR)/views/pge_top.lef: $(TOP_DIR)/views.sum
 	@mkdir -p $(TOP_DIR)/views
 	@start=$$(date +%s); \
-	for corner in slow typical fast; do \
+	for corner in slow typical fast lef; do \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(TOP_DIR)/views ABSTRACT_DB=$(TOP_DIR)/6_final.odb \
-	  ABSTRACT_SDC=$(TOP_SDC) ABSTRACT_SPEF=$(TOP_DIR)/6_final.spef \
+	  ABSTRACT_NETLIST=$(TOP_DIR)/6_final.v ABSTRACT_SDC=$(TOP_SDC) ABSTRACT_SPEF=$(TOP_DIR)/6_final.spef \
 	  ABSTRACT_PARTITION_VIEWS=$(TOP_ABSTRACT) ABSTRACT_THREADS=$(TOP_THREADS) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_THREADS) $(TOP_SCRIPTS)/top_views.tcl \
 	    > $(TOP_DIR)/logs/views_$$corner.log 2>&1 || { tail -20 $(TOP_DIR)/logs/views_$$corner.log; exit 1; }; \

@@ -7,6 +7,24 @@ source [file dirname [info script]]/top_setup.tcl
 
 read_db $build/12_late_eco.odb
 
+# Nets left without wires
+# A net whose guides are cleared before incremental global routing starts
+# gets no new guides, and the detailed router then leaves it open without a
+# marker. The late ECO's register moves did so to two clock leaves of
+# top-route-7, so the stage stops on any such net.
+set opens {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend opens [$net getName]
+  }
+}
+if {[llength $opens]} {
+  error "[llength $opens] nets have no wires: [lrange $opens 0 9]"
+}
+
 # RVT twins for the hold swaps below; no other stage uses them
 read_lef -library $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 foreach corner $top_corners {
@@ -191,6 +209,64 @@ foreach clock_pin [sta::all_registers -clock_pins] {
     [$inst getName] $late $now [$buffer getName]]
 }
 puts "Leaf buffers swapped to SLVT: $leaf_swaps"
+
+# A port register more than 45 ps before the mean at SS gets RVT twins of
+# the delay buffers on its own clock path, nearest first, until it is
+# within 45 ps. The clock tree stage gave the ingest skid registers of
+# top-route-6 two BUFx2 delay buffers each, and they still came out 46 to
+# 51 ps early at SS there. A swap is kept only if the register comes later
+# and no port register on the buffer's net ends more than 45 ps after the
+# mean at any corner.
+set delay_swaps 0
+foreach clock_pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock] || ![dict exists $port_regs [$inst getName]]} {
+    continue
+  }
+  set early [dict get [clock_offsets $clock_pin] slow]
+  if {$early >= -45.0} {
+    continue
+  }
+  set now $early
+  set net [$iterm getNet]
+  while {$now < -45.0} {
+    set buffer NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set buffer [$pin getInst]
+      }
+    }
+    if {$buffer eq "NULL" || ![string match *clk_delay* [$buffer getName]]} {
+      break
+    }
+    set master [[$buffer getMaster] getName]
+    if {[regsub {_ASAP7_75t_L$} $master _ASAP7_75t_R twin]} {
+      replace_cell [sta::find_instance [$buffer getName]] $twin
+      update_means
+      set later [dict get [clock_offsets $clock_pin] slow]
+      set keep [expr {$later > $now}]
+      foreach pin [leaf_port_registers $net $port_regs] {
+        dict for {corner offset} [clock_offsets $pin] {
+          if {$offset > 45.0} {
+            set keep 0
+          }
+        }
+      }
+      if {$keep} {
+        incr delay_swaps
+        set now $later
+      } else {
+        replace_cell [sta::find_instance [$buffer getName]] $master
+        update_means
+      }
+    }
+    set net [[$buffer findITerm A] getNet]
+  }
+  puts [format "Port register %s: %+.1f ps at SS, %+.1f ps with RVT delay buffers" \
+    [$inst getName] $early $now]
+}
+puts "Delay buffers swapped to RVT: $delay_swaps"
 source [file dirname [info script]]/slvt_swap.tcl
 proc report_swaps {kind result} {
   lassign $result swapped rounds refused

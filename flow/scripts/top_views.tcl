@@ -11,14 +11,26 @@ set output   $::env(ABSTRACT_DIR)
 file mkdir $output
 
 # ------------------------------------------------------------------------------
+# Abstract LEF
+# ------------------------------------------------------------------------------
+
+if {$corner eq "lef"} {
+  read_db $::env(ABSTRACT_DB)
+  write_abstract_lef -bloat_occupied_layers $output/[[ord::get_db_block] getName].lef
+  exit
+}
+
+# ------------------------------------------------------------------------------
 # Libraries, one corner a session
 # ------------------------------------------------------------------------------
 
 # With several corners loaded, every view would get the slow clock-to-output.
 set process [dict get {slow SS fast FF typical TT} $corner]
-foreach vt {LVT SLVT} {
+# RVT holds the final stage's hold swaps. The kit has a later SIMPLE RVT
+# library at FF beside the 2021 one that sign-off reads.
+foreach vt {LVT SLVT RVT} {
   foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib.gz]
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib.gz]] 0]
   }
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
 }
@@ -26,9 +38,18 @@ foreach vt {LVT SLVT} {
 # The partitions are timed through their own views of the same corner
 read_liberty $::env(ABSTRACT_PARTITION_VIEWS)/pge_bank_$corner.lib
 
-read_db $::env(ABSTRACT_DB)
-set block  [ord::get_db_block]
-set design [$block getName]
+# The relink stage builds the database from the final DEF, and some of its
+# net names no longer match the final stage's SPEF (STA-1650). The timing
+# views are therefore made from the final stage's netlist, written in the
+# same session as that SPEF.
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $::env(ABSTRACT_PARTITION_VIEWS)/pge_bank.lef
+read_verilog $::env(ABSTRACT_NETLIST)
+set design pge_top
+link_design $design
 
 # ------------------------------------------------------------------------------
 # Parasitics
@@ -73,7 +94,6 @@ unset_case_analysis [get_ports scan_en]
 write_timing_model -library_name ${design}_$corner $output/${design}_$corner.lib
 
 if {$corner eq "typical"} {
-  write_abstract_lef -bloat_occupied_layers $output/$design.lef
   write_verilog -remove_cells {FILLER* TAPCELL*} $output/$design.v
   file copy -force $::env(ABSTRACT_SPEF) $output/$design.spef
 }
