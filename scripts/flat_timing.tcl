@@ -30,11 +30,13 @@ set sdc          constraints/pge_top.$mode.sdc
 set libraries {}
 foreach vt {LVT SLVT RVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*]
-    if {[llength $found] != 1} {
-      fail "no single $group $vt $process library"
+    # The kit has a later SIMPLE RVT library at FF beside the 2021 one that
+    # the other Vts and sign-off read, so the earliest is taken
+    set found [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*]]
+    if {![llength $found]} {
+      fail "no $group $vt $process library"
     }
-    lappend libraries {*}$found
+    lappend libraries [lindex $found 0]
   }
 }
 lappend libraries $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib
