@@ -410,6 +410,15 @@ of each level. Flops and clock buffers are LVT, and SLVT cells enter only in
 timing repair. The routed partition has 158 of them, 0.3% of its cells (route
 report of the partition).
 
+The top's final stage works on the routed database by swapping cells for
+twins of another Vt, which have the same footprint and pins. Paths that
+miss setup get SLVT cells, and paths that miss hold get RVT cells (or LVT
+in place of SLVT), the launching register included. A port register whose
+clock arrives late gets an SLVT leaf clock buffer, and one whose clock
+arrives early gets RVT twins of its own delay buffers. The routed top
+(top-route-9) has 122 SLVT and 161 RVT cells from these swaps, 0.22% SLVT
+in all.
+
 11 Timing
 =========
 

@@ -148,7 +148,53 @@ and 121 ps, and the top's final stage read +0.3 ps on it. The rebuilt
 chains into partitions keep at least +30.5 ps, and the crossing hold that
 missed by 21.6 ps in flat-4 keeps +1.2 ps at SS and +3.4 ps at FF.
 
-7 Weak points
+7 Sixth run
+===========
+
+flat-6 read the final netlists of top-route-8 (Run Record: Top to GDS and
+Sign-off, section 12) and bank-route-4. Both slow sessions failed on two
+loaded drivers without parasitics, ``clkbuf_leaf_129_clk_regs`` and
+``clkbuf_leaf_133_clk_regs``, whose nets the late ECO had left without
+wires. With those two nets unannotated, func SS read +9.8 ps of setup and
++1.6 ps of hold. Both fast sessions stopped at the script's own library
+lookup (``no single SIMPLE RVT FF library``), since the kit has two such
+libraries at FF; the script now takes the 2021 one that sign-off reads.
+The fault in the layout is repaired by the final stage's stop on nets
+without wires and by the late ECO's return to its earlier version.
+
+=====  ======  ==========  ========  ============  ============  ======
+Mode   Corner  Setup       Hold      Crossing, S   Crossing, H   Result
+=====  ======  ==========  ========  ============  ============  ======
+func   SS      +9.8 ps     +1.6 ps   +35.6 ps      +1.6 ps       FAIL
+func   FF                                                        FAIL
+shift  SS      +9,037 ps   +6.7 ps   +9,158 ps     +6.7 ps       FAIL
+shift  FF                                                        FAIL
+=====  ======  ==========  ========  ============  ============  ======
+
+8 Seventh run
+=============
+
+flat-7 read the final netlists of top-route-9, built by make at commit
+``26c706c``, and bank-route-4. Every loaded driver had parasitics, and
+every session passed.
+
+=====  ======  ==========  ========  ============  ============  ======
+Mode   Corner  Setup       Hold      Crossing, S   Crossing, H   Result
+=====  ======  ==========  ========  ============  ============  ======
+func   SS      +5.8 ps     +1.2 ps   +30.4 ps      +1.2 ps       PASS
+func   FF      +134.8 ps   +3.4 ps   +251.5 ps     +3.4 ps       PASS
+shift  SS      +9,037 ps   +7.9 ps   +9,162 ps     +7.9 ps       PASS
+shift  FF      +9,430 ps   +3.4 ps   +9,464 ps     +3.4 ps       PASS
+=====  ======  ==========  ========  ============  ============  ======
+
+The worst setup path is ``u_collector/count[1][7]`` into
+``u_group_skid/out_data[69]``, at the 5.8 ps that the final stage read.
+The final stage's SLVT swaps took ``scan_in[32]`` into
+``u_decoder/load_data[54]``, which missed by 3.0 ps in flat-5, to +7.8 ps.
+The worst hold at SS is the crossing from ``u_bank_5`` into
+``u_collector/g_lane[5].g_entry[0].stored[124]``, at +1.2 ps as in flat-5.
+
+9 Weak points
 =============
 
 The reference register that the script picks is the top register nearest

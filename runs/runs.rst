@@ -41,6 +41,10 @@ top-route-6   pge_top   freeze     Final, extracted  +0.3     0        +9.5     
 flat-5        both      freeze     flat, extracted   -3.0     -3       +3.4                             flat_timing.rst
 top-route-6   pge_top   freeze     sign-off, part    -0.3     -0.3     met                              top_signoff.rst
 top-route-7   pge_top   freeze     Final, extracted  +9.8     0        -3.1      0     0                top_signoff.rst
+top-route-8   pge_top   freeze     Final, extracted  +9.8     0        +3.2      0     0                top_signoff.rst
+flat-6        both      freeze     flat, 2 opens     +9.8     0        +1.6                             flat_timing.rst
+top-route-9   pge_top   freeze     Final, extracted  +5.8     0        +9.5      0     0                top_signoff.rst
+flat-7        both      freeze     flat, extracted   +5.8     0        +3.4                             flat_timing.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ====  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst

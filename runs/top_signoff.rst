@@ -528,7 +528,116 @@ reads at -0.3 ps, so the stage now swaps paths under 5 ps (commit
 by up to 50.7 ps, and ``u_collector/lane_row_credit[3]``; the late ECO of
 top-route-7 gives the first a delay buffer each.
 
-12 Next steps
+12 Vt swaps in the final stage
+==============================
+
+The hold miss of top-route-7 and the port skew misses are repaired in the
+final stage by swapping cells for twins of another Vt, which have the same
+footprint and pins, so that no wire moves and the late ECO's routed
+database stands (commits ``8658a5c`` and ``26c706c``).
+
+- A port register more than 45 ps after the mean clock arrival at SS gets
+  an SLVT twin of its leaf clock buffer.
+- A port register more than 45 ps before the mean at SS gets RVT twins of
+  the delay buffers on its own clock path, nearest first, until it is
+  within 45 ps.
+- Either swap is kept only if no port register on the buffer's net ends
+  more than 45 ps off the mean (late side for delay buffers) at SS or FF.
+- Hold misses under 3 ps at SS or FF get slower twins of the cells on
+  their data path, SLVT to LVT or LVT to RVT, buffers first and then the
+  launching register, one a round. A swap is kept only while every path
+  through the cell keeps 10 ps of setup at SS. This runs before the setup
+  swaps and again after them.
+- The relink stage reads the RVT LEF and Liberty, and the GDS stage the
+  RVT layout.
+
+The first run, top-route-8, used top-route-7's late ECO database. Its
+final stage log gives the lines below.
+
+.. code-block:: text
+
+   Before swaps: setup -23.2 ps at SS, hold -3.1 ps at FF
+   Port register u_collector/lane_row_credit\[3\]$_SDFF_PP0_: +55.4 ps at SS, +44.3 ps with SLVT leaf clkbuf_leaf_73_clk_regs
+   After 3 hold swaps in 3 rounds (0 refused): setup -23.2 ps at SS, hold 17.4 ps at SS and 3.2 ps at FF
+   After 91 setup swaps in 3 rounds (0 refused): setup 9.8 ps at SS, hold 17.4 ps at SS and 3.2 ps at FF
+
+The three hold swaps were the buffers ``hold34410`` and ``hold24243`` and
+the launching register ``u_ingest_skid/spare_data[29]``, all to RVT. A try
+that swapped only buffers stopped at -0.8 ps at FF, since the path from
+``spare_data[29]`` into ``spare_data[60]`` holds a single buffer. The first
+relink of that try crashed in the timer's swap callback
+(``sta::equivCellsArcs``), because it had no RVT Liberty loaded.
+
+Flat timing on top-route-8 (flat-6) failed in every session that ran:
+
+.. code-block:: text
+
+   FAIL: 2 loaded drivers without parasitics, see func_slow_unannotated.txt
+   func   slow   setup      9.8 ps  hold      1.6 ps  ...  unannotated 2  FAIL
+
+The two drivers are ``clkbuf_leaf_129_clk_regs`` and
+``clkbuf_leaf_133_clk_regs``, whose nets have no wires in the final DEF.
+The late ECO's port register step had moved
+``u_crossbar/rsp_data[1][130]`` from the second leaf to the first and
+cleared both nets' guides before ``global_route -start_incremental``, so
+incremental global routing made no new guides for them, and the detailed
+router left both open with no marker. Its sign-off run was stopped before
+its LVS. The fast sessions failed too, on the flat timing script's own
+library lookup, which found two SIMPLE RVT libraries at FF; it now takes
+the 2021 one that sign-off reads.
+
+The late ECO at the head of main is therefore returned to its version of
+commit ``d9e59ce``, without the port register step, and the Vt swaps above
+take its place. The final stage now stops on any signal or clock net with
+two or more pins and no wire; on top-route-7's late ECO database it stops
+with ``2 nets have no wires: clknet_leaf_133_clk_regs
+clknet_leaf_129_clk_regs``.
+
+The second run, top-route-9, is built by make at commit ``26c706c`` on
+top-route-6's late ECO database, which make kept, since the late ECO's
+script is the same. Its final stage took 1,631 s and gives the lines below.
+
+.. code-block:: text
+
+   Before swaps: setup -28.2 ps at SS, hold 9.5 ps at FF
+   Port register u_collector/lane_row_credit\[3\]$_SDFF_PP0_: +53.1 ps at SS, +42.0 ps with SLVT leaf clkbuf_leaf_73_clk_regs
+   Delay buffers swapped to RVT: 161
+   After 0 hold swaps in 1 rounds (0 refused): setup -28.2 ps at SS, hold 19.4 ps at SS and 9.5 ps at FF
+   After 121 setup swaps in 3 rounds (0 refused): setup 5.8 ps at SS, hold 19.4 ps at SS and 9.5 ps at FF
+
+The 161 RVT delay buffers brought 120 ingest skid registers from -46.5 to
+-51.2 ps at SS to -38.9 to -45.0 ps. The table compares the final stage's
+figures with those of top-route-6 (build/flow/pge_top/reports/6_final.rpt).
+
+==============================  ==============  ==============
+Figure                          top-route-6     top-route-9
+==============================  ==============  ==============
+Worst setup, SS                 +0.3 ps         +5.8 ps
+Worst hold, SS                  +19.4 ps        +19.4 ps
+Worst hold, FF                  +9.5 ps         +9.5 ps
+Port registers over 45 ps, SS   121             0
+SLVT cells                      76              122
+RVT cells                       0               161
+==============================  ==============  ==============
+
+The port register counts are the final stage's own readings, against the
+mean of all register clock pins at SS, before and after its swaps:
+``lane_row_credit[3]`` late and 120 ingest skid registers early. The relink stage applied the 283 swaps, and the final
+DEF has no net of two or more pins without wires.
+
+13 Sign-off of top-route-9
+==========================
+
+The first whole sign-off run of top-route-9 (commit ``4b23d8d``, twelve
+jobs, 7,947 s) ran in a second checkout, whose build held the top alone.
+Every check passed except levels, which found no run of the partition on
+its GDS in that build (``fail pge_bank: no run of its own has judged this
+GDS``). Without that run the partition's power was not counted, and IR drop
+read 0.47% on VDD against 2.27% in top-route-6's run, so that run's power
+and IR figures do not stand. The run was repeated in the main checkout,
+beside the partition's own passing run.
+
+14 Next steps
 =============
 
 - ``u_collector/lane_row_credit[3]`` sits 62 um from its leaf buffer
