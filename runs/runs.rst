@@ -45,9 +45,10 @@ top-route-8   pge_top   freeze     Final, extracted  +9.8     0        +3.2     
 flat-6        both      freeze     flat, 2 opens     +9.8     0        +1.6                             flat_timing.rst
 top-route-9   pge_top   freeze     Final, extracted  +5.8     0        +9.5      0     0                top_signoff.rst
 flat-7        both      freeze     flat, extracted   +5.8     0        +3.4                             flat_timing.rst
+top-route-9   pge_top   freeze     GDS, sign-off     +5.8     0        +9.5      0     0                top_signoff.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ====  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst
 hold slack at FF. The whole sign-off run of bank-route-2 gave SIGNOFF PASS
-for ``pge_bank``; its figures are in signoff.csv beside this file, written by
-``signoff run --record``.
+for ``pge_bank``, and that of top-route-9 for ``pge_top``; their figures are
+in signoff.csv beside this file, written by ``signoff run --record``.

@@ -637,31 +637,53 @@ read 0.47% on VDD against 2.27% in top-route-6's run, so that run's power
 and IR figures do not stand. The run was repeated in the main checkout,
 beside the partition's own passing run.
 
+The second whole run (commit ``1bfe0fb``, thirteen jobs, 6,508 s, with
+``--record``) gives SIGNOFF PASS. Its figures are in runs/signoff.csv, and
+the table below lists the checks that decide the layout.
+
+============  ======  ===========================================================
+Check         Result  Figure
+============  ======  ===========================================================
+slack         PASS    setup +5.8 ps at SS, ``u_collector/count[1][7]`` into ``u_group_skid/out_data[69]``; hold +22.9 / +18.2 / +9.5 ps at SS, TT and FF in both modes
+clocks        PASS    port skew 45.1 ps at SS (``u_ingest_skid/out_data[121]``), 38.2 ps at TT and 37.0 ps at FF (``u_collector/lane_row_credit[3]``), none of 466 over; clock slew 48.2 ps at TT
+electrical    PASS    no pin over its slew or capacitance limit
+ir            PASS    2.27% on VDD, 2.27% on VSS, with 369.3 mW at TT
+lvs           PASS    no open, short or missing port label
+routing       PASS    no open net, short or router marker
+drc           PASS    no marker beyond the stock rules, on 572 of 2,856 windows
+levels        PASS    the partition's own run on the same GDS and RTL
+others        PASS    lock, size, design, bench, structure, equiv, coverage, gatesim, rtl, mutants, placement, crossings, grid, macros, parasitics, corners, power, exceptions, constrained, sdc, goals
+============  ======  ===========================================================
+
+The top's hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF and
+SDC) were made from top-route-9 by ``make top-views`` in 491 s. Their timing
+sessions now read the final stage's netlist, since the relinked database's
+names did not all match the final SPEF (STA-1650 in a probe session on
+top-route-7), and no session reported an unmatched name.
+
 14 Next steps
 =============
 
-- ``u_collector/lane_row_credit[3]`` sits 62 um from its leaf buffer
-  ``clkbuf_leaf_73_clk_regs`` at the east end of the spine, whose driver is
-  87 um further west, and arrives 53 to 55 ps after the mean at SS. It
-  needs a leaf of its own nearer its parent net.
-- Repair top-route-7's hold miss at FF (-3.1 ps, section 10), then run the
-  whole sign-off on it, DRC included; at seven jobs the top's DRC took
-  longer than the rest of the run together.
-
+- Run ``make signoff`` from a clean checkout. The signed-off build was made
+  stage by stage by make, with the late ECO database of top-route-6 kept,
+  and no clean rebuild of both levels has been run at this commit.
+- DRC reads 572 of the top's 2,856 windows of 10 um, as sign-off samples
+  them; ``--seed`` draws others, and none was drawn.
+- The late ECO's port register step (commit ``071f4b9``) made the ingest
+  skid registers 17 ps later with BUFx2 delay buffers, better than the RVT
+  swaps do, but it must move registers only after incremental global
+  routing starts, or their leaves keep no guides (section 12).
 - Set ``set_max_transition 320`` on the design in the top's SDC, so that the
   clock tree and global route stages buffer the long nets into partition
-  pins and sign-off's electrical check sees those pins; the ECO stage
-  alone sets it now. This changes every stage's input and needs a rebuild
-  from synthesis.
+  pins; the late ECO alone sets it now. This changes every stage's input and
+  needs a rebuild from synthesis.
 - The port reference register of this placement is a group skid register
   behind its clock gate, so the ``group_ready`` inputs cannot be helped by
   delaying that gate. A shorter register tree, whose derates cost every
   port path about 80 ps, is the lasting fix (section 6).
 - Hold repair took 8,830 buffers at the clock tree stage, 2,795 at global
-  route and 7,753 in the ECO; the ECO's share comes mostly from its larger
-  partition clock drivers, its 15 ps margin and the crossing registers'
-  10 ps. The hold trim (hold_trim.tcl) should run again in the ECO once
-  its crash under incremental global routing is understood.
+  route and 7,753 in the ECO. The hold trim (hold_trim.tcl) should run again
+  in the ECO once its crash under incremental global routing is understood.
 - Place the scan pins of the outer partitions' chains nearer to them; the
   worst paths at global route and in the ECO were scan inputs into
   ``u_bank_1`` and ``u_bank_4``.
