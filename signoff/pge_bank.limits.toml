@@ -41,3 +41,10 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 54% +-2 points of the routed cells, taps and SRAMs
+# (13,620 um2), with the 1.08 um core margin
+[[goal]]
+figure = "die_area_um2"
+min    = 25000
+max    = 26900

@@ -63,3 +63,9 @@ output_ns = [0.0, 0.50]
 figure = "lane_throughput_ratio"
 value  = "bench_lane_cycles_per_neighbor * bench_macs_per_lane / 240.0"
 max    = 1.05
+
+# Outline at RTL freeze: four partitions and three 10 um channels wide, two
+# partitions and the spine high, at about 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max    = 280000
