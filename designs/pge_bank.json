@@ -61,7 +61,7 @@
       "+test=reset +seed=33",
       "+test=workload +seed=10",
       "+test=reset +seed=21",
-      "+test=basic +seed=12"
+      "+test=start +seed=12 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -19,19 +19,19 @@ for size in 256x128 256x64; do
   grep -q 'mem\[addr_in\] <= wd_in;' "$work/models/fakeram_$size.v"
 done
 
-# Build
+# Testbench with its probes on the partition ports
 sources=(rtl/pge_pkg.sv)
 for file in rtl/*.sv; do
   [[ $file == rtl/pge_pkg.sv ]] || sources+=("$file")
 done
-verilator --binary --timing -Wno-fatal -j 4 \
-  --top-module bank_latency_tb -Mdir "$work/obj" -o bank_latency \
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 -DPGE_TB_PROBES \
+  --top-module pge_tb -Mdir "$work/obj" -o bank_latency \
   "${sources[@]}" "$work"/models/fakeram_*.v tests/models/ICGx1_ASAP7_75t_L.v \
-  tests/bank_latency_tb.sv > "$work/build.log" 2>&1 || {
+  tb/pge_tb.sv > "$work/build.log" 2>&1 || {
   grep -E '^%Error' "$work/build.log" >&2
   exit 1
 }
 
 # Run
-"$work/obj/bank_latency" +bound="$bound" | grep -v '^- ' | tee "$work/run.log"
-grep -q '^BANK LATENCY PASS$' "$work/run.log"
+"$work/obj/bank_latency" +test=latency +seed=1 +latency_bound="$bound" | grep -v '^- ' | tee "$work/run.log"
+grep -q '^BENCH PASS$' "$work/run.log"

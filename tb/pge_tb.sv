@@ -13,7 +13,9 @@ module pge_tb;
   localparam int MAX_ROWS        = 8192;
   localparam int MAX_GROUPS      = 256;
   localparam int BOOT_CYCLES     = 20;
+  localparam int RESET_MINIMUM   = 16;
   localparam int MID_RESET       = 16;
+  localparam int START_RESET     = 16;
   localparam int DRAIN_CYCLES    = 200;
   localparam int WATCHDOG_CYCLES = 5000;
   localparam int MAX_CYCLES      = 2000000;
@@ -24,18 +26,26 @@ module pge_tb;
   localparam int HELD_QUERIES    = 8 * (2 + 2);
   localparam int HOLD_CYCLES     = 2000;
 
+`ifdef PGE_TB_PROBES
+  localparam bit PROBES          = 1'b1;
+`else
+  localparam bit PROBES          = 1'b0;
+`endif
+
   // ---------------------------------------------------------------------------
   // Clock and run options
   // ---------------------------------------------------------------------------
 
-  real   period_ns = 1.0;
-  string test      = "basic";
-  int    seed      = 1;
-  logic  clk       = 1'b0;
+  real   period_ns     = 1.0;
+  string test          = "basic";
+  int    seed          = 1;
+  int    latency_bound = 8;
+  logic  clk           = 1'b0;
 
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("latency_bound=%d", latency_bound));
     void'($value$plusargs("period_ns=%f", period_ns));
     if (period_ns <= 0.0) begin
       period_ns = 1.0;
@@ -128,6 +138,15 @@ module pge_tb;
     end
     $fclose(handle);
     return 1'b1;
+  endfunction
+
+  function automatic string case_of(string name);
+    if (name == "start") begin
+      return "phases";
+    end else if (name == "latency") begin
+      return "basic";
+    end
+    return name;
   endfunction
 
   // Each case is three files whose line 0 is the number of entries
@@ -360,6 +379,7 @@ module pge_tb;
   int query_idle_pct  = 25;
   int ready_low_pct   = 25;
   bit long_stalls     = 1'b0;
+  bit serial_queries  = 1'b0;
   int stall_left      = 0;
   bit stall_low       = 1'b0;
 
@@ -373,10 +393,15 @@ module pge_tb;
   // Sequencer, stream drivers and row checker
   // ---------------------------------------------------------------------------
 
-  int state_age       = 0;
-  int idle_age        = 0;
-  int interrupt_cycle = 0;
-  bit checking        = 1'b0;
+  int state_age        = 0;
+  int idle_age         = 0;
+  int interrupt_cycle  = 0;
+  bit checking         = 1'b0;
+  bit reset_under_test = 1'b0;
+
+  // Beat offered in the first cycle after a reset under test
+  bit           first_waiting = 1'b0;
+  logic [129:0] first_beat    = '0;
 
   int ingest_sent = 0;
   int query_sent  = 0;
@@ -390,6 +415,34 @@ module pge_tb;
   int  window_neighbors = 0;
   int  window_reads     = 0;
   int  window_rows      = 0;
+
+  // ---------------------------------------------------------------------------
+  // Random start
+  // ---------------------------------------------------------------------------
+
+  // Left without an initial value, so it starts as the design's registers do
+  logic [63:0] start_sample;
+
+  // $value$plusargs returns the first +verilator+seed+ given while Verilator
+  // applies the last, so the sample is printed as well. It tells two starts
+  // apart when a later argument changes the seed, as the netlist runs do.
+  task automatic check_start();
+    int start_seed;
+    int start_fill;
+    start_seed = 0;
+    start_fill = 0;
+    void'($value$plusargs("verilator+seed+%d", start_seed));
+    void'($value$plusargs("verilator+rand+reset+%d", start_fill));
+    $display("START +verilator+seed+%0d +verilator+rand+reset+%0d, sample %016h",
+             start_seed, start_fill, start_sample);
+    if (start_sample === '0) begin
+      report_error("registers start at zero, run with +verilator+rand+reset+2");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Stream helpers
+  // ---------------------------------------------------------------------------
 
   function automatic bit chance(ref int unsigned state_random, input int pct);
     state_random = next_random(state_random);
@@ -545,6 +598,15 @@ module pge_tb;
       end
     end
 
+`ifdef PGE_TB_PROBES
+    if (test == "latency") begin
+      report_latency();
+    end
+`endif
+    if (first_waiting) begin
+      report_error("the ingest beat offered in the first cycle after reset was never taken");
+    end
+
     $display("SUMMARY test=%s seed=%0d rows %0d of %0d correct, groups %0d, ingest %0d of %0d, queries %0d of %0d, cycles %0d, errors %0d",
              test, seed, rows_good, row_count, group_count, ingest_sent, ingest_count,
              query_sent, query_count, cycle, errors);
@@ -623,13 +685,14 @@ module pge_tb;
       end
     end
 
-    // Query stream, back to back over the opening when it is checked
+    // Query stream, back to back over the opening when it is checked, or
+    // one query at a time when serial
     if (query_fire) begin
       query_sent = query_sent + 1;
       check_opening();
     end
     if (!query_valid || query_fire) begin
-      if (query_sent < query_count &&
+      if (query_sent < query_count && (!serial_queries || rows_taken == query_sent) &&
           (first_offer || (opening_check && query_sent < OPENING_QUERIES) || !chance(query_random, query_idle_pct))) begin
         query_valid <= 1'b1;
         query_data  <= query_memory[query_sent + 1];
@@ -666,10 +729,12 @@ module pge_tb;
     end
   endtask
 
-  task automatic stop_streams();
-    ingest_valid <= 1'b0;
-    query_valid  <= 1'b0;
-    group_ready  <= 1'b0;
+  // First entries of the case, offered while the engine is still in reset
+  task automatic offer_first();
+    ingest_valid <= ingest_count > 0;
+    ingest_data  <= ingest_memory[1][129:0];
+    query_valid  <= query_count > 0;
+    query_data   <= query_memory[1];
   endtask
 
   task automatic set_rates();
@@ -685,6 +750,11 @@ module pge_tb;
     end else if (test == "backpressure") begin
       long_stalls = 1'b1;
       hold_active = 1'b1;
+    end else if (test == "latency") begin
+      serial_queries = 1'b1;
+    end else if (test == "start") begin
+      reset_under_test = 1'b1;
+      check_start();
     end
   endtask
 
@@ -699,41 +769,50 @@ module pge_tb;
         if (state_age == 1) begin
           set_rates();
         end
-        if (state_age >= BOOT_CYCLES) begin
-          if (test == "reset") begin
+        if (state_age >= ((test == "start") ? START_RESET : BOOT_CYCLES)) begin
+          if (test == "latency" && !PROBES) begin
+            abort_run("test latency needs the bench built with PGE_TB_PROBES");
+          end else if (test == "reset") begin
             if (load_case("reset_pre")) begin
               interrupt_cycle = 30 + int'(next_random(reset_random) % (ingest_count + 20 * query_count + 1));
               checking = 1'b0;
               state    = PRELUDE;
             end
-          end else if (load_case(test)) begin
+          end else if (load_case(case_of(test))) begin
             checking = 1'b1;
             state    = RUN;
           end
           if (state == BOOT) begin
             abort_run($sformatf("cannot load the case of test %s", test));
-          end else begin
+          end else if (state != FINISHED) begin
             state_age = 0;
             idle_age  = 0;
             restart_streams();
             rst_n <= 1'b1;
-            drive_streams(1'b0);
+            if (test == "start") begin
+              offer_first();
+            end else begin
+              drive_streams(1'b0);
+            end
           end
         end
       end
 
-      // Traffic that a reset of exactly 16 cycles interrupts
+      // Traffic that a reset of exactly 16 cycles interrupts. Only rst_n
+      // changes, and the streams run on through the reset.
       PRELUDE: begin
         if (state_age >= interrupt_cycle) begin
           $display("RESET after %0d cycles of reset_pre, %0d beats, %0d queries and %0d rows taken",
                    state_age, ingest_sent, query_sent, rows_taken);
+          if (ingest_sent == ingest_count && query_sent == query_count && rows_taken == row_count) begin
+            report_error("reset_pre finished before the reset, so no traffic was interrupted");
+          end
           rst_n <= 1'b0;
-          stop_streams();
+          reset_under_test = 1'b1;
           state     = INTERRUPT;
           state_age = 0;
-        end else begin
-          drive_streams(1'b0);
         end
+        drive_streams(1'b0);
       end
 
       // Beats offered in the first cycle after reset
@@ -746,10 +825,12 @@ module pge_tb;
             state     = RUN;
             state_age = 0;
             idle_age  = 0;
-            drive_streams(1'b1);
+            offer_first();
           end else begin
             abort_run("cannot load case reset");
           end
+        end else begin
+          drive_streams(1'b0);
         end
       end
 
@@ -798,10 +879,51 @@ module pge_tb;
   bit           group_waiting = 1'b0;
   logic [144:0] group_held    = '0;
 
+  // A reset under test lasts exactly the minimum, and the case's first beat
+  // is offered in the first cycle after it
+  task automatic check_release(int length);
+    $display("RESET low for %0d cycles, released in cycle %0d", length, cycle);
+    if (length < RESET_MINIMUM) begin
+      report_error($sformatf("reset held low for %0d cycles, under the minimum of %0d",
+                             length, RESET_MINIMUM));
+    end else if (reset_under_test && length != RESET_MINIMUM) begin
+      report_error($sformatf("reset under test held low for %0d cycles, not the minimum of %0d",
+                             length, RESET_MINIMUM));
+    end
+    if (reset_under_test) begin
+      if (ingest_valid) begin
+        first_waiting = 1'b1;
+        first_beat    = ingest_data;
+      end else begin
+        report_error("no ingest beat offered in the first cycle after reset");
+      end
+    end
+    reset_under_test = 1'b0;
+  endtask
+
+  // Held from the first cycle until ready rises
+  task automatic follow_first_beat();
+    if (!first_waiting) begin
+      return;
+    end
+    if (!ingest_valid || ingest_data !== first_beat) begin
+      report_error("the ingest beat offered in the first cycle after reset was withdrawn");
+      first_waiting = 1'b0;
+    end else if (ingest_ready) begin
+      $display("ACCESS ingest beat offered in cycle 1 after reset, taken in cycle %0d as ingest_ready rose",
+               high_cycles);
+      first_waiting = 1'b0;
+    end
+  endtask
+
   always @(posedge clk) begin
     if (rst_n) begin
+      if (low_cycles > 0) begin
+        check_release(low_cycles);
+      end
       high_cycles = high_cycles + 1;
       low_cycles  = 0;
+      follow_first_beat();
     end else begin
       low_cycles  = low_cycles + 1;
       high_cycles = 0;
@@ -836,5 +958,139 @@ module pge_tb;
     group_waiting <= rst_n && group_valid && !group_ready;
     group_held    <= group_data;
   end
+
+`ifdef PGE_TB_PROBES
+
+  // ---------------------------------------------------------------------------
+  // Bank read latency
+  // ---------------------------------------------------------------------------
+
+  // Built only by scripts/bank_latency.sh. The sign-off bench may not reach
+  // into the design, so its build leaves these probes out.
+
+  localparam int LANE_DEPTH = 64;
+
+  logic [7:0] request_valid;
+  logic [2:0] request_bank [8];
+  logic [7:0] response_valid;
+
+  // Partition ports, each straight from or into a register
+  `define PGE_TB_LANE(i) \
+    assign request_valid[i]  = dut.u_bank_``i.lane_req_valid; \
+    assign request_bank[i]   = dut.u_bank_``i.lane_req_data[2:0]; \
+    assign response_valid[i] = dut.u_bank_``i.lane_rsp_valid;
+
+  `PGE_TB_LANE(0)
+  `PGE_TB_LANE(1)
+  `PGE_TB_LANE(2)
+  `PGE_TB_LANE(3)
+  `PGE_TB_LANE(4)
+  `PGE_TB_LANE(5)
+  `PGE_TB_LANE(6)
+  `PGE_TB_LANE(7)
+
+  `undef PGE_TB_LANE
+
+  int issue_cycle [8][LANE_DEPTH];
+  int issue_bank  [8][LANE_DEPTH];
+  int lane_head   [8]    = '{default: 0};
+  int lane_tail   [8]    = '{default: 0};
+  int latency_min [8]    = '{default: 1 << 30};
+  int latency_max [8]    = '{default: 0};
+  int bank_reads  [8]    = '{default: 0};
+  int lane_reads  [8]    = '{default: 0};
+  int contended          = 0;
+
+  // The lane input register takes lane_rsp_valid one cycle after the pin, so
+  // a response at the pin in cycle 7 of a request is counted as cycle 8.
+  always @(posedge clk) begin
+    int slot;
+    int bank;
+    int latency;
+    if (rst_n && test == "latency" && (state == RUN || state == DRAIN)) begin
+      for (int i = 0; i < 8; i++) begin
+        if (response_valid[i]) begin
+          if (lane_head[i] == lane_tail[i]) begin
+            report_error($sformatf("lane %0d response with no request", i));
+          end else begin
+            slot             = lane_head[i] % LANE_DEPTH;
+            bank             = issue_bank[i][slot];
+            latency          = cycle + 1 - issue_cycle[i][slot];
+            lane_head[i]     = lane_head[i] + 1;
+            lane_reads[i]    = lane_reads[i] + 1;
+            bank_reads[bank] = bank_reads[bank] + 1;
+            if (latency < latency_min[bank]) begin
+              latency_min[bank] = latency;
+            end
+            if (latency > latency_max[bank]) begin
+              latency_max[bank] = latency;
+            end
+          end
+        end
+      end
+
+      // Requests of one lane only, so none waits for another lane
+      for (int i = 0; i < 8; i++) begin
+        if (request_valid[i]) begin
+          for (int j = 0; j < 8; j++) begin
+            if (j != i && lane_head[j] != lane_tail[j]) begin
+              contended = contended + 1;
+            end
+          end
+          if (lane_tail[i] - lane_head[i] >= LANE_DEPTH) begin
+            report_error($sformatf("lane %0d has over %0d reads outstanding", i, LANE_DEPTH));
+          end
+          slot = lane_tail[i] % LANE_DEPTH;
+          issue_cycle[i][slot] = cycle;
+          issue_bank[i][slot]  = int'(request_bank[i]);
+          lane_tail[i] = lane_tail[i] + 1;
+        end
+      end
+    end
+  end
+
+  // Every bank the same latency, at most latency_bound cycles
+  task automatic report_latency();
+    int first;
+    int longest;
+    first   = -1;
+    longest = 0;
+    for (int i = 0; i < 8; i++) begin
+      $display("LANE %0d: %0d reads", i, lane_reads[i]);
+      if (lane_head[i] != lane_tail[i]) begin
+        report_error($sformatf("lane %0d has %0d reads without a response", i, lane_tail[i] - lane_head[i]));
+      end
+    end
+    for (int b = 0; b < 8; b++) begin
+      if (bank_reads[b] == 0) begin
+        report_error($sformatf("bank %0d was never read", b));
+        continue;
+      end
+      $display("LATENCY bank %0d: %0d cycles over %0d reads", b, latency_max[b], bank_reads[b]);
+      if (latency_min[b] != latency_max[b]) begin
+        report_error($sformatf("bank %0d latency varies from %0d to %0d cycles",
+                               b, latency_min[b], latency_max[b]));
+      end
+      if (latency_max[b] > latency_bound) begin
+        report_error($sformatf("bank %0d latency of %0d cycles above the bound of %0d",
+                               b, latency_max[b], latency_bound));
+      end
+      if (first < 0) begin
+        first = b;
+      end else if (latency_max[b] != latency_max[first]) begin
+        report_error($sformatf("bank %0d latency of %0d cycles differs from bank %0d's %0d",
+                               b, latency_max[b], first, latency_max[first]));
+      end
+      if (latency_max[b] > longest) begin
+        longest = latency_max[b];
+      end
+    end
+    if (contended > 0) begin
+      report_error($sformatf("%0d requests issued while another lane had reads outstanding", contended));
+    end
+    $display("FIGURE bank_read_latency %0d", longest);
+  endtask
+
+`endif
 
 endmodule
