@@ -66,8 +66,9 @@ Reset puts the engine in EMPTY. The transitions are as follows.
   loaded.
 * A FRAME end beat is accepted only in LOAD. In EMPTY it is consumed with no
   effect. After a FRAME end, no further ingest beat is accepted until every
-  bank has stored every beat before it. The engine then enters QUERY, or
-  EMPTY when bit 1 of the FRAME end payload (no queries follow) is set.
+  bank has processed it and every beat before it. The engine then enters
+  QUERY, or EMPTY when bit 1 of the FRAME end payload (no queries follow) is
+  set.
 * In QUERY the query port is open until it accepts a query whose last flag is
   set. A FRAME or CONFIG beat that arrives in QUERY waits at the head of the
   ingest stream until that query has been accepted and the engine holds no
@@ -301,9 +302,8 @@ Kth accepted point. When fewer than K points are accepted it covers every
 walked voxel in the grid. It therefore depends on the frame and the query
 alone, never on traffic.
 
-Rows leave in the order in which their queries complete, which is not the
-order of the queries. The ID identifies each row. All rows of a frame leave
-before any query of the next frame is accepted.
+The ID identifies each row. The order in which rows leave is given in
+section 10.3.
 
 7 Partition Ports
 =================
@@ -400,11 +400,8 @@ Cycle  Register                                Place
 8      Lane input register                     Partition i, at its pins
 =====  ======================================  ============================
 
-Each lane's queue is served in order. The arbiter of each bank grants one
-queue head per cycle among those addressed to it, in round-robin order
-starting after the lane granted last. Requests of different lanes to one
-bank are therefore served in an order that depends on traffic, while the
-responses of one lane always return in the order of its requests.
+Each lane's queue is served in order. The arbitration between lanes is
+given in section 10.1.
 
 9 Reset
 =======
@@ -418,3 +415,142 @@ configuration register to its initial value. It does not clear the SRAMs,
 whose contents are unused until a FRAME start has cleared the bucket tables.
 A beat offered in the first cycle after reset is accepted as soon as ready
 rises.
+
+10 Arbitration and Ordering
+===========================
+
+Requests can meet at the resources listed below. Where an order is given as
+free, it depends on traffic and is not specified, and a testbench must accept
+any order.
+
+===============  ==========================  =================================
+Resource         Requests that meet          Outcome and order
+===============  ==========================  =================================
+Bank             Queue heads of two or more  One grant per cycle, round robin
+                 lanes, to one bank          from the lane after the one
+                                             granted last (10.1)
+Lane requests    A point read and a lookup   Point read first (10.1)
+                 of one lane
+Lane responses   Responses of two banks to   Cannot occur. Responses return
+                 one lane                    in issue order (10.1)
+Bucket row       Voxel closes to one row,    Closes in beat order. Lookups
+                 clear walk, lookups         never meet a load (10.2)
+Bank SRAMs       Load beat and bank request  Cannot occur (10.2)
+Query slots      Queries and the lanes with  Round robin from the lane after
+                 a free slot                 the one served last (10.3)
+Output port      Rows of two or more lanes   Round robin from the lane after
+                                             the one taken last. The order of
+                                             rows at the port is free (10.3)
+Load bus         Beats to one bank           Ingest order, one beat per cycle
+                                             within the credits (10.4)
+Ingest in QUERY  FRAME or CONFIG beat and    The beat waits until the engine
+                 the running queries         is empty (section 2)
+Credits          A credit returned in the    Both take effect (10.4)
+                 cycle a unit is taken
+===============  ==========================  =================================
+
+10.1 Crossbar
+-------------
+
+In each cycle the arbiter of a bank looks at the queue heads addressed to it
+and grants one of them, if there is any. The grant goes to the lowest-numbered
+requesting lane above the lane granted last, or, when there is none, to the
+lowest-numbered requesting lane. The pointer moves with every grant and is
+kept across phases. After reset it stands as if lane 7 had been granted last,
+so lane 0 comes first. A queue head is therefore granted at the latest seven
+cycles after it reaches the head. For example, when lanes 2, 5 and 6 address
+bank 3 in the first cycle after reset and lane 0 joins them in the next, the
+grants go to lanes 2, 5, 6 and 0 in four consecutive cycles.
+
+A head that is not granted stays at the head, and the later requests of its
+lane wait behind it even when their banks are free. A granted request enters
+the bank request register in the next cycle, and its response reaches the
+lane's input register six cycles after that, for every bank. The latency of
+section 8 therefore grows by exactly the cycles a request waits in its queue.
+
+Each lane has one queue head, so it is granted by at most one bank in a
+cycle, and a bank answers one request per cycle, to the lane it granted.
+Because the path after the grant has a fixed length, two banks never answer
+one lane in the same cycle, and a lane's responses arrive in the order of its
+requests. The response mux of a lane is selected by the bank of its grant,
+delayed through a shift register of five stages, and needs no arbitration.
+
+When a point read and a lookup are both ready in a lane, the point read is
+issued first. Lookups are issued in walk order and point reads in walk and
+storage order, so with responses in issue order the group does not depend on
+this choice or on crossbar traffic.
+
+10.2 Bank storage
+-----------------
+
+A bank processes its load beats one at a time, in the order of arrival. A
+beat takes one cycle, with two exceptions. A VOXEL or FRAME end that closes a
+voxel reads the voxel's row, merges it in the next cycle and writes it back
+in the third, and the next beat starts after that write. Closes to one row
+are therefore done in beat order, and each one applies the rules of section
+4.3 to the row as the close before it left it. A FRAME start takes 257
+cycles, and writes zero to rows 0 to 255 in the last 256 of them. The beats
+behind it, point records included, wait until this clear walk ends.
+
+Lookups and point reads never meet a load access, because the phases keep
+them apart. QUERY is entered only after every bank has returned the credit
+of the FRAME end, which follows its closing write (section 7). QUERY is left
+for a FRAME or CONFIG beat only when the dispatcher, the crossbar and the
+collector are empty, so no request is queued or in flight when that beat
+reaches a bank.
+POINT and VOXEL beats in QUERY are dropped in the decoder. The partition has
+no arbitration of its own. A bank request takes the SRAMs, and a load access
+in the same cycle is lost. A testbench of ``pge_bank`` must therefore hold
+``bank_req_valid`` low while a load credit is outstanding, and send no load
+beat while a response is due.
+
+10.3 Queries and rows
+---------------------
+
+The dispatcher gives the queries to the lanes in the order they were
+accepted, at most one per cycle. Each goes to the lowest-numbered lane with a
+free slot above the lane that took the last query, or, when there is none, to
+the lowest-numbered lane with a free slot. After reset lane 0 comes first, so
+queries go to lanes 0 to 7 in turn while every lane has a free slot. The
+pointer is kept across phases, and a new phase continues from the lane after
+the one that took the last query of the previous phase. A lane runs its
+queries in the order it receives them.
+
+Each lane passes its rows to the collector in the order of its queries, and
+the collector holds up to two rows for each lane. In each cycle in which the
+output skid buffer can take a row, the collector passes one on. It is taken
+from the lowest-numbered lane holding a row above the lane taken last, or,
+when there is none, from the lowest-numbered lane holding one. After reset
+lane 0 comes first, and the pointer moves only when a row is taken. Rows that
+two lanes finish in the same cycle leave in this order, and so do rows that
+wait while ``group_ready`` is low. In that case ``group_valid`` and
+``group_data`` hold the first row passed on, one more row waits in the skid
+buffer, and the others wait in the collector and the lanes. When
+``group_ready`` rises, the two rows in the skid buffer leave first, followed
+by the collector's rows in round-robin order, whatever the cycle in which they
+were finished.
+
+Seen at the ports, the order of the rows of a QUERY phase is therefore free.
+It depends on the lane that took each query and on traffic, so a testbench
+must match rows to queries by ID, and the queries of a phase need distinct
+IDs. Every accepted query gives one row, and all rows of a phase leave before
+the first query of the next phase is accepted.
+
+10.4 Load and credits
+---------------------
+
+The decoder sends at most one beat per cycle on the load bus, in ingest
+order. A POINT or VOXEL beat needs a credit of its bank, and a CONFIG or FRAME
+beat needs one of every bank. A beat without its credits waits at the head of
+the ingest stream and holds back the beats behind it. Each bank processes its
+own beats in order (section 10.2), but the banks run independently, so the
+order between beats of different banks is free.
+
+Every queue guarded by a credit has as many entries as its holder has
+credits (section 7), so a write never meets a full queue, and a write and a
+read of one queue in the same cycle both take effect. A credit counter
+likewise counts a returned credit and a unit taken in the same cycle. A
+credit passes one register at its source and one at the holder, so a unit
+freed in cycle t can be used again in cycle t+3. With its request register
+and queue stage, a lane request credit is away for five cycles, and a lane
+issues at most four requests in any five consecutive cycles.
