@@ -10,7 +10,7 @@ TOP_OUTLINE_STAGE ?= 6_final
 
 .PHONY: ci model-test cases cases-check bench bench-bank mutants coverage \
         early early-bank early-top floorplan-check top-outline-check latency signoff \
-        signoff-bank signoff-top bank-routed-check scan-flush-final vt-share-final clean
+        signoff-bank signoff-top bank-routed-check scan-flush-final vt-share-final handoff clean
 
 # ------------------------------------------------------------------------------
 # Reference model and test cases
@@ -72,6 +72,7 @@ include flow/pge_bank.mk
 include flow/pge_top.mk
 include flow/budgets.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Full rebuild and sign-off
