@@ -103,8 +103,10 @@ it exactly. Pooling keeps the largest accumulator of each channel, and each
 channel is requantized once when the query ends. This equals pooling
 requantized values, because with an unsigned scale the requantization keeps
 the order of its inputs. The arithmetic and the row of 145 bits are given in
-Interface, sections 5.4 and 6. Rows leave in completion order. The collector
-holds two rows for each lane, and each lane holds two row credits.
+Interface, sections 5.4 and 6. The collector holds two rows for each lane,
+and each lane holds two row credits. It passes rows on in round-robin order
+over the lanes, each lane's in the order of its queries, so rows do not leave
+in completion order (Interface, section 10.3).
 
 3 Memory Path
 =============
@@ -146,8 +148,11 @@ the same places, and the longest hop fits in one cycle, so no column needs an
 extra stage. The response mux takes its select from the grant of cycle 2
 through a fixed shift register. Under contention a request waits in its lane's
 queue while another lane holds its bank, or behind an older request of its own
-lane. A queue entry is freed at its grant and its credit returns through one
-more register, so four entries for each lane sustain one request per cycle.
+lane. A queue entry is freed at its grant and its credit returns over the
+credit register and the partition's pin register to the lane's counter, so a
+credit is away for five cycles and a lane issues at most four requests in any
+five cycles (Interface, section 10.4). A lane needs 0.07 to 0.13 requests per
+cycle (section 4), so the four entries do not limit throughput.
 
 4 Throughput
 ============
@@ -507,8 +512,15 @@ dense         8 points per voxel, squared radius at the squared voxel edge
 backpressure  ``group_ready`` held low for hundreds of cycles
 hotbank       All lanes on one bank, ``hot_bank_requests_per_cycle``
 partial       Partial bit under contention, expected 0 and 1
-reset         16-cycle reset in mid-traffic, beats offered right after it
+reset         Reset of exactly 16 cycles in mid-traffic with the streams
+              running on, a beat offered in the first cycle after it
+start         Registers from random values (the seed is printed), a reset of
+              exactly 16 cycles, a beat offered in the first cycle after it
 workload      All lanes busy for 4,000 cycles, ``lane_cycles_per_neighbor``
+latency       One query at a time, each bank's read latency from the lane's
+              request register to its input register (built with the
+              testbench's probes by ``scripts/bank_latency.sh``, outside the
+              sign-off bench, which may not reach into the design)
 ============  ================================================================
 
 ``signoff`` checks each level's function, equivalence, timing, layout, IR drop
@@ -518,8 +530,9 @@ project's own scripts cover what it does not measure.
 =================  ==========================================================
 Script             Check
 =================  ==========================================================
-Bank latency       Read latency of each bank in the full RTL, all equal, at
-                   most 8 cycles (``scripts/bank_latency.sh``)
+Bank latency       The testbench's latency run on the full RTL: every bank
+                   read, all equal, at most 8 cycles
+                   (``scripts/bank_latency.sh``)
 Scan flush         A pattern through each of the 36 chains on the netlist
 Reset simulation   Four-state simulation (Icarus), no control output unknown
                    after reset

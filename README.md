@@ -46,7 +46,7 @@ bank-route-4.
 | MACs per lane | 8 to 24, nearest 26,000 partition cells | 8 (42,489 synthesized cells) | bank_outline.rst |
 | Bank read latency | at most 8 cycles, equal for all banks | 8 for all eight | scripts/bank_latency.sh |
 | Partition cells | planned 26,000, synthesized bound 52,000 | 42,489 synthesized, 56,354 routed | bank-route-3 |
-| Top own cells | planned 17,000 | 23,976 synthesized (sign-off bound 51,000), 54,825 routed, taps and fill aside | top-route-9 |
+| Top own cells | planned 17,000 | 27,314 synthesized (`synth_cells` of the sign-off run, bound 34,000), 54,825 routed, taps and fill aside | top-route-9 |
 | Partition utilization | 54% within 2 points, routed | 55.28% | bank-route-3 |
 | Partition aspect | at most 1.5 | 1.01 (160.1 x 158.2 um) | bank-route-3 |
 | Top outline | about 1.6:1, channels at most 12 um | 670.4 x 416.6 um (1.61:1), 10 um channels | scripts/check_top_outline.py |
