@@ -15,6 +15,13 @@ BUDGET_INPUTS   = $(BUDGET_TOP_DB) $(BUDGET_VIEWS)/pge_bank_slow.lib \
                   constraints/pge_top.func.sdc constraints/pge_bank.func.sdc \
                   flow/scripts/budgets.tcl
 
+# Derivation kept in BUDGET_DIR, and the committed budgets checked against it
+BUDGET_REPORT    := $(BUDGET_DIR)/pge_bank.budgets.txt
+BUDGET_DERIVED   := $(BUDGET_DIR)/pge_bank.budgets.sdc
+BUDGET_MEASURED  := $(BUDGET_DIR)/pge_bank.budgets_measured.tsv
+BUDGET_CHECK     := $(BUDGET_DIR)/pge_bank.budgets_check.txt
+BUDGET_COMMITTED ?= constraints/pge_bank.budgets.sdc
+
 # Both levels' final netlists and parasitics
 FLAT_DIR          := $(BUDGET_DIR)/flat
 FLAT_TOP_NETLIST  ?= build/flow/pge_top/6_final.v
@@ -24,7 +31,7 @@ FLAT_BANK_SPEF    ?= build/flow/pge_bank/6_final.spef
 FLAT_MODES        ?= func shift
 FLAT_CORNERS      ?= slow fast
 
-.PHONY: bank-budgets flat-timing FORCE
+.PHONY: bank-budgets bank-budgets-report flat-timing FORCE
 FORCE:
 
 bank-budgets: constraints/pge_bank.budgets.sdc
@@ -49,6 +56,30 @@ constraints/pge_bank.budgets.sdc: $(BUDGET_DIR)/budgets.sum
 	  > $(BUDGET_DIR)/budgets.log 2>&1 || { tail -20 $(BUDGET_DIR)/budgets.log; exit 1; }; \
 	cat $(BUDGET_DIR)/pge_bank.budgets.txt; \
 	echo "budgets $$(( $$(date +%s) - start )) s"
+
+# ------------------------------------------------------------------------------
+# Budgets check
+# ------------------------------------------------------------------------------
+
+# The committed budgets are only read here. Writing them would change the
+# partition's constraints and force its rebuild. Earlier results are removed
+# first, so that a run that stops leaves no table behind.
+bank-budgets-report:
+	$(if $(filter $(abspath constraints/pge_bank.budgets.sdc $(BUDGET_COMMITTED)),$(abspath $(BUDGET_DERIVED))), \
+	  $(error $(BUDGET_DERIVED) would overwrite the committed budgets, set BUDGET_DIR elsewhere))
+	@mkdir -p $(BUDGET_DIR)
+	@rm -f $(BUDGET_DERIVED) $(BUDGET_REPORT) $(BUDGET_MEASURED) $(BUDGET_CHECK)
+	@start=$$(date +%s); \
+	BUDGET_DB=$(BUDGET_TOP_DB) BUDGET_VIEWS=$(BUDGET_VIEWS) BUDGET_SPEF=$(BUDGET_SPEF) \
+	BUDGET_TOP_SDC=constraints/pge_top.func.sdc BUDGET_BANK_SDC=constraints/pge_bank.func.sdc \
+	BUDGET_SDC=$(BUDGET_DERIVED) BUDGET_REPORT=$(BUDGET_REPORT) BUDGET_MEASURED=$(BUDGET_MEASURED) \
+	BUDGET_THREADS=$(BUDGET_THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(BUDGET_THREADS) flow/scripts/budgets.tcl \
+	  > $(BUDGET_DIR)/budgets_report.log 2>&1 || { tail -20 $(BUDGET_DIR)/budgets_report.log; exit 1; }; \
+	cat $(BUDGET_REPORT); \
+	echo "derivation $$(( $$(date +%s) - start )) s"
+	@python3 scripts/budget_check.py --committed $(BUDGET_COMMITTED) --measured $(BUDGET_MEASURED) \
+	  --top $(BUDGET_TOP_DB) --out $(BUDGET_CHECK)
 
 # ------------------------------------------------------------------------------
 # Flat timing

@@ -5,7 +5,7 @@
 HANDOFF_DIR           ?= build/handoff
 HANDOFF_BANK          ?= build/flow/pge_bank
 HANDOFF_TOP           ?= build/flow/pge_top
-HANDOFF_BUDGET_REPORT ?= build/budgets/pge_bank.budgets.txt
+HANDOFF_BUDGET_REPORT ?= $(BUDGET_REPORT)
 HANDOFF_FLAT_REPORTS  ?= $(FLAT_DIR)
 HANDOFF_THREADS       ?= 4
 HANDOFF_PYTHON        ?= $(or $(PYTHON_EXE),python3)
@@ -31,6 +31,7 @@ HANDOFF_BANK_FILES := \
   pge_bank/constraints/pge_bank.shift.sdc=constraints/pge_bank.shift.sdc \
   pge_bank/constraints/pge_bank.budgets.sdc=constraints/pge_bank.budgets.sdc \
   pge_bank/budgets/pge_bank.budgets.txt=$(HANDOFF_BUDGET_REPORT) \
+  pge_bank/budgets/pge_bank.budgets_check.txt=$(dir $(HANDOFF_BUDGET_REPORT))$(notdir $(BUDGET_CHECK)) \
   pge_bank/budgets/budgets.tcl=flow/scripts/budgets.tcl \
   pge_bank/budgets/budgets.mk=flow/budgets.mk
 

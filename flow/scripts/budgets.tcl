@@ -294,6 +294,14 @@ puts $stream "# ================================================================
 puts $stream ""
 puts $stream "# Worst of the eight slots at SS and FF, maxima $margin(max) ps later and minima"
 puts $stream "# $margin(min) ps earlier than measured. Sourced after 'set outside'."
+
+# Measured figures without margin, for bank-budgets-report
+set figures ""
+if {[info exists ::env(BUDGET_MEASURED)] && $::env(BUDGET_MEASURED) ne ""} {
+  set figures [open $::env(BUDGET_MEASURED) w]
+  puts $figures [join {group command side measured_ps slot corner ports} \t]
+}
+
 foreach {group direction ports title} $groups {
   if {$title ne ""} {
     puts $stream ""
@@ -316,9 +324,17 @@ foreach {group direction ports title} $groups {
   set objects [expr {[regexp {[ *]} $names] ? "\[get_ports {$names}\]" : "\[get_ports $names\]"}]
   foreach side {max min} {
     puts $stream [format "%s {*}\$outside -%s %4d %s" $command $side [budget $group $side] $objects]
+    if {$figures ne ""} {
+      lassign $worst($group,$side) value name port corner
+      puts $figures [join [list $group [string trim $command] $side [format %.3f $value] \
+        $name/$port $corner $names] \t]
+    }
   }
 }
 close $stream
+if {$figures ne ""} {
+  close $figures
+}
 
 # ------------------------------------------------------------------------------
 # Report
