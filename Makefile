@@ -79,16 +79,20 @@ include flow/handoff.mk
 # ------------------------------------------------------------------------------
 
 # Every level from a clean checkout to GDS, then the sign-off command at each
-# level and the project's own checks. The steps all run, and a failure of any
-# fails the target.
-SIGNOFF_STEPS := bank-views top-gds top-bumps signoff-bank signoff-top flat-timing \
+# level and the project's own checks. The partition's sign-off runs beside
+# the top's flow, once the partition's views are written. Every step runs,
+# and a failure of any fails the target.
+SIGNOFF_FIRST := bank-views
+SIGNOFF_BESIDE := signoff-bank
+SIGNOFF_STEPS := top-gds top-bumps signoff-top flat-timing \
                  bank-routed-check top-outline-check scan-flush-final vt-share-final \
                  four-state latency slvt-swap-test hold-trim-test
 
 signoff-bank: bank-views bank-final
 	signoff run signoff/pge_bank.toml --out $(BUILD)/signoff/pge_bank -j $(SIGNOFF_CORES)
 
-signoff-top: top-gds top-bumps signoff-bank
+# The level check reads the partition's own run, which signoff-bank makes
+signoff-top: top-gds top-bumps
 	signoff run signoff/pge_top.toml --out $(BUILD)/signoff/pge_top -j $(SIGNOFF_CORES)
 
 scan-flush-final: bank-final top-final
@@ -103,8 +107,20 @@ bank-routed-check: bank-final
 	openroad -python -exit scripts/check_floorplan.py --odb $(BANK_DIR)/6_final.odb
 
 signoff:
-	@passed=0; failed=0; failures=""; \
+	@mkdir -p $(BUILD)/logs
+	@passed=0; failed=0; failures=""; beside=""; \
+	echo "=== $(SIGNOFF_FIRST)"; \
+	if $(MAKE) --no-print-directory $(SIGNOFF_FIRST); then passed=$$((passed + 1)); \
+	  echo "=== $(SIGNOFF_BESIDE), beside the top's flow, in $(BUILD)/logs/$(SIGNOFF_BESIDE).log"; \
+	  $(MAKE) --no-print-directory $(SIGNOFF_BESIDE) > $(BUILD)/logs/$(SIGNOFF_BESIDE).log 2>&1 & beside=$$!; \
+	else failed=$$((failed + 1)); failures="$$failures $(SIGNOFF_FIRST)"; fi; \
 	for step in $(SIGNOFF_STEPS); do \
+	  if [ "$$step" = signoff-top ] && [ -n "$$beside" ]; then \
+	    echo "=== $(SIGNOFF_BESIDE), waiting"; \
+	    if wait $$beside; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $(SIGNOFF_BESIDE)"; fi; \
+	    tail -3 $(BUILD)/logs/$(SIGNOFF_BESIDE).log; beside=""; \
+	  fi; \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \

@@ -29,6 +29,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 2 [all_outputs]
 
+# The partitions' views carry no slew limit on their pins, so the library's
+# 320 ps is set on the design for every stage to repair against.
+set_max_transition 320 [current_design]
+
 # Port delays count from the register nearest the mean clock arrival. Flat
 # timing across both levels names that register from the top's own, since
 # the partitions' registers would move the mean there.

@@ -6,7 +6,7 @@ TOP_DIR      := build/flow/pge_top
 TOP_SCRIPTS  := flow/scripts
 TOP_CONFIG   := flow/pge_top/config.mk
 TOP_SDC      := constraints/pge_top.func.sdc
-TOP_THREADS  ?= 6
+TOP_THREADS  ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 
 # Partition views. Until the partition's final views exist, the top reads an

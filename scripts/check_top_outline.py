@@ -6,6 +6,7 @@
 #   openroad -python -exit scripts/check_top_outline.py [--odb FILE]
 
 import argparse
+import re
 import sys
 
 import odb
@@ -28,6 +29,8 @@ PIN_EDGES = {
     "rst_n": "south",
     "scan_": "south",
 }
+# Chains 0 to 15 belong to the north partitions and leave at the north edge
+NORTH_CHAINS = 16
 
 results = []
 
@@ -104,6 +107,9 @@ def check_pins(block, die):
             continue
         name = bterm.getName()
         planned = next((edge for prefix, edge in PIN_EDGES.items() if name.startswith(prefix)), None)
+        chain = re.match(r"scan_(in|out)\[(\d+)\]$", name)
+        if chain and int(chain.group(2)) < NORTH_CHAINS:
+            planned = "north"
         boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
         if planned is None or not boxes:
             wrong.append(f"{name} {'unplanned' if planned is None else 'unplaced'}")

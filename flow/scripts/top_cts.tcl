@@ -81,16 +81,127 @@ if {$group ne "NULL"} {
   }
 }
 
-# The tree builder reads the partitions' latency from their views and puts
-# their clock pins on a tree of their own, driven early by that latency.
-# Clock buffers stay LVT.
+# ------------------------------------------------------------------------------
+# Clock trunk
+# ------------------------------------------------------------------------------
+
+# The clock runs from its pin up the centre channel to the middle of the
+# spine, and from there in a balanced tree along the spine to one tap in the
+# middle of each partition column. The sinks of a column hang on its tap and
+# its two partitions one stage above, so that launch and capture of a
+# crossbar hop share the trunk. Left to itself, the tree builder drove the
+# partitions from a tree of their own that parted from the registers' tree at
+# the clock pin. Clock buffers stay LVT.
 set clock_buffer BUFx12_ASAP7_75t_L
+set trunk_step   70.0
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+
+proc trunk_buffer {name x y input_net} {
+  global block db clock_buffer vdd vss
+  set inst [odb::dbInst_create $block [$db findMaster $clock_buffer] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm VDD] connect $vdd
+  [$inst findITerm VSS] connect $vss
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# A straight run of buffers about trunk_step apart, ending at (x, y)
+proc trunk_run {name from_x from_y x y input_net} {
+  global trunk_step
+  set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
+  set stages [expr {max(1, int(ceil($length / $trunk_step)))}]
+  set net $input_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set net [trunk_buffer ${name}_$stage \
+      [expr {$from_x + ($x - $from_x) * $fraction}] [expr {$from_y + ($y - $from_y) * $fraction}] $net]
+  }
+  return $net
+}
+
+set clock_net  [[$block findBTerm clk] getNet]
+set clock_sinks [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+foreach iterm $clock_sinks {
+  $iterm disconnect
+}
+
+set die        [$block getDieArea]
+set die_width  [ord::dbu_to_microns [$die xMax]]
+set centre_x   [expr {$die_width / 2}]
+set spine_y    [expr {[ord::dbu_to_microns [$die yMax]] / 2}]
+lassign [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] pin_box
+set pin_x      [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+
+set columns    4
+set column_width [expr {$die_width / $columns}]
+set spine_net  [trunk_run clock_trunk_channel $pin_x 0.0 $centre_x $spine_y $clock_net]
+set tap_nets   {}
+foreach side {west east} sign {-1 1} {
+  set half_x [expr {$centre_x + $sign * $column_width}]
+  set half_net [trunk_run clock_trunk_$side $centre_x $spine_y $half_x $spine_y $spine_net]
+  foreach part {0 1} {
+    set column [expr {$side eq "west" ? $part : 2 + $part}]
+    set tap_x  [expr {($column + 0.5) * $column_width}]
+    lappend tap_nets [trunk_run clock_tap_$column $half_x $spine_y $tap_x $spine_y $half_net]
+  }
+}
+
+# The partitions of a column get a buffer of their own in the middle of the
+# spine, fed from the trunk one stage above the tap, so that they are clocked
+# ahead of the tap's registers by about their own latency. The tree builder,
+# given the partitions on a tap, clocked them up to 220 ps after the mean of
+# the registers, which only delay buffers on every register tree could mend.
+set partition_feeds {}
+foreach net $tap_nets column {0 1 2 3} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set above [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  set tap_x [expr {($column + 0.5) * $column_width}]
+  lappend partition_feeds [trunk_buffer clock_partition_$column $tap_x $spine_y $above]
+}
+
+# Sinks go to their column, the fence's registers aside
+set counts {0 0}
+foreach iterm $clock_sinks {
+  lassign [$iterm getAvgXY] found x y
+  set column [expr {min($columns - 1, max(0, int([ord::dbu_to_microns $x] / $column_width)))}]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    $iterm connect [lindex $partition_feeds $column]
+    lset counts 0 [expr {[lindex $counts 0] + 1}]
+  } else {
+    $iterm connect [lindex $tap_nets $column]
+    lset counts 1 [expr {[lindex $counts 1] + 1}]
+  }
+}
+puts "Clock trunk: [lindex $counts 0] partitions and [lindex $counts 1] sinks on $columns columns"
+
+# The tree builder takes the taps and every gated clock as roots of their
+# own, and puts each tap's clock gates on a branch timed early by the gates'
+# own trees.
+set tree_nets [lmap net $tap_nets {$net getName}]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
 clock_tree_synthesis \
   -root_buf $clock_buffer \
   -buf_list $clock_buffer \
   -sink_clustering_enable \
   -repair_clock_nets \
   -apply_ndr none \
+  -clk_nets [join $tree_nets " "] \
   {*}$insertion
 
 # ------------------------------------------------------------------------------
@@ -136,8 +247,9 @@ proc forget_mean {} {
   set mean_cache {}
 }
 
-# The branch leaves the root buffer's output and runs up the centre channel
-# in BUFx12 stages about 80 um apart, to a leaf buffer in the fence.
+# The branch leaves the trunk in the middle of the spine and runs up the
+# centre channel in BUFx12 stages about 80 um apart, to a leaf buffer in the
+# fence.
 proc fence_offset {corner} {
   global fence_clock_pins
   set mean [register_mean $corner]
@@ -153,14 +265,8 @@ proc fence_offset {corner} {
 }
 
 if {[llength $fence_clock_pins]} {
-  set root_net [[$block findBTerm clk] getNet]
-  set root NULL
-  foreach iterm [$root_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set root [$iterm getInst]
-    }
-  }
-  set trunk_net [[$root findITerm Y] getNet]
+  set trunk_net $spine_net
+  set root [[clock_driver [lindex [$spine_net getITerms] 0]] getInst]
 
   set fence  [lindex [[$group getRegion] getBoundaries] 0]
   set x      [expr {([$fence xMin] + [$fence xMax]) / 2}]
@@ -264,11 +370,14 @@ proc latest_offset {} {
 }
 
 # The register tree's roots are the pins that leave the partitions' clock
-# paths for anything but a partition or the fence branch. Each gets the same
-# buffers, so the whole register tree moves as one.
+# paths below the column taps for anything but a partition. Each gets the
+# same buffers, so the whole register tree moves as one.
 set partition_nets {}
 foreach name $partitions {
   foreach net [clock_path [[$block findInst $name] findITerm clk]] {
+    if {[string match clock_trunk_* [$net getName]]} {
+      continue
+    }
     if {[lsearch -exact $partition_nets $net] < 0} {
       lappend partition_nets $net
     }

@@ -10,14 +10,6 @@ set ::clock_tree_built 1
 read_top_constraints
 set_propagated_clock [all_clocks]
 
-# The partitions' timing views carry no slew limit on their pins, and the SDC
-# sets none, so the earlier stages left long nets into partition pins
-# unbuffered: at the global route database of top-route-5, 813 partition
-# input pins were over 320 ps with placement estimates, up to 862 ps at
-# u_bank_1/scan_in[3], where the view's setup time grows with the slew. The
-# library's own limit of 320 ps is applied to every pin for the repair here.
-set_max_transition 320 [current_design]
-
 set block [ord::get_db_block]
 file mkdir $build/reports
 

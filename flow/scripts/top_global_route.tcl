@@ -48,11 +48,21 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *SEQ_SLVT*/* BUFx
 # extracted, so slew and load are repaired here with a quarter and a fifth
 # to spare. Hold gets 10 ps, since the first run lost up to 18 ps of it
 # between global route and sign-off.
-global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 20
+join_query_region
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Timing repair runs outside incremental routing, as in the stock flow, and
+# the changed nets are routed again after legalisation. Inside it, with the
+# slew limit in the constraints, setup repair stopped the router on a
+# corrupt edge usage (GRT-0229, 65534 at one edge) with either clock tree.
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -setup_margin 0
 join_query_region
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $build/reports/9_congestion_repair.rpt

@@ -279,7 +279,6 @@ if {[llength $partition_cells] != 8} {
 # Eleven pins were over the 320 ps limit at SS in the sign-off run of
 # top-route-5, up to 380 ps at data pins of the collector's lane 5 entries,
 # on nets that the ECO stage had repaired before they were routed again.
-set_max_transition 320 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 
 puts [format "Hold before: %.1f ps at SS, %.1f ps at FF" \

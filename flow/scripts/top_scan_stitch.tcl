@@ -17,8 +17,35 @@ set bin        [ord::microns_to_dbu 10.0]
 # Order
 # ------------------------------------------------------------------------------
 
-# The spine is cut west to east into one stretch per chain. Each stretch is
-# walked in 10 um columns, up one column and down the next.
+# The chains' pins lie south of the centre channel, so every chain leaves the
+# centre and comes back to it. The flops are split at the die's middle into
+# a west and an east half, each half by height into a lower and an upper
+# pair of bands, and each chain walks out along one band of its pair and back
+# along the other, in 10 um columns, up one column and down the next. The
+# column next to the centre is walked upwards going out and downwards coming
+# back, so that both chain ends lie low in the spine.
+set die    [$block getDieArea]
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+
+proc split_half {flops index} {
+  set sorted [lsort -integer -index $index $flops]
+  set middle [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+}
+
+proc walk {band centre bin outward} {
+  set keyed {}
+  foreach flop $band {
+    lassign $flop inst x y
+    set column [expr {abs($x - $centre) / $bin}]
+    set along [expr {($column % 2 == 0) == $outward ? $y : -$y}]
+    lappend keyed [list $inst $column $along]
+  }
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 1 [expr {$outward ? "-increasing" : "-decreasing"}] $keyed]
+  return [lmap flop $keyed {lindex $flop 0}]
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -26,26 +53,17 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst $x $y]
   }
 }
-set flops [lsort -integer -index 1 $flops]
 set total [llength $flops]
-set length [expr {($total + $chains - 1) / $chains}]
-if {$length > $max_length} {
-  error "$total flops need chains of $length, over $max_length"
+if {($total + $chains - 1) / $chains > $max_length} {
+  error "$total flops need chains over $max_length"
 }
 
 set ordered {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set stretch [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  set keyed {}
-  foreach flop $stretch {
-    lassign $flop inst x y
-    set column [expr {$x / $bin}]
-    set along [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $inst $column $along]
+foreach half [split_half $flops 1] {
+  foreach pair [split_half $half 2] {
+    lassign [split_half $pair 2] low high
+    lappend ordered [concat [walk $low $centre $bin 1] [walk $high $centre $bin 0]]
   }
-  set keyed [lsort -integer -index 2 $keyed]
-  set keyed [lsort -integer -index 1 $keyed]
-  lappend ordered [lmap flop $keyed {lindex $flop 0}]
 }
 
 # ------------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # top_setup.tcl    Views and settings shared by the top's stages
 # ==============================================================================
 
-set_thread_count [expr {[info exists ::env(TOP_THREADS)] ? $::env(TOP_THREADS) : 6}]
+set_thread_count [expr {[info exists ::env(TOP_THREADS)] ? $::env(TOP_THREADS) : 8}]
 
 set platform  $::env(FLOW_HOME)/platforms/asap7
 set build     $::env(TOP_BUILD)
