@@ -20,33 +20,47 @@ runs from an input to an output through logic alone.
 2 Deliverables
 ==============
 
-The views below are built by the Makefile from a clean checkout, from the
-routed database of each level.
+``make handoff`` packages the views below from the signed-off databases of
+both levels into ``build/handoff``. It starts no flow stage, checks every input
+first and stops on any that is missing or empty. Its ``MANIFEST`` (with a JSON
+twin) lists each file with its level, corner or mode, size and SHA-256, and
+the commit it was built from, with any file of the work tree that differed
+from that commit.
 
 =====================  ===============  ===========  ============================
 View                   Levels           Corners      Content
 =====================  ===============  ===========  ============================
-GDS                    partition, top                Layout, the top's merged
-                                                     with the partition's
+GDS                    partition, top                Layout, the top's with the
+                                                     partition's cell inside it
 LEF                    partition, top                Outline, pins and
                                                      obstructions
 Liberty                partition, top   SS, TT, FF   Timing model, written in one
                                                      session per corner
 Netlist                partition, top                Routed netlist with scan
-SPEF                   partition, top                Extracted parasitics
+SPEF                   partition, top   each         Extracted parasitics, one per
+                                        extracted    corner of the partition's
+                                                     views, one for the top
 SDC                    partition, top                One file per mode, ``func``
-                                                     and ``shift``
-Port budgets           partition, top                Section 4, and the
-                                                     partition's budgets derived
-                                                     from the placed top
-Pin order              partition, top                Pin positions on each edge
+                                                     and ``shift``, and the
+                                                     partition's budgets
+Port budgets           partition                     The derivation from the eight
+                                                     placed slots, and each figure
+                                                     against the committed budget
+Pin order              partition, top                Each pin's edge, order,
+                                                     layer and position, read
+                                                     from the routed database
 Flat timing database   both             SS, FF       Both netlists, the parasitics
-                                                     of each copy, the SDC and
-                                                     the script that times them
+                                                     of each copy, the SDCs, the
+                                                     script that times them flat
+                                                     and its reports
 =====================  ===============  ===========  ============================
 
-The SRAMs have only a typical view, so a model's figures through a macro are
-estimates.
+The set is laid out as ``pge_bank/``, ``pge_top/`` and ``flat/``, and the flat
+timing script runs from ``flat/`` as it stands. The SDCs and the flat timing
+script source the sign-off tool's ``sdc.tcl`` for the mean clock arrival, and
+the cell libraries are the kit's, so neither is in the set. The SRAMs have only
+a typical view and no layout in the GDS, so a model's figures through a macro
+are estimates.
 
 3 Clock and Reset
 =================
@@ -147,8 +161,10 @@ M8, M9    Not used                              Power only
 Every layer is in use inside the block's outline, so the SoC routes no signal
 across it. The ingest port is on the west edge of the spine, the query port on
 the north edge at the centre channel, the output port on the east edge of the
-spine, and the clock, reset and scan ports on the south edge at the centre
-channel (Specification, section 5.3).
+spine, and the clock, reset, scan enable and the top's own chains on the south
+edge at the centre channel. The chains of each partition leave on M7 at the
+die edge across that partition, the north edge for chains 0 to 15 and the
+south edge for chains 16 to 31 (Specification, section 5.3).
 
 8 Open Items
 ============

@@ -278,8 +278,9 @@ Instance              Row, column      Orientation  Lower left, um
 The orientations turn each partition's pin edge toward the spine and its
 crossbar half toward the die centre. The channels between the partitions of a
 row are 10 um wide, within the specification's 12 um, and hold only wires and
-repeaters. The centre channels carry the 46 wires of the query port and the 75
-of the clock, reset and scan ports, against about 200 M5 tracks in 10 um.
+repeaters. The centre channels carry the 46 wires of the query port and the 11
+of the clock, reset, scan enable and the top's own chains, against about 200
+M5 tracks in 10 um.
 
 The spine holds, from west to east, the ingest skid buffer, the decoder and
 the root of the load bus, a tap on the load, query and row buses for each
@@ -304,8 +305,14 @@ the spine is sized by its tracks. The top routes on M1 to M7 and reaches over
 the partitions only on M7, which is vertical. M8 and M9 carry power.
 
 The ingest port is on the west edge of the spine and the output port on its
-east edge. The clock, reset and scan ports are on the south edge at the centre
-channel. The query port is on the north edge at the centre channel, and its
+east edge. The clock, reset, scan enable and the ports of the top's own four
+chains are on the south edge at the centre channel. The eight ports of each
+partition's chains are on M7 at the die edge straight across the partition
+from its own scan pins, the north edge for ``u_bank_0`` to ``u_bank_3`` and
+the south edge for the others, in the gaps of the M7 supply straps. Their
+wires cross the partition on M7, about 160 um, where from the south centre
+they ran up to 450 um through a channel and along the spine (Run Record: Top
+Closure). The query port is on the north edge at the centre channel, and its
 46 pin registers are placed in a region at the north edge of that channel,
 beside the pins. The plan's skid buffer where the channel meets the spine
 missed the port's budget by 112.9 ps (top-place-3, Run Record: Query Port at
@@ -319,11 +326,30 @@ The engine has one clock, ``clk``, at 1.0 GHz at SS (0.63 V, 100 C). In the
 shift mode the same port runs at 100 MHz. Only the rising edge is used. The
 clock enters on the south edge at the centre channel.
 
-The top's tree drives the spine's registers and the clock pin of each
-partition. Each partition's pin is driven early by the partition's own
-insertion delay, so that the registers at both ends of each crossbar hop see
-the same arrival. That delay is taken from the partition's Liberty view, which
-carries the clock tree of its routed database.
+The top's clock is distributed by a trunk designed from the floorplan. From
+the pin it runs up the centre channel to the middle of the spine in BUFx12
+stages about 70 um apart, and from there along the spine in a balanced tree
+to one tap in the middle of each of the four partition columns. Every
+register and clock gate of a column hangs on its tap, under a tree that the
+tree builder makes for that tap and for each gated clock. The column's two
+partitions take their clock from a buffer one stage above the tap, so that a
+crossbar hop's launch and capture share the trunk down to that column and
+part only for the last 300 ps or so. The query port's region takes a branch
+of its own from the middle of the spine up the centre channel.
+
+Each partition's pin must lead the top's registers by the partition's own
+insertion delay, taken from its Liberty view (the mean of the early and late
+clock tree path, 251.8 ps at SS and 159.0 ps at FF), so that the registers at
+both ends of a hop see the same arrival. The tree stage pads the taps, which
+feed the registers only, with delay buffers until no partition arrives more
+than 12 ps late at SS, and delays the fence branch and any early port
+register the same way.
+
+The tree builder alone had parted the partitions' tree from the registers'
+tree at the clock pin, so that nearly the whole insertion delay of about
+740 ps at SS was outside the common path of a hop and its 5% derate cost
+hop paths on both sides. On the same placement the trunk needed 2,619 hold
+buffers at the tree stage against 8,817 (Run Record: Top Closure).
 
 Port budgets count from the mean clock arrival at the registers, not from the
 ``clk`` pin, which is signoff's rule. The insertion delay of the top's tree is
@@ -362,7 +388,12 @@ bucket tables.
 
 Test uses full scan. Scan flops (``SDFHx1``) are swapped in after floorplan by
 the project's script, and the chains are stitched by location after global
-placement. There is one clock and one edge, so the chains need no lockup
+placement. The top's own chains have their ports south of the centre channel,
+so each chain leaves the spine's centre and comes back to it. The top's flops
+are split at the die's middle into a west and an east half and each half by
+height into a lower and an upper pair of bands. A chain walks out along one
+band of its pair and back along the other in 10 um columns, so that its first
+and last flops lie next to the centre channel. There is one clock and one edge, so the chains need no lockup
 latches. The scan flop has only an inverting output, so a chain inverts at
 every flop, and the scan flush predicts its pattern with that parity.
 
