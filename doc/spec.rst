@@ -19,19 +19,21 @@ the lanes reach all banks through an 8 x 8 crossbar in the top level. The
 ports and the behaviour seen at them are given in Point Grouping Engine:
 Interface.
 
-The design has the two levels listed below.
+The design has the two levels listed below. The cells are each level's own
+standard cells, and the runs and the reasons for the differences are given in
+section 1.1.
 
-=========  ============  ======  ================  ==================  ======================
-Level      Module        Copies  Cells, plan       Cells, run          Macros in each copy
-=========  ============  ======  ================  ==================  ======================
-partition  ``pge_bank``  8       26,000            41,636 placed       4 ``fakeram_256x128``,
-                                                   (bank-place-3)      1 ``fakeram_256x64``
-top        ``pge_top``   1       17,000 to 20,000  27,242 synthesized  8 ``pge_bank``
-                                                   (top-place-3)
-=========  ============  ======  ================  ==================  ======================
+=========  ============  ======  ================  =============  ==============  ======================
+Level      Module        Copies  Cells, plan       Synthesized    Routed          Macros in each copy
+=========  ============  ======  ================  =============  ==============  ======================
+partition  ``pge_bank``  8       26,000            42,489         56,354          4 ``fakeram_256x128``,
+                                                   (rebuild-1)    (bank-route-3)  1 ``fakeram_256x64``
+top        ``pge_top``   1       17,000 to 20,000  27,314         54,825          8 ``pge_bank``
+                                                   (top-route-4)  (top-route-9)
+=========  ============  ======  ================  =============  ==============  ======================
 
-The plan's cell estimates were low at both levels (section 5.1). The engine
-holds about 364,000 placed cells (bank-place-3 and top-place-3) and 40 SRAMs.
+The plan's estimates were low at both levels. The routed engine holds 505,657
+cells and 40 SRAMs, against the planned 225,000 cells (section 1.1).
 
 The partition contains the bank store (bucket table, 1,024 point records, load
 logic and read port) and the lane (probe, neighbour FIFO, MAC array with its
@@ -49,6 +51,179 @@ by ``IN_PAR``). Of the divisors of 240 from 8 to 24, it comes nearest the
 planned 26,000 cells. ORFS synthesized the partition to 42,494 cells at 8,
 48,077 at 16 and 53,356 at 24 (Run Record: Partition Size, MAC Count and
 Outline, section 2).
+
+1.1 Sizes
+---------
+
+Cells are counted as in the flow's stage reports, as the standard cells of a
+level's own netlist without SRAMs, tap cells and fill. The synthesis report of
+the partition also counts the five SRAMs, which gives the 42,494 cells above.
+Every count in this section comes from a report or database of the run named
+and is not an estimate.
+
+The partition's synthesis is that of the clean rebuild from commit ``c04df09``
+(rebuild-1). Its placed and global-route databases are identical to those of
+bank-route-4, and the routed figures of each unit are taken from the final
+database of bank-route-4. That database holds the same 56,354 cells as the
+signed-off bank-route-3, and in bank-route-4 detailed routing and the final
+stage add no cell. The databases of rebuild-1 after global route were not
+counted. The outline of section 5.1 was derived from an earlier run,
+bank-place-3, which placed 41,636 cells.
+
+The top's netlist was synthesized and placed in top-route-4. The clock tree,
+routing and ECO of top-route-5, the late ECO of top-route-6 and the final
+stage of top-route-9 were all built on that netlist, so top-route-9 is the
+routed form of the synthesized top below.
+
+A unit's synthesized cells are those of its RTL instance in the hierarchical
+synthesis report. The weights are told apart from the rest of
+``u_lane/u_config`` in the netlist, as the registers of the 16 weight rows
+with their clock gates and the cells that serve only them, and the crossbar is
+split by its register groups in the same way. In a routed database, a buffer
+added by the flow is counted with the unit whose registers it drives, or with
+the unit that drives it where it reaches no register. Buffers that neither
+reach nor leave a top register are listed as pass-through wires, and 368 of
+the 396 are on scan chains between the ports and the partitions.
+
+The partition's units are listed below, with synthesized cells and flops from
+rebuild-1 and routed cells and hold buffers from bank-route-4. The plan
+estimated only the whole partition, 26,000 cells with 5,500 flops, so no unit
+has a planned figure of its own.
+
+===================  ===========================  ===========  =====  ======  ============
+Unit                 Instance                     Synthesized  Flops  Routed  Hold buffers
+===================  ===========================  ===========  =====  ======  ============
+Pin registers        ``pge_bank``, own cells      698          344    3,283   1,749
+SRAM port select     ``u_store``, own cells       39           0      526     148
+Load logic           ``u_store/u_load``           835          121    990     307
+Load FIFO            ``u_store/u_load/u_fifo``    1,429        526    2,657   1,277
+Read port            ``u_store/u_read``           685          150    829     154
+Lane control         ``u_lane``, own cells        253          49     290     53
+Probe                ``u_lane/u_probe``           6,041        1,117  6,843   1,145
+Neighbour FIFO       ``u_lane/u_neighbours``      10,018       1,933  11,466  2,081
+MAC array            ``u_lane/u_mac``             9,987        387    9,840   362
+Weights              ``u_lane/u_config``, rows    3,989        1,920  8,027   3,836
+Lane configuration   ``u_lane/u_config``, rest    784          145    829     158
+Pooling              ``u_lane/u_pool``            7,731        1,011  8,653   1,221
+Clock tree                                                            2,121
+Total                                             42,489       7,703  56,354  12,491
+Plan                                              26,000       5,500
+===================  ===========================  ===========  =====  ======  ============
+
+The synthesized partition is 63% over the plan, which assumed 16 MACs, and
+most of the excess is in the lane. The lane holds two arrays of 1,920 bits in
+flops, the neighbour FIFO of 16 entries of 120 bits (the 15 signed bytes of a
+neighbour) and the 16 x 15 INT8 weights. With the FIFO's write enables and
+its 16-to-1 read multiplexer they take 14,007 cells and 3,853 flops, a third
+of the partition's cells and more than two thirds of the plan's flops. The
+MAC array and pooling are mostly arithmetic, 17,718 cells from 1,398 flops.
+Pooling holds 320 flops of running maxima and 320 of their copy besides the
+requantizing multiply. The probe's lookup table of 27 entries of 21 bits
+takes 567 flops and 2,185 cells of the probe's 6,041. Every partition input
+and output is registered at the pins (344 flops), and the load FIFO holds
+four beats of 130 bits, one for each load credit.
+
+The top's units are listed below, with synthesized cells and flops from
+top-route-4 and routed cells and hold buffers from top-route-9. The plan
+estimated only the whole top, 17,000 cells, or about 20,000 with the
+repeaters of its long wires.
+
+========================  ====================================  ===========  =====  ======  ============
+Unit                      Instance                              Synthesized  Flops  Routed  Hold buffers
+========================  ====================================  ===========  =====  ======  ============
+Ingest skid buffer        ``u_ingest_skid``                     984          263    3,502   1,762
+Decoder                   ``u_decoder``                         1,083        224    1,560   545
+Load taps                 ``g_load_tap``, valids, credits       1,093        536    2,829   912
+Query pin registers       ``query_pin_*``, ``query_ready``      95           46     546     316
+Dispatcher                ``u_dispatcher``                      606          186    1,863   805
+Crossbar queues           ``u_crossbar``, ``g_queue``           1,098        832    3,578   2,163
+Crossbar bank requests    ``u_crossbar``, ``g_bank_request``    1,941        192    2,459   323
+Crossbar responses        ``u_crossbar``, ``rsp_data``,         10,808       2,248  17,887  5,594
+                          ``g_lane_response``, ``return_bank``
+Crossbar control          ``u_crossbar``, rest                  1,569        153    1,577   214
+Collector                 ``u_collector``                       6,916        2,384  14,944  6,819
+Output skid buffer        ``u_group_skid``                      1,095        293    1,804   145
+Reset and drain flag      ``u_reset``, ``engine_idle``          26           6      50      22
+Pass-through wires        Between ports and partitions                              396     10
+Tie cells                 Constant partition inputs                                 72
+Clock tree                                                                          1,758
+Total                                                           27,314       7,363  54,825  19,630
+Plan                                                            17,000
+========================  ====================================  ===========  =====  ======  ============
+
+The synthesized top is 61% over the plan's 17,000 cells. The plan counted
+registers, multiplexers and repeaters for about 3,300 long wires, while the
+top holds 7,363 flops. The crossbar's response path alone has 2,248 of them,
+a response input register and a lane response register of 130 bits for each
+bank and each lane and the shift registers of the response selects. With its
+eight 8-to-1 response multiplexers of 130 bits it takes 10,808 cells, two
+fifths of the top. The collector holds two rows of 145 bits for each lane
+(2,320 flops), the crossbar queues four requests for each lane (832 flops),
+the two skid buffers 556 flops and the load taps a beat of 130 bits for each
+column.
+
+Both levels grow from synthesis to the routed database as listed below. The
+partition's figures come from rebuild-1 up to global route and from
+bank-route-4 after it, and the top's from top-route-4 to top-route-9.
+
+=================================  =========  =======
+Cells                              Partition  Top
+=================================  =========  =======
+Synthesized                        42,489     27,314
+Removed before placement           -3,283     -3,338
+Repair and port buffers            +2,536     +9,389
+Tie cells                                     +72
+Clock tree                         +2,121     +1,758
+Hold buffers                       +12,491    +19,630
+Routed                             56,354     54,825
+Hold buffers on scan inputs        9,786      14,800
+=================================  =========  =======
+
+The flow removes the synthesis buffers before placement, and the repair that
+follows puts fewer back in the partition and more in the top. The partition
+grows by 33% and the top doubles, mostly through hold buffers. The partition's
+were added at the clock tree stage (5,510) and at global route (6,981). The
+top's were added at the clock tree stage (8,830), at global route (2,795) and
+in the ECO (7,753) of top-route-5, and in the late ECO of top-route-6 (252).
+About three quarters of them at both levels sit on scan inputs, where a flop
+feeds the next flop of its chain without logic between them. In the partition
+the weights take 3,836, two for each register, and the neighbour FIFO 2,081.
+Another 1,113 delay the partition's inputs into their pin registers. In the
+top the collector and the crossbar's responses take 12,413. The partition's
+clock tree has 2,121 cells, and 784 of them are load cells that balance it.
+
+The scan swap adds no cell, but it replaces every ``DFFHQNx1`` with an
+``SDFHx1``, which is 0.073 um² larger. This raises the partition's cell area
+from 5,424 um² to 5,985 um² (rebuild-1), and the top's by about 537 um² over
+its 7,363 flops. The routed partition has 7,206 um² of cells (bank-route-4),
+20% more than its scan netlist.
+
+The 142 hold buffers in front of SRAM pins (bank-route-4) were inserted
+against the SRAMs' typical-only view with its 10% derate (section 11). Whether
+that number holds at SS and FF is therefore an estimate. No other count
+depends on that view.
+
+The engine's totals are listed below, as eight partitions and the top's own
+cells, with 40 SRAMs at every stage. The placed count is below the
+synthesized one because the synthesis buffers are removed before placement.
+
+================  =======  =============  =============  ==============
+Cells             Plan     Synthesized    Placed         Routed
+================  =======  =============  =============  ==============
+Partition         26,000   42,489         41,656         56,354
+                           (rebuild-1)    (rebuild-1)    (bank-route-3)
+Eight partitions  208,000  339,912        333,248        450,832
+Top, own cells    17,000   27,314         30,526         54,825
+                           (top-route-4)  (top-route-4)  (top-route-9)
+Engine            225,000  367,226        363,774        505,657
+SRAMs             40       40             40             40
+================  =======  =============  =============  ==============
+
+The plan gave the engine about 225,000 placed cells. At synthesis the engine
+is 63% over it, and the eight partitions carry 131,912 of the 142,226 cells
+in excess, so the partition's size decides the engine's. The routed engine
+holds 2.25 times the planned cells. Of its 505,657 cells, 119,558 (24%) are
+hold buffers, and 93,088 of those sit on scan inputs.
 
 2 Operation
 ===========
