@@ -14,7 +14,9 @@ requirements alone. Each finding was shown with a concrete case worked through
 the specification step by step, and the specification was corrected before
 the RTL was written. Findings R1 to R11 come from that review. Findings S1 to
 S4 come from a second review of the specification together with Point Grouping
-Engine: Interface. No finding eased a requirement.
+Engine: Interface. Findings C1 to C7 come from reading the run records of the
+first signed-off top, and from the runs made to fix them (Run Record: Top
+Closure). No finding eased a requirement.
 
 The figures that held up under review are the eight-cycle stage table, the
 spine's track capacity, the partition's 665 pins on one edge, the fit of the
@@ -121,4 +123,44 @@ S3   A frame with no queries left the      high      The frame end's no-queries 
 S4   Whether a dropped voxel's points      low       A dropped voxel takes no space, and   limits run, pass
      used bank space was open, so the                the write pointer returns to its
      model and the RTL could differ.                 start (Interface, section 4.3).
+
+C1   The signed-off top was built from     high      make signoff rebuilds both levels     clean rebuild at
+     the late ECO database of an earlier             from a clean checkout at one          ``c04df09``, in progress:
+     run, kept by make, with the final               commit. The partition's sign-off      the partition's flow is
+     stage of a later commit on it. No               runs beside the top's flow, once.     done, the top's open
+     commit was known to rebuild it.
+
+C2   The partitions' clock tree parted     medium    A trunk up the centre channel and     tree-trunk against
+     from the registers' tree at the                 along the spine to one tap per        tree-control: 4,910 hold
+     clock pin, so a hop's common path               column, partitions one stage above    buffers against 11,637 to
+     held almost none of about 740 ps of             the tap (Specification, section 6).   global route, setup TNS
+     insertion, and the tree stage                                                         -2,144 against -3,599 ps,
+     inserted 8,817 hold buffers.                                                          hold equal
+
+C3   The 320 ps slew limit was set only    medium    The limit stands in both SDCs of      tree stage of tree-trunk:
+     in the ECO stages. The first whole              the top, which every stage reads.     740 pins over, repaired
+     sign-off run found 125 pins over it,                                                  with 1,403 buffers; the
+     up to 0.68 ns.                                                                        clean rebuild's sign-off,
+                                                                                           planned
+
+C4   Scan inputs into u_bank_1 and         low       Each partition's scan ports on M7     outline check, pass (fails
+     u_bank_4 ran about 450 um from the              at the die edge across it, and the    on the old floorplan);
+     south centre pins and were the                  top's chains out from and back to     chain ends 158 to 273 um
+     worst paths at global route.                    the centre channel.                   from the ports
+
+C5   The README gave 23,976 synthesized    low       Every figure in the README names      README table against
+     top cells while the sign-off run                its run.                              runs/signoff.csv
+     read 27,314.
+
+C6   With the slew limit set, setup        medium    Timing repair at global route runs    tree-control and
+     repair inside incremental routing               outside incremental routing, as in    tree-trunk global route,
+     stopped the router on a corrupt                 the stock flow.                       both complete, no
+     edge usage (GRT-0229), with either                                                    overflow
+     clock tree.
+
+C7   The partition's committed budgets     medium    None yet. The committed budgets       bank-budgets-report: 24
+     are exceeded by four maxima on the              stay, since flat timing of the        of 28 pass on top-route-6,
+     placed top of top-route-6, the row              routed design is the judge.           25 of 28 on rebuild-1;
+     credit input by 66 ps.                                                                flat-7 passes; flat timing
+                                                                                           of rebuild-1, planned
 ===  ====================================  ========  ====================================  ==========================

@@ -46,6 +46,14 @@ flat-6        both      freeze     flat, 2 opens     +9.8     0        +1.6     
 top-route-9   pge_top   freeze     Final, extracted  +5.8     0        +9.5      0     0                top_signoff.rst
 flat-7        both      freeze     flat, extracted   +5.8     0        +3.4                             flat_timing.rst
 top-route-9   pge_top   freeze     GDS, sign-off     +5.8     0        +9.5      0     0                top_signoff.rst
+tree-control  pge_top   freeze     CTS, repaired     +20.6    0        -15.3                            top_closure.rst
+tree-trunk    pge_top   freeze     CTS, repaired     +18.6    0        -11.0                            top_closure.rst
+tree-control  pge_top   freeze     GRT, GRT-0229                                                        top_closure.rst
+tree-trunk    pge_top   freeze     GRT, GRT-0229                                                        top_closure.rst
+tree-trunk    pge_top   freeze     global route      -53.1    -2144    +9.5      0                      top_closure.rst
+tree-control  pge_top   freeze     global route      -40.5    -3599    +9.2      0                      top_closure.rst
+rebuild-1     pge_bank  freeze     GDS, extracted    +37.3    0        +9.7      0     0                top_closure.rst
+rebuild-1     pge_top   freeze     CTS, repaired     +3.1     0        -12.3                            top_closure.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ====  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst

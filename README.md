@@ -28,10 +28,14 @@ The table gives each target of the specification against the latest measured
 figure and the run that gave it. Run names are those of runs/runs.rst. The
 partition's figures come from its whole sign-off run at commit `0524556`
 (bank-route-3); bank-route-4 rebuilt it at `7d10d7e` with the same final
-report. The top's figures come from top-route-9, built by make at commit
-`26c706c` and run through the whole sign-off command at commit `1bfe0fb`
-(build/signoff/pge_top), and flat timing from flat-7 on top-route-9 and
-bank-route-4.
+report, and the clean rebuild rebuild-1 at `c04df09` gave a routed database,
+netlist and views byte-identical to bank-route-4's. The top's figures come
+from top-route-9, built by make at commit `26c706c` and run through the
+whole sign-off command at commit `1bfe0fb` (build/signoff/pge_top), and
+flat timing from flat-7 on top-route-9 and bank-route-4. The top's flow has
+changed since (clock trunk, slew limit, scan ports), and no routed top of
+the current flow exists yet, so the top's figures are those of the earlier
+flow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -61,39 +65,58 @@ bank-route-4.
 
 ## Status
 
-Both levels pass the sign-off command. The partition's whole run gives
-SIGNOFF PASS (bank-route-3; the rebuild of bank-route-4 at `7d10d7e` gave
-the same figures), and the top's whole run of top-route-9 at commit
-`1bfe0fb` gives SIGNOFF PASS, with 29 checks passed, LVS, DRC and IR drop
-among them. Both runs' figures are recorded in runs/signoff.csv, and
-signoff/pending is empty. Flat timing closes at both corners and in both
-modes (flat-7), and the scan flush, SLVT share and outline checks pass on
-the same build. `make signoff` from a clean checkout has not been run at
-this commit: the top was built stage by stage by make, which kept the late
-ECO database of top-route-6, and the partition was kept from bank-route-4.
-DRC reads 572 of the top's 2,856 windows of 10 um, as the sign-off command
-samples them.
+The design is not signed off at the current commit. Both levels passed the
+sign-off command on databases of earlier commits: the partition in
+bank-route-3, and the top in top-route-9 at commit `1bfe0fb` (29 checks,
+LVS, DRC and IR drop among them), with flat timing closing at both corners
+in both modes (flat-7). That top was assembled stage by stage: make kept the
+late ECO database of top-route-6 and ran a later commit's final stage on it,
+and `make signoff` had never rebuilt it from a clean checkout.
+
+The clean rebuild, rebuild-1, runs `make signoff` from a clean clone at
+commit `c04df09` (later commits change documents only). Its partition flow
+is done and matches bank-route-4 byte for byte. The partition's sign-off run
+and the top's flow were still running when this commit was made, so neither
+has a verdict yet; the run resumes from its last finished stage.
+
+The top's flow at `c04df09` differs from that of top-route-9 in four ways,
+each tried on top-route-6's placement against a control run (Run Record: Top
+Closure):
+
+- A clock trunk from the pin up the centre channel and along the spine to
+  one tap per partition column, with each column's partitions one stage
+  above its tap. Through global route it needed 4,910 hold buffers
+  against 11,637, left a setup TNS of -2,144 ps against -3,599 ps with the
+  same hold slack, and needed 274 port register delay buffers against 653.
+- The library's 320 ps slew limit in both top SDCs, read by every stage.
+- Each partition's scan ports on M7 at the die edge across the partition,
+  and the top's own chains stitched out from and back to the centre channel.
+- Timing repair at global route outside incremental routing, since setup
+  repair inside it stopped the router with GRT-0229 once the slew limit was
+  set, with either tree.
+
+Open items:
+
+- rebuild-1 has no verdict at either level yet, and flat timing, the scan
+  flush and the other own checks have not run on it.
+- The partition's committed budgets are exceeded by three maxima on
+  rebuild-1's placed top (`make bank-budgets-report`, 25 of 28 pass, the
+  load credit output by 33.9 ps) and by four on top-route-6's. Flat timing
+  of the routed design is the judge; it passed in flat-7 and has not run on
+  rebuild-1.
+- The partition's own clock tree spread (207 to 297 ps at SS) was left as
+  it is.
+- About 93,000 of the engine's 119,558 hold buffers sit on scan inputs
+  (Specification, section 1.1).
+- DRC is sampled by the sign-off command (572 of the top's 2,856 windows in
+  top-route-9); no other seed has been drawn.
+- Release 1.0 and the hand-off set wait for a signed-off clean rebuild.
 
 RTL freeze is declared at commit `5151e37`, whose change keeps the output
 port's ready out of the skid buffer's clock gates (runs/top_signoff.rst).
 Any later RTL change needs its reason from a report, a review or a failing
-test.
-
-top-route-9 (runs/top_signoff.rst sections 10 to 13) runs the final stage
-of commit `26c706c` on the late ECO database of top-route-6. The late ECO
-rebuilt six detoured scan chains into partitions, repaired hold against the
-partition views' late arcs and repaired slew. The final stage repairs what
-was left by swapping cells for twins of another Vt on the routed database,
-so that no wire moves. One late port register gets an SLVT leaf buffer, 120
-early ingest skid registers get RVT twins of 161 delay buffers, and 121
-cells on paths under 5 ps of setup get SLVT twins. The stage also stops on
-any net that has no wires. top-route-7 and top-route-8 used a late ECO that
-moved port registers between clock leaves before incremental global
-routing, which left two leaves unrouted. Flat timing found them (flat-6),
-and that step was withdrawn.
-
-Earlier passes (top-route-2 to top-route-5) and their faults are recorded
-in runs/top_signoff.rst.
+test. Earlier passes of the top (top-route-2 to top-route-9) and their
+faults are recorded in runs/top_signoff.rst.
 
 ## Using the repository
 
@@ -109,9 +132,12 @@ SLVT share, and the early sign-off of both levels. Other targets:
 `make bench`, `make mutants`, `make coverage`, the flow stages
 (`make bank-place`, `bank-final`, `bank-views`, `top-place`, `top-route`,
 `top-gds`, `top-views`; `TOP_ECO=0` takes the routed top to its final stage
-without the ECO round), `make flat-timing`, `make slvt-swap-test`, `make hold-trim-test`, and
-`make signoff`, which rebuilds every level to GDS
-and runs the sign-off command at both levels and the project's own checks.
+without the ECO round), `make flat-timing`, `make slvt-swap-test`,
+`make hold-trim-test`, `make bank-budgets-report`, which derives the
+partition's budgets from a placed top and checks them against the committed
+ones, `make signoff`, which rebuilds every level to GDS and runs the sign-off
+command at both levels and the project's own checks, and `make handoff`,
+which packages the hand-off set with its manifest into build/handoff.
 
 Tools needed, all installed on the build machine and not by this repository:
 the `signoff` command (the project's sign-off; only SIGNOFF PASS counts as
