@@ -124,11 +124,11 @@ S4   Whether a dropped voxel's points      low       A dropped voxel takes no sp
      used bank space was open, so the                the write pointer returns to its
      model and the RTL could differ.                 start (Interface, section 4.3).
 
-C1   The signed-off top was built from     high      make signoff rebuilds both levels     clean rebuild at
-     the late ECO database of an earlier             from a clean checkout at one          ``c04df09``, in progress:
-     run, kept by make, with the final               commit. The partition's sign-off      the partition's flow is
-     stage of a later commit on it. No               runs beside the top's flow, once.     done, the top's open
-     commit was known to rebuild it.
+C1   The signed-off top was built from     high      make signoff rebuilds both levels     rebuild-1 at ``c04df09``:
+     the late ECO database of an earlier             from a clean checkout at one          partition SIGNOFF PASS,
+     run, kept by make, with the final               commit. The partition's sign-off      byte-identical to
+     stage of a later commit on it. No               runs beside the top's flow, once.     bank-route-4; top open,
+     commit was known to rebuild it.                                                       at global route
 
 C2   The partitions' clock tree parted     medium    A trunk up the centre channel and     tree-trunk against
      from the registers' tree at the                 along the spine to one tap per        tree-control: 4,910 hold

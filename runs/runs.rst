@@ -52,8 +52,8 @@ tree-control  pge_top   freeze     GRT, GRT-0229                                
 tree-trunk    pge_top   freeze     GRT, GRT-0229                                                        top_closure.rst
 tree-trunk    pge_top   freeze     global route      -53.1    -2144    +9.5      0                      top_closure.rst
 tree-control  pge_top   freeze     global route      -40.5    -3599    +9.2      0                      top_closure.rst
-rebuild-1     pge_bank  freeze     GDS, extracted    +37.3    0        +9.7      0     0                top_closure.rst
-rebuild-1     pge_top   freeze     CTS, repaired     +3.1     0        -12.3                            top_closure.rst
+rebuild-1     pge_bank  freeze     GDS, sign-off     +37.3    0        +13.6     0     0     7,206      rebuild.rst
+rebuild-1     pge_top   freeze     CTS, repaired     +3.1     0        -12.3                            rebuild.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ====  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst

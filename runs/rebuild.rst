@@ -1,0 +1,106 @@
+.. =============================================================================
+.. rebuild.rst    Clean rebuild of both levels by make signoff
+.. =============================================================================
+
+=========================================
+Run Record: Clean Rebuild
+=========================================
+
+1 Run
+=====
+
+rebuild-1 is ``make signoff`` in a fresh clone of commit ``c04df09`` with an
+empty build folder. The partition's flow was started first, as
+``make signoff-bank`` in the same clone at commit ``af9c3bb``. No input of
+the partition's flow differs between the two commits, and its content stamps
+were unchanged when ``make signoff`` took over at ``c04df09``. That make was
+stopped before its sign-off step, which ``make signoff`` then ran beside the
+top's flow. Later commits change documents only.
+
+2 Partition
+===========
+
+The partition's stages took the wall times below, on 4 threads.
+
+==================  ========  ==================  ========
+Stage               Time, s   Stage               Time, s
+==================  ========  ==================  ========
+Synthesis           131       Clock tree          238
+Floorplan           12        Global route        3,262
+Power grid          81        Detailed route      7,959
+Scan swap           11        Final               158
+Global placement    382       Views, 3 sessions   315
+Scan stitch         7         GDS                 17
+Placement           37        Total               12,610
+==================  ========  ==================  ========
+
+The final netlist, DEF, LEF and the slow view are byte-identical to those of
+bank-route-4, so the partition's flow repeats exactly at its thread count.
+
+The sign-off command's whole run of the partition took 1,275 s on 8 jobs and
+ended as follows.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 168 s
+   PASS  clocks       10 of 10 items passed, 583 s
+   PASS  bench        15 of 15 items passed, 853 s
+   PASS  gatesim      24 of 24 items passed, 1016 s
+   PASS  drc          3 of 3 items passed, 1267 s
+   PASS  ir           2 of 2 items passed, 1275 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pge_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its main figures are listed below. They equal those recorded for
+bank-route-3 in runs/signoff.csv, which the record check compares.
+
+==========================  ====================================
+Figure                      rebuild-1
+==========================  ====================================
+Setup, SS                   +37.3 ps
+Hold, SS / TT / FF          +35.5 / +25.0 / +13.6 ps
+Port skew, SS               15.2 ps
+Clock slew, TT              25.7 ps
+IR drop, VDD / VSS          0.313% / 0.285% (at most 0.5%)
+Power, TT, workload         44.9 mW, 27.9 mW of it in the SRAMs
+Utilization                 55.28%
+Die area                    25,324 um2 (goal 25,000 to 26,900)
+Coverage, lines / branches  99.2% / 99.0%
+Mutants                     100%, control 100%
+==========================  ====================================
+
+The testbench of this run has the reset, start and latency runs of the
+current commit, so the bench, coverage, mutant and netlist simulation checks
+ran on it.
+
+3 Top
+=====
+
+The top's stages reached global route at the time of this record. The
+figures of the stages that finished are listed below (8 threads, beside the
+partition's sign-off run).
+
+==================  ========  ==========================================
+Stage               Time, s   Result
+==================  ========  ==========================================
+Synthesis           75        27,314 cells
+Floorplan           53        outline check on 7_place.odb: 6 of 6,
+                              400 signal pins on their planned edges
+Global placement    981
+Placement           79
+Clock tree          902       setup +3.1 ps, hold -26.9 / -12.3 ps at
+                              SS / FF, 3,151 hold buffers, port skew
+                              37.3 ps at SS
+==================  ========  ==========================================
+
+``make bank-budgets-report`` on this placed top passes 25 of the 28
+partition budgets (Run Record: Top Closure, section 6).
+
+4 Not Run Yet
+=============
+
+Global and detailed routing, the ECO stages and the final stage of the top,
+its sign-off run, flat timing, the scan flush, the SLVT share, the outline
+check on the routed top and the hand-off set have not run in rebuild-1. The
+run resumes from its last finished stage at the same commit.

@@ -75,9 +75,11 @@ and `make signoff` had never rebuilt it from a clean checkout.
 
 The clean rebuild, rebuild-1, runs `make signoff` from a clean clone at
 commit `c04df09` (later commits change documents only). Its partition flow
-is done and matches bank-route-4 byte for byte. The partition's sign-off run
-and the top's flow were still running when this commit was made, so neither
-has a verdict yet; the run resumes from its last finished stage.
+matches bank-route-4 byte for byte, and the partition's whole sign-off run
+in it gives SIGNOFF PASS (29 checks, with the current testbench; Run Record:
+Clean Rebuild). The top's flow had reached global route when this commit was
+made, so the top has no verdict yet; the run resumes from its last finished
+stage.
 
 The top's flow at `c04df09` differs from that of top-route-9 in four ways,
 each tried on top-route-6's placement against a control run (Run Record: Top
@@ -97,8 +99,8 @@ Closure):
 
 Open items:
 
-- rebuild-1 has no verdict at either level yet, and flat timing, the scan
-  flush and the other own checks have not run on it.
+- rebuild-1 has no verdict for the top yet, and flat timing, the scan flush
+  and the other own checks have not run on it.
 - The partition's committed budgets are exceeded by three maxima on
   rebuild-1's placed top (`make bank-budgets-report`, 25 of 28 pass, the
   load credit output by 33.9 ps) and by four on top-route-6's. Flat timing
