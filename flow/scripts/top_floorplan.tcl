@@ -191,28 +191,17 @@ set_io_pin_constraint -region right:$spine_low-$spine_high \
   -pin_names [get_ports {group_*}]
 set_io_pin_constraint -region top:$centre_low-$centre_high \
   -pin_names [get_ports {query_*}]
-# Each partition's chains come out on M7 at the die edge straight across the
-# partition from its own scan pins, so that they cross it on M7 instead of
-# running about 450 um from the south centre. The pins keep clear of the M7
-# supply straps, a pair 1.536 um wide every 10.8 um from 2.0 um (top_pdn.tcl).
-set m7_pitch   0.064
-set m7_offset  0.016
-set strap_low  1.8
-set strap_high 3.736
-proc clear_of_straps {x} {
-  global strap_low strap_high
-  set phase [expr {fmod($x, 10.8)}]
-  return [expr {$phase < $strap_low || $phase > $strap_high}]
-}
-
-set die_top   [ord::dbu_to_microns [[$block getDieArea] yMax]]
+# Each partition's chains leave at the die edge in the side channel next to
+# it, the north edge for the north row and the south edge for the south row,
+# so that they run down that channel to the spine instead of about 450 um from
+# the south centre. Ports on M7 across the partition were tried first, but
+# global routing has no M7 over the partitions and overflowed on all 64 nets.
 set chain_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "pge_bank"} {
     continue
   }
-  set terms {}
-  set sum 0.0
+  set ports {}
   foreach iterm [$inst getITerms] {
     set name [[$iterm getMTerm] getName]
     if {![regexp {^scan_(in|out)\[[0-3]\]$} $name] || [$iterm getNet] eq "NULL"} {
@@ -222,41 +211,22 @@ foreach inst [$block getInsts] {
     if {[llength $bterms] != 1} {
       error "[$inst getName]/$name does not reach a top port"
     }
-    lappend terms [list $name [lindex $bterms 0]]
-    set sum [expr {$sum + [ord::dbu_to_microns [[$iterm getBBox] xMin]]}]
+    lappend ports [[lindex $bterms 0] getName]
   }
-  if {[llength $terms] != 8} {
-    error "[$inst getName]: [llength $terms] scan pins reach top ports, expected 8"
+  if {[llength $ports] != 8} {
+    error "[$inst getName]: [llength $ports] scan pins reach top ports, expected 8"
   }
-  set target [expr {$sum / 8}]
-  set north  [expr {[ord::dbu_to_microns [[$inst getBBox] yMin]] > $die_height / 2}]
-  set y      [expr {$north ? $die_top - 0.05 : 0.05}]
-
-  # Eight tracks two apart, nearest the partition's pins, clear of straps
-  set base [expr {round(($target - $m7_offset) / $m7_pitch)}]
-  for {set step 0} {$step < 400} {incr step} {
-    set start [expr {$base + ($step % 2 ? -1 : 1) * ($step / 2) - 7}]
-    set clear 1
-    for {set slot 0} {$slot < 8} {incr slot} {
-      if {![clear_of_straps [expr {$m7_offset + ($start + 2 * $slot) * $m7_pitch}]]} {
-        set clear 0
-      }
-    }
-    if {$clear} {
-      break
-    }
-  }
-  set slot 0
-  foreach term [lsort -index 0 $terms] {
-    set x [expr {$m7_offset + ($start + 2 * $slot) * $m7_pitch}]
-    set port [[lindex $term 1] getName]
-    place_pin -pin_name $port -layer M7 -location [list $x $y] -pin_size {0.032 0.1}
-    lappend chain_pins $port
-    incr slot
-  }
-  puts [format "%s: scan pins on M7 at the %s edge from x = %.3f um, partition pins at %.3f um" \
-    [$inst getName] [expr {$north ? "north" : "south"}] \
-    [expr {$m7_offset + $start * $m7_pitch}] $target]
+  set box    [$inst getBBox]
+  set middle [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set side   [expr {$middle < $die_width / 2 ? 1 : 3}]
+  set edge   [expr {[ord::dbu_to_microns [$box yMin]] > $die_height / 2 ? "top" : "bottom"}]
+  dict lappend chain_groups "$side $edge" {*}$ports
+  lappend chain_pins {*}$ports
+}
+dict for {key ports} $chain_groups {
+  lassign $key column edge
+  set_io_pin_constraint -region $edge:[expr {$column * $pitch_x - $channel}]-[expr {$column * $pitch_x}] \
+    -pin_names [get_ports $ports]
 }
 
 # The top's own chains, the scan enable, clock and reset stay south of the
