@@ -128,7 +128,7 @@ C1   The signed-off top was built from     high      make signoff rebuilds both 
      the late ECO database of an earlier             from a clean checkout at one          partition SIGNOFF PASS,
      run, kept by make, with the final               commit. The partition's sign-off      byte-identical to
      stage of a later commit on it. No               runs beside the top's flow, once.     bank-route-4; top open,
-     commit was known to rebuild it.                                                       at global route
+     commit was known to rebuild it.                                                       rebuild-2 at ``41ac81a``
 
 C2   The partitions' clock tree parted     medium    A trunk up the centre channel and     tree-trunk against
      from the registers' tree at the                 along the spine to one tap per        tree-control: 4,910 hold
@@ -143,10 +143,12 @@ C3   The 320 ps slew limit was set only    medium    The limit stands in both SD
      up to 0.68 ns.                                                                        clean rebuild's sign-off,
                                                                                            planned
 
-C4   Scan inputs into u_bank_1 and         low       Each partition's scan ports on M7     outline check, pass (fails
-     u_bank_4 ran about 450 um from the              at the die edge across it, and the    on the old floorplan);
-     south centre pins and were the                  top's chains out from and back to     chain ends 158 to 273 um
-     worst paths at global route.                    the centre channel.                   from the ports
+C4   Scan inputs into u_bank_1 and         low       Each partition's scan ports at the    outline check, pass (fails
+     u_bank_4 ran about 450 um from the              die edge in the side channel next     on the old floorplan);
+     south centre pins and were the                  to it, and the top's chains out       chain ends 158 to 273 um
+     worst paths at global route.                    from and back to the centre channel.  from the ports; global
+                                                     Ports on M7 across the partitions     route of rebuild-2,
+                                                     overflowed global route.              planned
 
 C5   The README gave 23,976 synthesized    low       Every figure in the README names      README table against
      top cells while the sign-off run                its run.                              runs/signoff.csv

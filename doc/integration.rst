@@ -162,9 +162,9 @@ Every layer is in use inside the block's outline, so the SoC routes no signal
 across it. The ingest port is on the west edge of the spine, the query port on
 the north edge at the centre channel, the output port on the east edge of the
 spine, and the clock, reset, scan enable and the top's own chains on the south
-edge at the centre channel. The chains of each partition leave on M7 at the
-die edge across that partition, the north edge for chains 0 to 15 and the
-south edge for chains 16 to 31 (Specification, section 5.3).
+edge at the centre channel. The chains of each partition leave at the die
+edge in the side channel next to it, the north edge for chains 0 to 15 and
+the south edge for chains 16 to 31 (Specification, section 5.3).
 
 8 Open Items
 ============

@@ -477,17 +477,20 @@ M4 and M6, at pitches of 48 nm and 64 nm, give about 2,080 and 1,560 tracks in
 100 um, about 3,600 in all. The wires take under 60% of them, and M2 stays
 with the cells. The top's cells fill under a tenth of the spine (estimate), so
 the spine is sized by its tracks. The top routes on M1 to M7 and reaches over
-the partitions only on M7, which is vertical. M8 and M9 carry power.
+the partitions only on M7, which is vertical, although global routing in the
+flow finds no M7 capacity there (Run Record: Top Closure, section 5). M8
+and M9 carry power.
 
 The ingest port is on the west edge of the spine and the output port on its
 east edge. The clock, reset, scan enable and the ports of the top's own four
 chains are on the south edge at the centre channel. The eight ports of each
-partition's chains are on M7 at the die edge straight across the partition
-from its own scan pins, the north edge for ``u_bank_0`` to ``u_bank_3`` and
-the south edge for the others, in the gaps of the M7 supply straps. Their
-wires cross the partition on M7, about 160 um, where from the south centre
-they ran up to 450 um through a channel and along the spine (Run Record: Top
-Closure). The query port is on the north edge at the centre channel, and its
+partition's chains are at the die edge in the side channel next to it, the
+north edge for ``u_bank_0`` to ``u_bank_3`` and the south edge for the
+others, between columns 0 and 1 for the west partitions and between columns 2
+and 3 for the east ones. Their wires run down that channel and along the
+spine, about 240 um, where from the south centre they ran up to 450 um (Run
+Record: Top Closure). Global routing has no M7 over the partitions, so the
+ports cannot cross them. The query port is on the north edge at the centre channel, and its
 46 pin registers are placed in a region at the north edge of that channel,
 beside the pins. The plan's skid buffer where the channel meets the spine
 missed the port's budget by 112.9 ps (top-place-3, Run Record: Query Port at

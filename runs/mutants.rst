@@ -49,3 +49,27 @@ survivors remain. The two MAC array reset values and the query skid buffer
 state cannot be seen at the ports. The point macro select shows only where
 an idle macro reads 1, which the simulator decides when the model is built.
 They stay listed as weaknesses of the bench.
+
+4 Run on the current testbench
+==============================
+
+The testbench of commit ``0dde55a`` adds the start and latency runs and
+keeps the streams running through the reset under test. Its mutant run of
+the top caught 27 of 30 mutants (90%, at least 85% required) and 20 of 20 in
+control logic. The three survivors are listed below. They are the weaknesses
+named in section 3, and they stay listed.
+
+=====================================================  ==========================
+Survivor                                               Why the bench misses it
+=====================================================  ==========================
+``pge_mac_array.sv`` line 111, reset value of          Spurious valid after
+``select_valid`` inverted (``u_bank_6``)               reset, overwritten by the
+                                                       first neighbour
+``pge_mac_array.sv`` line 177, reset value of          As above
+``result_valid`` inverted (``u_bank_7``)
+``pge_bank_read.sv`` line 78, ``point_select[3]``      An idle macro reads 0 in
+stuck at 1 (``u_bank_3``)                              the simulator's model
+=====================================================  ==========================
+
+The partition's own mutant run in rebuild-1 caught all of its mutants (Run
+Record: Clean Rebuild).

@@ -77,8 +77,7 @@ ran on it.
 3 Top
 =====
 
-The top's stages reached global route at the time of this record. The
-figures of the stages that finished are listed below (8 threads, beside the
+The top's stages in rebuild-1 are listed below (8 threads, beside the
 partition's sign-off run).
 
 ==================  ========  ==========================================
@@ -92,15 +91,24 @@ Placement           79
 Clock tree          902       setup +3.1 ps, hold -26.9 / -12.3 ps at
                               SS / FF, 3,151 hold buffers, port skew
                               37.3 ps at SS
+Global route        failed    GRT-0116, 10,100 gcells over, all on the
+                              64 chain nets
 ==================  ========  ==========================================
 
-``make bank-budgets-report`` on this placed top passes 25 of the 28
-partition budgets (Run Record: Top Closure, section 6).
+The partitions' scan ports on M7 across the partitions could not be routed,
+because global routing has no M7 over the partitions (Run Record: Top
+Closure, section 5). ``make bank-budgets-report`` on this placed top passes
+25 of the 28 partition budgets (same record, section 6).
+
+rebuild-2 is ``make signoff`` at commit ``41ac81a`` in the same clone, which
+moves those ports into the side channels. The partition's stages and the
+top's synthesis have unchanged inputs and stand. The partition's sign-off
+runs again beside the top's flow, and the top reruns from its floorplan.
 
 4 Not Run Yet
 =============
 
-Global and detailed routing, the ECO stages and the final stage of the top,
-its sign-off run, flat timing, the scan flush, the SLVT share, the outline
-check on the routed top and the hand-off set have not run in rebuild-1. The
-run resumes from its last finished stage at the same commit.
+The top's routing, ECO and final stages, its sign-off run, flat timing, the
+scan flush, the SLVT share, the outline check on the routed top and the
+hand-off set have not run in the clean rebuild. rebuild-2 resumes from its
+last finished stage at the same commit.

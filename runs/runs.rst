@@ -54,6 +54,7 @@ tree-trunk    pge_top   freeze     global route      -53.1    -2144    +9.5     
 tree-control  pge_top   freeze     global route      -40.5    -3599    +9.2      0                      top_closure.rst
 rebuild-1     pge_bank  freeze     GDS, sign-off     +37.3    0        +13.6     0     0     7,206      rebuild.rst
 rebuild-1     pge_top   freeze     CTS, repaired     +3.1     0        -12.3                            rebuild.rst
+rebuild-1     pge_top   freeze     GRT, GRT-0116                                 10k                    rebuild.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ====  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst

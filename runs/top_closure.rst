@@ -154,11 +154,27 @@ measured at sign-off stays that of the sign-off command.
 
 The worst paths at global route and in the ECO of top-route-5 were scan
 inputs into ``u_bank_1`` and ``u_bank_4``, about 450 um from the scan ports at
-the south centre channel. Each partition's eight scan ports now lie on M7 at
-the die edge straight across the partition from its own scan pins (north for
-``u_bank_0`` to ``u_bank_3``, south for the others), in the gaps of the M7
-supply straps, so that the chains cross the partition on M7, about 160 um.
-The top's own four chains keep their ports at the south centre channel and
+the south centre channel.
+
+The first fix put each partition's eight scan ports on M7 at the die edge
+straight across the partition from its own scan pins, in the gaps of the M7
+supply straps, so that the chains would cross the partition on M7, about
+160 um. Global route of rebuild-1 at ``c04df09`` stopped on it:
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Its congestion report lists 10,100 overflowing gcells (8,767 horizontal and
+1,333 vertical), every one of them on the 64 chain nets, which ran sideways
+over the partitions near the die edge. The M7 resource of the congestion
+report, 1.29 million, is about the spine's and channels' share of the die,
+so global routing has no M7 over the partitions in this flow. The ports now
+lie at the die edge in the side channel next to each partition (between
+columns 0 and 1 for the west partitions, between 2 and 3 for the east ones,
+north for the north row and south for the south row), so that a chain runs
+down that channel and along the spine, about 240 um, against up to 450 um
+from the south centre. The top's own four chains keep their ports at the south centre channel and
 are stitched out from the spine's centre and back to it. The chain hops on
 the scan stitch of top-route-6's database are listed below (Manhattan
 distance between consecutive scan pins, from ``6_scan_stitch.odb``).

@@ -73,15 +73,19 @@ in both modes (flat-7). That top was assembled stage by stage: make kept the
 late ECO database of top-route-6 and ran a later commit's final stage on it,
 and `make signoff` had never rebuilt it from a clean checkout.
 
-The clean rebuild, rebuild-1, runs `make signoff` from a clean clone at
-commit `c04df09` (later commits change documents only). Its partition flow
-matches bank-route-4 byte for byte, and the partition's whole sign-off run
-in it gives SIGNOFF PASS (29 checks, with the current testbench; Run Record:
-Clean Rebuild). The top's flow had reached global route when this commit was
-made, so the top has no verdict yet; the run resumes from its last finished
-stage.
+The clean rebuild, rebuild-1, ran `make signoff` from a clean clone at
+commit `c04df09`. Its partition flow matches bank-route-4 byte for byte, and
+the partition's whole sign-off run in it gives SIGNOFF PASS (29 checks, with
+the current testbench; Run Record: Clean Rebuild). The top's global route
+stopped with congestion on the 64 chain nets of the new scan ports (GRT-0116),
+which commit `41ac81a` moved. rebuild-2 is `make signoff` at `41ac81a` in the
+same clone: the partition's stages have unchanged inputs and stand, its
+sign-off runs again beside the top's flow, and the top reruns from its
+floorplan. It was still running when this commit was made, so the top has no
+verdict yet; the run resumes from its last finished stage (later commits
+change documents only).
 
-The top's flow at `c04df09` differs from that of top-route-9 in four ways,
+The top's flow at `41ac81a` differs from that of top-route-9 in four ways,
 each tried on top-route-6's placement against a control run (Run Record: Top
 Closure):
 
@@ -91,21 +95,24 @@ Closure):
   against 11,637, left a setup TNS of -2,144 ps against -3,599 ps with the
   same hold slack, and needed 274 port register delay buffers against 653.
 - The library's 320 ps slew limit in both top SDCs, read by every stage.
-- Each partition's scan ports on M7 at the die edge across the partition,
-  and the top's own chains stitched out from and back to the centre channel.
+- Each partition's scan ports at the die edge in the side channel next to
+  it, and the top's own chains stitched out from and back to the centre
+  channel. Ports on M7 across the partitions, the first try, overflowed
+  global route in rebuild-1, since the flow's global routing has no M7
+  over the partitions.
 - Timing repair at global route outside incremental routing, since setup
   repair inside it stopped the router with GRT-0229 once the slew limit was
   set, with either tree.
 
 Open items:
 
-- rebuild-1 has no verdict for the top yet, and flat timing, the scan flush
-  and the other own checks have not run on it.
+- The clean rebuild has no verdict for the top yet, and flat timing, the
+  scan flush and the other own checks have not run on it.
 - The partition's committed budgets are exceeded by three maxima on
   rebuild-1's placed top (`make bank-budgets-report`, 25 of 28 pass, the
   load credit output by 33.9 ps) and by four on top-route-6's. Flat timing
   of the routed design is the judge; it passed in flat-7 and has not run on
-  rebuild-1.
+  the clean rebuild.
 - The partition's own clock tree spread (207 to 297 ps at SS) was left as
   it is.
 - About 93,000 of the engine's 119,558 hold buffers sit on scan inputs
