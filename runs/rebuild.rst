@@ -74,6 +74,19 @@ The testbench of this run has the reset, start and latency runs of the
 current commit, so the bench, coverage, mutant and netlist simulation checks
 ran on it.
 
+The sign-off command runs its DRC deck on a sample of windows. A second draw
+on the same GDS (``signoff run --only drc --seed 7``, its own output folder,
+1,042 s) passed as well:
+
+.. code-block:: text
+
+   note: the deck ran on 55 of the die's 272 windows; --seed draws others
+   note: 27700 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  drc          3 of 3 items passed, 1038 s
+
+The whole run's own draw had found 26,686 markers, all in those stock rules,
+and none beyond them.
+
 3 Top
 =====
 
