@@ -146,9 +146,10 @@ C3   The 320 ps slew limit was set only    medium    The limit stands in both SD
 C4   Scan inputs into u_bank_1 and         low       Each partition's scan ports at the    outline check, pass (fails
      u_bank_4 ran about 450 um from the              die edge in the side channel next     on the old floorplan);
      south centre pins and were the                  to it, and the top's chains out       chain ends 158 to 273 um
-     worst paths at global route.                    from and back to the centre channel.  from the ports; global
-                                                     Ports on M7 across the partitions     route of rebuild-2,
-                                                     overflowed global route.              planned
+     worst paths at global route.                    from and back to the centre channel.  from the ports; rebuild-2
+                                                     Ports on M7 across the partitions     global route, no overflow,
+                                                     overflowed global route.              setup -23.5 ps before
+                                                                                           repair against -649.2 ps
 
 C5   The README gave 23,976 synthesized    low       Every figure in the README names      README table against
      top cells while the sign-off run                its run.                              runs/signoff.csv

@@ -116,12 +116,37 @@ Closure, section 5). ``make bank-budgets-report`` on this placed top passes
 rebuild-2 is ``make signoff`` at commit ``41ac81a`` in the same clone, which
 moves those ports into the side channels. The partition's stages and the
 top's synthesis have unchanged inputs and stand. The partition's sign-off
-runs again beside the top's flow, and the top reruns from its floorplan.
+ran again beside the top's flow and gave SIGNOFF PASS with the same 29
+checks. The top reran from its floorplan, with the figures below.
+
+==================  ========  ==========================================
+Stage               Time, s   Result
+==================  ========  ==========================================
+Floorplan           75        outline check on the new floorplan: 6 of 6
+Global placement    1,027     budgets check: 25 of 28, scan inputs
+                              457.8 ps against 720 ps
+Scan stitch         11        top chains' first and last hops 164 to
+                              271 um
+Placement           77
+Clock tree          1,124     setup +10.9 ps, hold -11.7 / -5.3 ps at
+                              SS / FF, 2,932 hold buffers, port skew
+                              38.0 ps at SS, partitions +1.4 to +6.2 ps
+                              at SS and +22.2 to +25.9 ps at FF
+Global route        running   routing 138 s with no overflow; before
+                              repair setup -23.5 ps and hold -24.0 /
+                              -16.6 ps at SS / FF
+==================  ========  ==========================================
+
+Routed right after the tree, the top missed setup by only 23.5 ps. The
+experiments on top-route-6's placement, whose chain nets ran about 450 um
+from the south centre, had read -649.2 ps there before repair, and their
+global routing took 10 to 13 minutes against 2 here.
 
 4 Not Run Yet
 =============
 
-The top's routing, ECO and final stages, its sign-off run, flat timing, the
-scan flush, the SLVT share, the outline check on the routed top and the
-hand-off set have not run in the clean rebuild. rebuild-2 resumes from its
-last finished stage at the same commit.
+The repair of the top's global route, its detailed routing, ECO and final
+stages, its sign-off run, flat timing, the scan flush, the SLVT share, the
+outline check on the routed top and the hand-off set have not run in the
+clean rebuild. rebuild-2 resumes from its last finished stage, the clock
+tree, at the same commit.

@@ -55,6 +55,9 @@ tree-control  pge_top   freeze     global route      -40.5    -3599    +9.2     
 rebuild-1     pge_bank  freeze     GDS, sign-off     +37.3    0        +13.6     0     0     7,206      rebuild.rst
 rebuild-1     pge_top   freeze     CTS, repaired     +3.1     0        -12.3                            rebuild.rst
 rebuild-1     pge_top   freeze     GRT, GRT-0116                                 10k                    rebuild.rst
+rebuild-2     pge_bank  freeze     GDS, sign-off     +37.3    0        +13.6     0     0     7,206      rebuild.rst
+rebuild-2     pge_top   freeze     CTS, repaired     +10.9    0        -5.3                             rebuild.rst
+rebuild-2     pge_top   freeze     GRT, unrepaired   -23.5             -16.6     0                      rebuild.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ====  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst

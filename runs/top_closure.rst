@@ -174,7 +174,10 @@ lie at the die edge in the side channel next to each partition (between
 columns 0 and 1 for the west partitions, between 2 and 3 for the east ones,
 north for the north row and south for the south row), so that a chain runs
 down that channel and along the spine, about 240 um, against up to 450 um
-from the south centre. The top's own four chains keep their ports at the south centre channel and
+from the south centre. In rebuild-2 global routing then finished in 138 s
+with no overflow, and setup before repair read -23.5 ps at SS against
+-649.2 ps on top-route-6's placement (Run Record: Clean Rebuild). The top's
+own four chains keep their ports at the south centre channel and
 are stitched out from the spine's centre and back to it. The chain hops on
 the scan stitch of top-route-6's database are listed below (Manhattan
 distance between consecutive scan pins, from ``6_scan_stitch.odb``).

@@ -81,8 +81,11 @@ stopped with congestion on the 64 chain nets of the new scan ports (GRT-0116),
 which commit `41ac81a` moved. rebuild-2 is `make signoff` at `41ac81a` in the
 same clone: the partition's stages have unchanged inputs and stand, its
 sign-off runs again beside the top's flow, and the top reruns from its
-floorplan. It was still running when this commit was made, so the top has no
-verdict yet; the run resumes from its last finished stage (later commits
+floorplan. Its partition sign-off gives SIGNOFF PASS again. Its top reached
+global route, which routed in 138 s with no overflow and read -23.5 ps of
+setup at SS before repair, against -649.2 ps with the old scan ports. It was
+still running when this commit was made, so the top has no verdict yet; the
+run resumes from its last finished stage, the clock tree (later commits
 change documents only).
 
 The top's flow at `41ac81a` differs from that of top-route-9 in four ways,
