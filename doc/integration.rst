@@ -119,7 +119,20 @@ on a 16 um pad over the top's M9 supply straps. The grid inside the block runs
 from those straps down through M8 and M7 to each partition's M6 supply pins. A
 partition draws 44.9 mW at TT for the workload, 27.9 mW of it in its five
 SRAMs (first whole sign-off run of the partition, bank_full), so the eight
-draw about 360 mW. The top's own power is still to be taken from its run.
+draw about 360 mW. The table below gives the engine's power at TT for the
+same workload, from the whole sign-off run of the top in top-route-9. It is
+an estimate, since the SRAMs have a typical view only and their power is the
+specification's fixed figure.
+
+=========================================  ==========
+Group                                      Power, mW
+=========================================  ==========
+Eight partitions, as hardened blocks       359.6
+Top's own cells                            9.7
+Of which the clock network                 4.8
+Of which leakage                           0.09
+Engine                                     369.3
+=========================================  ==========
 
 6 Scan
 ======

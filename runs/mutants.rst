@@ -73,3 +73,43 @@ stuck at 1 (``u_bank_3``)                              the simulator's model
 
 The partition's own mutant run in rebuild-1 caught all of its mutants (Run
 Record: Clean Rebuild).
+
+5 Survivors read again
+======================
+
+The three survivors of section 4 were read against the RTL and, for the
+macro select, tried in the four-state simulation. No effect of the two MAC
+array survivors at the ports was found on reading, and the macro select
+survivor is caught by the four-state run, since Icarus keeps the kit model's
+unknown read data of an idle macro.
+
+The macro select mutant was written by hand into a scratch clone (line 78 of
+``pge_bank_read.sv``, the select of macro 3 forced to 1 in the record OR, in
+every bank) and run through ``scripts/four_state.sh`` with its defaults
+(case ``phases``, 1,000 cycles, 16 reset cycles). The run lines are below.
+
+=====================  ============  ===================================
+Design                 Result        Unknown samples
+=====================  ============  ===================================
+RTL at ``16c7e5f``     PASS          0, 18 lane rows delivered
+Macro select mutant    FAIL          22,725 in cycles 317 to 1,000, the
+                                     first at ``u_bank_4.bank_rsp_data``
+=====================  ============  ===================================
+
+The sign-off bench cannot see this mutant, because its two-state simulator
+reads the idle macro's unknown output as 0, and the OR of 0 changes nothing.
+The four-state run is part of ``make ci`` and ``make signoff``, so the
+mutant is caught there, though not counted in the sign-off mutant score.
+
+The two MAC array survivors were read and not proved. With the reset value
+of ``select_valid`` inverted, one product is taken after reset with
+``product_first`` set and ``product_last`` clear, so it writes the
+accumulator without a valid result, and the first product of the next
+neighbour starts the sum again. With the reset value of ``result_valid``
+inverted, one result reaches pooling after reset with ``result_new`` set,
+in group 0, and the first neighbour of the next query writes every channel
+of that group with ``result_new`` set again. A query with no neighbour gives
+features of zero from ``group_size``, whatever pooling holds. No sequence
+was found that makes either one visible at the ports, so no bench test was
+added for them. No formal equivalence check was run on them, and they stay
+listed as survivors.
