@@ -137,16 +137,83 @@ Global route        running   routing 138 s with no overflow; before
                               -16.6 ps at SS / FF
 ==================  ========  ==========================================
 
+The session ended during the global route's setup repair. rebuild-3 is the
+same target in the same clone at commit ``16c7e5f``, whose later commits
+change documents only, so every stage up to the clock tree kept its stamp.
+Its partition sign-off ran a third time beside the top's flow and gave
+SIGNOFF PASS (29 checks, the same figures). The top's stages from global
+route on gave the figures below, all at SS for setup and at SS / FF for
+hold, estimated before routing and extracted after it.
+
+==================  ========  ==========================================
+Stage               Time, s   Result
+==================  ========  ==========================================
+Global route        4,278     setup repair of 109 endpoints from -45.5
+                              ps, hold repair of 2,605 endpoints from
+                              -37.8 ps; then setup +7.7 ps, hold +17.9
+                              / +7.8 ps, no overflow
+Detailed route      3,886     0 violations after 5 iterations; routed
+                              setup +5.8 ps, hold +1.4 / -13.4 ps, 53
+                              slew and load misses
+ECO                 5,506     165 slew buffers, 5,864 hold buffers
+                              (crossing registers repaired with 10 ps
+                              more hold uncertainty); every signal wire
+                              routed again, 0 violations
+Late ECO            4,288     routed ECO database: setup +7.2 ps, hold
+                              +4.5 ps at FF; 35 slew buffers and 6 hold
+                              buffers, no detoured chain; every signal
+                              wire routed again, 0 violations
+Final               608       setup +6.3 ps at SS, hold +29.1 / +5.6 ps
+                              at SS / FF; 1 leaf buffer to SLVT, 1
+                              delay buffer to RVT
+Relink, GDS         72, 95
+Sign-off            running   equivalence passed (227 s)
+==================  ========  ==========================================
+
+Most of the hold buffers of the ECO stage come from the extra 10 ps of
+hold uncertainty on the 4,304 crossing registers, which the stage applies
+because flat timing reads partition crossings worse than the views do.
+With the scan ports beside their partitions, the late ECO found no buffer
+chain from an input port into a partition among the endpoints under 80 ps
+of setup slack, so it rebuilt none.
+
+The release bars of the partition were tried once ahead of the release, by
+``signoff run signoff/pge_bank.toml --release`` with its own output folder
+and 6 jobs, at commit ``a9689e9`` on bank-route-4's database, which is
+byte-identical to the clean rebuild's. It gave SIGNOFF PASS with 29 checks
+in 2,140 s, and its report reads ``release: true``. This is not the release
+run, which is made at the release commit.
+
 Routed right after the tree, the top missed setup by only 23.5 ps. The
 experiments on top-route-6's placement, whose chain nets ran about 450 um
 from the south centre, had read -649.2 ps there before repair, and their
 global routing took 10 to 13 minutes against 2 here.
 
-4 Not Run Yet
+4 Own Checks on rebuild-3
+=========================
+
+The own checks of ``make signoff`` were started by hand in the same clone
+beside the top's sign-off run, on the final databases, with the results
+below.
+
+=========================  ==========================================
+Check                      Result
+=========================  ==========================================
+Routed top outline         PASS, 6 of 6 (1.61:1, channels 10.008 um,
+                           400 signal pins on their edges, nothing
+                           above M7)
+SLVT share                 PASS: partition 160 of 56,354 cells
+                           (0.28%), top 1 of 46,535 (0.00%)
+Partition scan flush       PASS, 4 chains of 1,925 and 1,926 flops
+Top scan flush             running when the session stopped
+Flat timing                not started
+=========================  ==========================================
+
+5 Not Run Yet
 =============
 
-The repair of the top's global route, its detailed routing, ECO and final
-stages, its sign-off run, flat timing, the scan flush, the SLVT share, the
-outline check on the routed top and the hand-off set have not run in the
-clean rebuild. rebuild-2 resumes from its last finished stage, the clock
-tree, at the same commit.
+The top's whole sign-off run, the remaining own checks of ``make signoff``
+and the hand-off set have not finished in the clean rebuild. The top's
+sign-off run was stopped with the session. The next run resumes ``make
+signoff`` in the same clone, where every flow stage is now up to date, so
+it starts at the top's sign-off run.

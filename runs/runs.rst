@@ -58,6 +58,10 @@ rebuild-1     pge_top   freeze     GRT, GRT-0116                                
 rebuild-2     pge_bank  freeze     GDS, sign-off     +37.3    0        +13.6     0     0     7,206      rebuild.rst
 rebuild-2     pge_top   freeze     CTS, repaired     +10.9    0        -5.3                             rebuild.rst
 rebuild-2     pge_top   freeze     GRT, unrepaired   -23.5             -16.6     0                      rebuild.rst
+rebuild-3     pge_bank  freeze     GDS, sign-off     +37.3    0        +13.6     0     0     7,206      rebuild.rst
+rebuild-3     pge_top   freeze     GRT, repaired     +7.7     0        +7.8      0                      rebuild.rst
+rebuild-3     pge_top   freeze     DR, extracted     +5.8     0        -13.4     0     0                rebuild.rst
+rebuild-3     pge_top   freeze     ECO, extracted    +7.2     0        +4.5      0     0                rebuild.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ====  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst

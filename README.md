@@ -17,7 +17,8 @@ orange, weights and lane control olive, pin registers along the south edge.*
 
 ![Routed top](runs/pge_top_routed.png)
 
-*Routed `pge_top` (top-route-9, cells only), 670 x 417 um: the eight
+*Routed `pge_top` (clean rebuild rebuild-3 at `16c7e5f`, cells only),
+670 x 417 um: the eight
 partitions in blue, the crossbar red, the collector orange, the decoder
 green, the dispatcher purple, the query port registers cyan at the north edge
 of the centre channel, and repair and hold buffers grey.*
@@ -78,15 +79,17 @@ commit `c04df09`. Its partition flow matches bank-route-4 byte for byte, and
 the partition's whole sign-off run in it gives SIGNOFF PASS (29 checks, with
 the current testbench; Run Record: Clean Rebuild). The top's global route
 stopped with congestion on the 64 chain nets of the new scan ports (GRT-0116),
-which commit `41ac81a` moved. rebuild-2 is `make signoff` at `41ac81a` in the
-same clone: the partition's stages have unchanged inputs and stand, its
-sign-off runs again beside the top's flow, and the top reruns from its
-floorplan. Its partition sign-off gives SIGNOFF PASS again. Its top reached
-global route, which routed in 138 s with no overflow and read -23.5 ps of
-setup at SS before repair, against -649.2 ps with the old scan ports. It was
-still running when this commit was made, so the top has no verdict yet; the
-run resumes from its last finished stage, the clock tree (later commits
-change documents only).
+which commit `41ac81a` moved. rebuild-2 and rebuild-3 are the same target in
+the same clone at `41ac81a` and `16c7e5f` (documents only in between), each
+resuming from the last finished stage. The partition's sign-off gave SIGNOFF
+PASS in each. rebuild-3 took the top through global route, detailed route,
+the ECO, the late ECO and the final stage to GDS with no routing violation.
+Its final stage read setup +6.3 ps at SS and hold +29.1 / +5.6 ps at SS / FF
+(flow figures, Run Record: Clean Rebuild). On that database the routed
+outline check, the SLVT share (1 of 46,535 top cells) and the partition's
+scan flush pass. The top's sign-off run had started when this commit was
+made, so the top has no verdict at this commit; flat timing and the top's
+scan flush on it are recorded in the run record where they finished.
 
 The top's flow at `41ac81a` differs from that of top-route-9 in four ways,
 each tried on top-route-6's placement against a control run (Run Record: Top
@@ -109,8 +112,12 @@ Closure):
 
 Open items:
 
-- The clean rebuild has no verdict for the top yet, and flat timing, the
-  scan flush and the other own checks have not run on it.
+- The clean rebuild has no verdict for the top yet, and the remaining own
+  checks of `make signoff` have not run on it.
+- Two mutants of the MAC array's reset values survive the sign-off bench;
+  no effect at the ports was found on reading, and no formal check was run
+  (runs/mutants.rst, section 5). The macro select survivor is caught by the
+  four-state run.
 - The partition's committed budgets are exceeded by three maxima on
   rebuild-1's placed top (`make bank-budgets-report`, 25 of 28 pass, the
   load credit output by 33.9 ps) and by four on top-route-6's. Flat timing
@@ -121,7 +128,8 @@ Open items:
 - About 93,000 of the engine's 119,558 hold buffers sit on scan inputs
   (Specification, section 1.1).
 - DRC is sampled by the sign-off command (572 of the top's 2,856 windows in
-  top-route-9); no other seed has been drawn.
+  top-route-9); a second draw (seed 7) passed for the partition, and none
+  has been drawn for the top.
 - Release 1.0 and the hand-off set wait for a signed-off clean rebuild.
 
 RTL freeze is declared at commit `5151e37`, whose change keeps the output
