@@ -11,58 +11,58 @@ worst setup slack at SS with ideal clocks and placement parasitics unless the
 stage says otherwise. Overflow and DRC are blank until routing. Area is the
 standard-cell area without SRAMs, taps and fill.
 
-============  ========  =========  ================  =======  =======  ========  ====  ====  =========  ==================
-Run           Level     RTL        Stage             WNS, ps  TNS, ps  Hold, ps  Ovfl  DRC   Area, um2  Record
-============  ========  =========  ================  =======  =======  ========  ====  ====  =========  ==================
-bank-place-1  pge_bank  16 MACs    placement         +27.6    0                              6,625      bank_outline.rst
-bank-place-2  pge_bank  16 MACs    placement         +13.6    0                              6,628      bank_outline.rst
-bank-place-3  pge_bank  8 MACs     placement         +15.4    0                              5,939      bank_outline.rst
-top-place-1   pge_top   first      placement         +8.2     0                                         top_query_port.rst
-top-place-2   pge_top   first      placement         -43.0    -108                                      top_query_port.rst
-top-place-3   pge_top   first      placement         -112.9   -550                           5,209      top_query_port.rst
-bank-route-1  pge_bank  8 MACs     GDS, extracted    +33.8    0        +0.8      0     0     6,654      bank_signoff.rst
-bank-route-2  pge_bank  8 MACs     GDS, sign-off     +39.2    0        +0.9      0     0     6,711      bank_signoff.rst
-top-route-1   pge_top   pin ports  global route      -84.2    -262     -6.3                             README status
-top-full-1    pge_top   pin ports  GDS, sign-off     -28.5    -51      -17.9     0     2                top_signoff.rst
-bank-eco-1    pge_bank  8 MACs     ECO, crashed      +39.2    0        +0.9            1.3M             bank_signoff.rst
-bank-route-3  pge_bank  8 MACs     GDS, sign-off     +37.3    0        +13.6     0     0     7,206      bank_signoff.rst
-top-route-2   pge_top   freeze     GDS, extracted    -54.8    -253     -32.6     0     2                top_signoff.rst
-top-eco-try   pge_top   freeze     ECO, extracted    +1.9     0        -16.2     0     2                top_signoff.rst
-flat-1        both      freeze     flat, extracted   -138.0   -11045   -29.5                            flat_timing.rst
-eco-try-2     pge_top   freeze     ECO, kept guides                                     2                top_signoff.rst
-flat-2        both      freeze     flat, func SS     -221.0   -1124                                     partition_views.rst
-top-route-3   pge_top   freeze     GDS, extracted    -0.5     -0.5     +10.9     0     0                top_signoff.rst
-bank-route-4  pge_bank  freeze     GDS, sign-off     +37.3    0        +13.6     0     0     7,206      bank_signoff.rst
-top-route-4   pge_top   freeze     CTS, ended                                                           top_signoff.rst
-top-route-5   pge_top   freeze     Final, extracted  -14.1    -16.0    +2.8      0     0                top_signoff.rst
-top-route-5   pge_top   freeze     sign-off, part    -15.2    -18.2    +2.8      0     44,615           top_signoff.rst
-flat-4        both      freeze     flat, extracted   -44.6    -152     -8.2                             flat_timing.rst
-top-route-6   pge_top   freeze     Final, extracted  +0.3     0        +9.5      0     0                top_signoff.rst
-flat-5        both      freeze     flat, extracted   -3.0     -3       +3.4                             flat_timing.rst
-top-route-6   pge_top   freeze     sign-off, part    -0.3     -0.3     met                              top_signoff.rst
-top-route-7   pge_top   freeze     Final, extracted  +9.8     0        -3.1      0     0                top_signoff.rst
-top-route-8   pge_top   freeze     Final, extracted  +9.8     0        +3.2      0     0                top_signoff.rst
-flat-6        both      freeze     flat, 2 opens     +9.8     0        +1.6                             flat_timing.rst
-top-route-9   pge_top   freeze     Final, extracted  +5.8     0        +9.5      0     0                top_signoff.rst
-flat-7        both      freeze     flat, extracted   +5.8     0        +3.4                             flat_timing.rst
-top-route-9   pge_top   freeze     GDS, sign-off     +5.8     0        +9.5      0     0                top_signoff.rst
-tree-control  pge_top   freeze     CTS, repaired     +20.6    0        -15.3                            top_closure.rst
-tree-trunk    pge_top   freeze     CTS, repaired     +18.6    0        -11.0                            top_closure.rst
-tree-control  pge_top   freeze     GRT, GRT-0229                                                        top_closure.rst
-tree-trunk    pge_top   freeze     GRT, GRT-0229                                                        top_closure.rst
-tree-trunk    pge_top   freeze     global route      -53.1    -2144    +9.5      0                      top_closure.rst
-tree-control  pge_top   freeze     global route      -40.5    -3599    +9.2      0                      top_closure.rst
-rebuild-1     pge_bank  freeze     GDS, sign-off     +37.3    0        +13.6     0     0     7,206      rebuild.rst
-rebuild-1     pge_top   freeze     CTS, repaired     +3.1     0        -12.3                            rebuild.rst
-rebuild-1     pge_top   freeze     GRT, GRT-0116                                 10k                    rebuild.rst
-rebuild-2     pge_bank  freeze     GDS, sign-off     +37.3    0        +13.6     0     0     7,206      rebuild.rst
-rebuild-2     pge_top   freeze     CTS, repaired     +10.9    0        -5.3                             rebuild.rst
-rebuild-2     pge_top   freeze     GRT, unrepaired   -23.5             -16.6     0                      rebuild.rst
-rebuild-3     pge_bank  freeze     GDS, sign-off     +37.3    0        +13.6     0     0     7,206      rebuild.rst
-rebuild-3     pge_top   freeze     GRT, repaired     +7.7     0        +7.8      0                      rebuild.rst
-rebuild-3     pge_top   freeze     DR, extracted     +5.8     0        -13.4     0     0                rebuild.rst
-rebuild-3     pge_top   freeze     ECO, extracted    +7.2     0        +4.5      0     0                rebuild.rst
-============  ========  =========  ================  =======  =======  ========  ====  ====  =========  ==================
+============  ========  =========  ================  =======  =======  ========  ====  ======  =========  ==================
+Run           Level     RTL        Stage             WNS, ps  TNS, ps  Hold, ps  Ovfl  DRC     Area, um2  Record
+============  ========  =========  ================  =======  =======  ========  ====  ======  =========  ==================
+bank-place-1  pge_bank  16 MACs    placement         +27.6    0                                6,625      bank_outline.rst
+bank-place-2  pge_bank  16 MACs    placement         +13.6    0                                6,628      bank_outline.rst
+bank-place-3  pge_bank  8 MACs     placement         +15.4    0                                5,939      bank_outline.rst
+top-place-1   pge_top   first      placement         +8.2     0                                           top_query_port.rst
+top-place-2   pge_top   first      placement         -43.0    -108                                        top_query_port.rst
+top-place-3   pge_top   first      placement         -112.9   -550                             5,209      top_query_port.rst
+bank-route-1  pge_bank  8 MACs     GDS, extracted    +33.8    0        +0.8      0     0       6,654      bank_signoff.rst
+bank-route-2  pge_bank  8 MACs     GDS, sign-off     +39.2    0        +0.9      0     0       6,711      bank_signoff.rst
+top-route-1   pge_top   pin ports  global route      -84.2    -262     -6.3                               README status
+top-full-1    pge_top   pin ports  GDS, sign-off     -28.5    -51      -17.9     0     2                  top_signoff.rst
+bank-eco-1    pge_bank  8 MACs     ECO, crashed      +39.2    0        +0.9            1.3M               bank_signoff.rst
+bank-route-3  pge_bank  8 MACs     GDS, sign-off     +37.3    0        +13.6     0     0       7,206      bank_signoff.rst
+top-route-2   pge_top   freeze     GDS, extracted    -54.8    -253     -32.6     0     2                  top_signoff.rst
+top-eco-try   pge_top   freeze     ECO, extracted    +1.9     0        -16.2     0     2                  top_signoff.rst
+flat-1        both      freeze     flat, extracted   -138.0   -11045   -29.5                              flat_timing.rst
+eco-try-2     pge_top   freeze     ECO, kept guides                                     2                  top_signoff.rst
+flat-2        both      freeze     flat, func SS     -221.0   -1124                                       partition_views.rst
+top-route-3   pge_top   freeze     GDS, extracted    -0.5     -0.5     +10.9     0     0                  top_signoff.rst
+bank-route-4  pge_bank  freeze     GDS, sign-off     +37.3    0        +13.6     0     0       7,206      bank_signoff.rst
+top-route-4   pge_top   freeze     CTS, ended                                                             top_signoff.rst
+top-route-5   pge_top   freeze     Final, extracted  -14.1    -16.0    +2.8      0     0                  top_signoff.rst
+top-route-5   pge_top   freeze     sign-off, part    -15.2    -18.2    +2.8      0     44,615             top_signoff.rst
+flat-4        both      freeze     flat, extracted   -44.6    -152     -8.2                               flat_timing.rst
+top-route-6   pge_top   freeze     Final, extracted  +0.3     0        +9.5      0     0                  top_signoff.rst
+flat-5        both      freeze     flat, extracted   -3.0     -3       +3.4                               flat_timing.rst
+top-route-6   pge_top   freeze     sign-off, part    -0.3     -0.3     met                                top_signoff.rst
+top-route-7   pge_top   freeze     Final, extracted  +9.8     0        -3.1      0     0                  top_signoff.rst
+top-route-8   pge_top   freeze     Final, extracted  +9.8     0        +3.2      0     0                  top_signoff.rst
+flat-6        both      freeze     flat, 2 opens     +9.8     0        +1.6                               flat_timing.rst
+top-route-9   pge_top   freeze     Final, extracted  +5.8     0        +9.5      0     0                  top_signoff.rst
+flat-7        both      freeze     flat, extracted   +5.8     0        +3.4                               flat_timing.rst
+top-route-9   pge_top   freeze     GDS, sign-off     +5.8     0        +9.5      0     0                  top_signoff.rst
+tree-control  pge_top   freeze     CTS, repaired     +20.6    0        -15.3                              top_closure.rst
+tree-trunk    pge_top   freeze     CTS, repaired     +18.6    0        -11.0                              top_closure.rst
+tree-control  pge_top   freeze     GRT, GRT-0229                                                          top_closure.rst
+tree-trunk    pge_top   freeze     GRT, GRT-0229                                                          top_closure.rst
+tree-trunk    pge_top   freeze     global route      -53.1    -2144    +9.5      0                        top_closure.rst
+tree-control  pge_top   freeze     global route      -40.5    -3599    +9.2      0                        top_closure.rst
+rebuild-1     pge_bank  freeze     GDS, sign-off     +37.3    0        +13.6     0     0       7,206      rebuild.rst
+rebuild-1     pge_top   freeze     CTS, repaired     +3.1     0        -12.3                              rebuild.rst
+rebuild-1     pge_top   freeze     GRT, GRT-0116                                 10k                      rebuild.rst
+rebuild-2     pge_bank  freeze     GDS, sign-off     +37.3    0        +13.6     0     0       7,206      rebuild.rst
+rebuild-2     pge_top   freeze     CTS, repaired     +10.9    0        -5.3                               rebuild.rst
+rebuild-2     pge_top   freeze     GRT, unrepaired   -23.5             -16.6     0                        rebuild.rst
+rebuild-3     pge_bank  freeze     GDS, sign-off     +37.3    0        +13.6     0     0       7,206      rebuild.rst
+rebuild-3     pge_top   freeze     GRT, repaired     +7.7     0        +7.8      0                        rebuild.rst
+rebuild-3     pge_top   freeze     DR, extracted     +5.8     0        -13.4     0     0                  rebuild.rst
+rebuild-3     pge_top   freeze     ECO, extracted    +7.2     0        +4.5      0     0                  rebuild.rst
+============  ========  =========  ================  =======  =======  ========  ====  ======  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst
 hold slack at FF. The whole sign-off run of bank-route-2 gave SIGNOFF PASS
