@@ -83,18 +83,22 @@ array survivors at the ports was found on reading, and the macro select
 survivor is caught by the four-state run, since Icarus keeps the kit model's
 unknown read data of an idle macro.
 
-The macro select mutant was written by hand into a scratch clone (line 78 of
-``pge_bank_read.sv``, the select of macro 3 forced to 1 in the record OR, in
-every bank) and run through ``scripts/four_state.sh`` with its defaults
-(case ``phases``, 1,000 cycles, 16 reset cycles). The run lines are below.
+The macro select mutant was written by hand into a scratch clone, in two
+forms, and each was run through ``scripts/four_state.sh`` with its defaults
+(case ``phases``, 1,000 cycles, 16 reset cycles). The sign-off run's mutant
+holds bit 101 of macro 3's select at 1 in ``u_bank_3`` alone. The partition
+has no parameter by which one copy could differ, so the hand-written forms
+change every bank. The run lines are below.
 
-=====================  ============  ===================================
-Design                 Result        Unknown samples
-=====================  ============  ===================================
-RTL at ``16c7e5f``     PASS          0, 18 lane rows delivered
-Macro select mutant    FAIL          22,725 in cycles 317 to 1,000, the
-                                     first at ``u_bank_4.bank_rsp_data``
-=====================  ============  ===================================
+===============================  ======  ===================================
+Design                           Result  Unknown samples
+===============================  ======  ===================================
+RTL at ``16c7e5f``               PASS    0, 18 lane rows delivered
+Macro 3 selected in all bits     FAIL    22,725 in cycles 317 to 1,000, the
+                                         first at ``u_bank_4.bank_rsp_data``
+Macro 3 selected in bit 101      FAIL    520 in cycles 317 to 977, the first
+                                         at ``u_bank_4.bank_rsp_data``
+===============================  ======  ===================================
 
 The sign-off bench cannot see this mutant, because its two-state simulator
 reads the idle macro's unknown output as 0, and the OR of 0 changes nothing.
