@@ -167,7 +167,9 @@ Final               608       setup +6.3 ps at SS, hold +29.1 / +5.6 ps
                               at SS / FF; 1 leaf buffer to SLVT, 1
                               delay buffer to RVT
 Relink, GDS         72, 95
-Sign-off            running   equivalence passed (227 s)
+Bumps                         104 bumps a rail, 832 feed points each
+Sign-off            stopped   14 checks passed, none failed, in the
+                              first 1,481 s (lock to crossings)
 ==================  ========  ==========================================
 
 Most of the hold buffers of the ECO stage come from the extra 10 ps of
@@ -205,8 +207,9 @@ Routed top outline         PASS, 6 of 6 (1.61:1, channels 10.008 um,
 SLVT share                 PASS: partition 160 of 56,354 cells
                            (0.28%), top 1 of 46,535 (0.00%)
 Partition scan flush       PASS, 4 chains of 1,925 and 1,926 flops
-Top scan flush             running when the session stopped
-Flat timing                not started
+Top scan flush             PASS, 36 chains of 1,840 to 1,926 flops,
+                           0 errors
+Flat timing                started, stopped with the session
 =========================  ==========================================
 
 5 Not Run Yet
