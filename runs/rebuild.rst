@@ -172,9 +172,11 @@ Sign-off            stopped   14 checks passed, none failed, in the
                               first 1,481 s (lock to crossings)
 ==================  ========  ==========================================
 
-Most of the hold buffers of the ECO stage come from the extra 10 ps of
-hold uncertainty on the 4,304 crossing registers, which the stage applies
-because flat timing reads partition crossings worse than the views do.
+The ECO stage's 5,864 hold buffers repair the 4,342 endpoints that missed
+hold once the 4,304 crossing registers had 10 ps more hold uncertainty,
+which the stage applies because flat timing reads partition crossings worse
+than the views do. Without that margin the routed top read -13.4 ps at FF.
+How many of the buffers the margin alone cost was not measured.
 With the scan ports beside their partitions, the late ECO found no buffer
 chain from an input port into a partition among the endpoints under 80 ps
 of setup slack, so it rebuilt none.
