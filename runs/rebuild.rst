@@ -137,7 +137,7 @@ Global route        running   routing 138 s with no overflow; before
                               -16.6 ps at SS / FF
 ==================  ========  ==========================================
 
-The session ended during the global route's setup repair. rebuild-3 is the
+rebuild-2 was stopped during the global route's setup repair. rebuild-3 is the
 same target in the same clone at commit ``16c7e5f``, whose later commits
 change documents only, so every stage up to the clock tree kept its stamp.
 Its partition sign-off ran a third time beside the top's flow and gave
@@ -211,7 +211,7 @@ SLVT share                 PASS: partition 160 of 56,354 cells
 Partition scan flush       PASS, 4 chains of 1,925 and 1,926 flops
 Top scan flush             PASS, 36 chains of 1,840 to 1,926 flops,
                            0 errors
-Flat timing                started, stopped with the session
+Flat timing                started, stopped with the run
 =========================  ==========================================
 
 5 Not Run Yet
@@ -219,6 +219,6 @@ Flat timing                started, stopped with the session
 
 The top's whole sign-off run, the remaining own checks of ``make signoff``
 and the hand-off set have not finished in the clean rebuild. The top's
-sign-off run was stopped with the session. The next run resumes ``make
+sign-off run was stopped part-way. The next run resumes ``make
 signoff`` in the same clone, where every flow stage is now up to date, so
 it starts at the top's sign-off run.

@@ -88,7 +88,7 @@ Its final stage read setup +6.3 ps at SS and hold +29.1 / +5.6 ps at SS / FF
 (flow figures, Run Record: Clean Rebuild). On that database the routed
 outline check, the SLVT share (1 of 46,535 top cells) and the scan flush of
 both levels pass. The top's whole sign-off run had passed 14 checks, and
-failed none, when the session stopped it, so the top has no verdict at this
+failed none, when it was stopped, so the top has no verdict at this
 commit, and flat timing has not run on the rebuild.
 
 The top's flow at `41ac81a` differs from that of top-route-9 in four ways,
