@@ -30,7 +30,7 @@ TOP_RTL = $(wildcard $(addprefix rtl/, pge_pkg.sv pge_hash.sv pge_clock_gate.sv 
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 .PHONY: top-synth top-floorplan top-place top-abstract top-cts top-route \
-        top-eco top-late-eco top-final top-gds top-bumps top-views
+        top-eco top-late-eco top-patch top-final top-gds top-bumps top-views
 
 top-synth:     $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/4_scan_swap.odb
@@ -41,6 +41,7 @@ top-cts:       $(TOP_DIR)/8_cts.odb
 top-route:     $(TOP_DIR)/10_detail_route.odb
 top-eco:       $(TOP_DIR)/11_eco.odb
 top-late-eco:  $(TOP_DIR)/12_late_eco.odb
+top-patch:     $(TOP_DIR)/13_patch.odb
 top-final:     $(TOP_DIR)/6_final.odb
 top-gds:       $(TOP_DIR)/6_final.gds
 top-bumps:     $(TOP_DIR)/bumps.sum
@@ -191,7 +192,10 @@ $(TOP_DIR)/eco.sum: $(TOP_DIR)/10_detail_route.odb FORCE
 $(TOP_DIR)/late_eco.sum: $(TOP_DIR)/11_eco.odb FORCE
 	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_late_eco.tcl)
 
-$(TOP_DIR)/final.sum: $(TOP_DIR)/12_late_eco.odb FORCE
+$(TOP_DIR)/patch.sum: $(TOP_DIR)/12_late_eco.odb FORCE
+	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_patch.tcl)
+
+$(TOP_DIR)/final.sum: $(TOP_DIR)/13_patch.odb FORCE
 	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_final.tcl $(TOP_SCRIPTS)/slvt_swap.tcl)
 
 $(TOP_DIR)/8_cts.odb: $(TOP_DIR)/cts.sum
@@ -212,6 +216,9 @@ endif
 
 $(TOP_DIR)/12_late_eco.odb: $(TOP_DIR)/late_eco.sum
 	$(call top_stage,late_eco)
+
+$(TOP_DIR)/13_patch.odb: $(TOP_DIR)/patch.sum
+	$(call top_stage,patch)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.sum $(TOP_SCRIPTS)/top_relink.tcl
 	$(call top_stage,final)

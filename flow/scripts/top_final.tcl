@@ -5,7 +5,7 @@
 set top_corners {slow fast}
 source [file dirname [info script]]/top_setup.tcl
 
-read_db $build/12_late_eco.odb
+read_db $build/13_patch.odb
 
 # Nets left without wires
 # A net whose guides are cleared before incremental global routing starts
@@ -36,9 +36,6 @@ foreach corner $top_corners {
   }
   read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${process}_nldm_220123.lib
 }
-set ::clock_tree_built 1
-read_top_constraints
-set_propagated_clock [all_clocks]
 
 file mkdir $build/reports
 
@@ -105,6 +102,15 @@ write_spef $build/6_final_swap.spef
 foreach corner $top_corners {
   read_spef -corner $corner $build/6_final_swap.spef
 }
+
+# The constraints come after the parasitics, so that the port reference
+# register is chosen on extracted clock arrivals, as in sign-off. Read
+# before them, rebuild-3 chose a register 19.6 ps earlier at SS than
+# sign-off did, and this stage read +6.3 ps on the query port where
+# sign-off read -13.3 ps.
+set ::clock_tree_built 1
+read_top_constraints
+set_propagated_clock [all_clocks]
 puts [format "Before swaps: setup %.1f ps at SS, hold %.1f ps at FF" \
   [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
 
@@ -280,9 +286,12 @@ proc report_swaps {kind result} {
 # on a scan shift path behind a port register delay buffer that the late ECO
 # added after its hold repair. Then setup misses, then hold once more. The
 # 3 ps of hold margin allows for the gap between this stage's extraction and
-# sign-off's.
+# sign-off's. Setup is repaired to 15 ps, because sign-off chooses the port
+# reference at each corner alone and this stage at both at once: on
+# rebuild-3's extraction the query port read 8.5 ps less slack with the
+# slow corner's choice than with this one.
 report_swaps hold  [swap_hold_misses  $top_corners 20 3.0 10.0]
-report_swaps setup [swap_setup_misses $top_corners 40 10.0 5.0]
+report_swaps setup [swap_setup_misses $top_corners 40 10.0 15.0]
 report_swaps hold  [swap_hold_misses  $top_corners 20 3.0 10.0]
 file delete $build/6_final_swap.spef
 
@@ -315,6 +324,7 @@ foreach corner $top_corners {
   puts $stream [format "%-28s %10.1f" "worst hold $corner, ps"  [worst_slack -corner $corner -min]]
   puts $stream [format "%-28s %10.1f" "total negative setup $corner, ps" [total_negative_slack -corner $corner -max]]
 }
+puts $stream [format "%-28s %10d" "slew violations" [sta::max_slew_violation_count]]
 close $stream
 set paths {-format full -fields {fanout cap slew} -digits 1}
 report_checks -path_delay max {*}$paths -scenes slow -group_path_count 20 > $build/reports/6_final_setup.rpt

@@ -1,0 +1,210 @@
+# ==============================================================================
+# top_patch.tcl    Clock pin and slew patches on the routed top
+# ==============================================================================
+
+set top_corners {slow fast}
+source [file dirname [info script]]/top_setup.tcl
+
+read_db $build/12_late_eco.odb
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+# ------------------------------------------------------------------------------
+# Extracted timing
+# ------------------------------------------------------------------------------
+
+# The parasitics are read ahead of the constraints, so that the port
+# reference register is chosen on extracted clock arrivals, as in sign-off.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/12_late_eco.spef
+foreach corner $top_corners {
+  read_spef -corner $corner $build/12_late_eco.spef
+}
+file delete $build/12_late_eco.spef
+set ::clock_tree_built 1
+read_top_constraints
+set_propagated_clock [all_clocks]
+
+proc report_state {label} {
+  set slew_pins [sta::max_slew_violation_count]
+  puts [format "%s: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF, %d slew violations" \
+    $label [worst_slack -corner slow -max] [worst_slack -corner slow -min] \
+    [worst_slack -corner fast -min] $slew_pins]
+}
+report_state "Late ECO, extracted"
+
+# Each signal and clock net's pins and their places, to find the nets that
+# the patches touch
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set before [$net getName] [net_signature $net]
+  }
+}
+set routed_insts {}
+foreach inst [$block getInsts] {
+  dict set routed_insts [$inst getName] 1
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Registers on branch nets
+# ------------------------------------------------------------------------------
+
+# The tree stage's stray register move hung u_crossbar/rsp_data[1][0] of
+# rebuild-3 on a branch net, one level above the leaves, where its clock pin
+# read 125.6 ps of slew at TT in sign-off against the specification's 60. A
+# register on a branch net, which drives more clock buffers than registers,
+# moves to the output net of the nearest of those buffers, a leaf net like
+# those of its neighbours. Leaf nets that feed a port register's delay
+# buffers keep their registers.
+proc clock_buffer_loads {net} {
+  set buffers {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      incr registers
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {[$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+      lappend buffers $inst
+    }
+  }
+  return [expr {[llength $buffers] > $registers ? $buffers : {}}]
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  set buffers [clock_buffer_loads $net]
+  if {![llength $buffers]} {
+    continue
+  }
+  lassign [$clock_pin getAvgXY] found x y
+  set nearest NULL
+  set distance 0
+  foreach buffer $buffers {
+    lassign [[$buffer findITerm A] getAvgXY] found buffer_x buffer_y
+    set length [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$nearest eq "NULL" || $length < $distance} {
+      set nearest $buffer
+      set distance $length
+    }
+  }
+  set leaf [[$nearest findITerm Y] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $leaf
+  incr moved
+  puts [format "Register %s: from branch net %s to leaf net %s, %.1f um from its buffer" \
+    [$inst getName] [$net getName] [$leaf getName] [ord::dbu_to_microns $distance]]
+}
+puts "Registers moved from branch nets: $moved"
+
+# ------------------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------------------
+
+# The late ECO repairs slew on global routing estimates before every wire is
+# routed again. In rebuild-3, scan_in[2] then reached u_bank_3 over 141 um
+# of channel behind a BUFx3, with 373 ps at SS against the 320 ps limit, in
+# this extraction and in sign-off alike. Repair here works on the extracted
+# wires.
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *SEQ_SLVT*/* BUFx*_ASAP7_75t_SL}]
+repair_design -slew_margin 10 -cap_margin 10
+report_state "Patched, before routing"
+
+# ------------------------------------------------------------------------------
+# Placement and routing
+# ------------------------------------------------------------------------------
+
+# Only the new cells move in legalization
+set new_insts 0
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $routed_insts [$inst getName]]} {
+    incr new_insts
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "Patch: $new_insts new cells"
+join_query_region
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Only the nets whose pins changed or moved are routed again
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+    continue
+  }
+  lappend touched $name
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Patch: [llength $touched] nets to route again: [lrange $touched 0 19]"
+
+global_route -end_incremental \
+  -congestion_report_file $build/reports/13_patch_congestion.rpt
+
+detailed_route \
+  -output_drc $build/reports/13_patch_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/13_patch.spef
+foreach corner $top_corners {
+  read_spef -corner $corner $build/13_patch.spef
+}
+file delete $build/13_patch.spef
+report_state "Patched and routed, extracted"
+report_check_types -max_slew -max_capacitance -violators > $build/reports/13_patch_electrical.rpt
+
+save_stage 13_patch
