@@ -6,6 +6,8 @@ SHELL        := /bin/bash
 export TMPDIR := /tmp
 BUILD        := build
 SIGNOFF_CORES ?= 8
+# Extra arguments for the sign-off runs of make signoff, such as --record
+SIGNOFF_ARGS ?=
 TOP_OUTLINE_STAGE ?= 6_final
 
 .PHONY: ci model-test cases cases-check bench bench-bank mutants coverage \
@@ -89,11 +91,11 @@ SIGNOFF_STEPS := top-gds top-bumps signoff-top flat-timing \
                  four-state latency slvt-swap-test hold-trim-test
 
 signoff-bank: bank-views bank-final
-	signoff run signoff/pge_bank.toml --out $(BUILD)/signoff/pge_bank -j $(SIGNOFF_CORES)
+	signoff run signoff/pge_bank.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pge_bank -j $(SIGNOFF_CORES)
 
 # The level check reads the partition's own run, which signoff-bank makes
 signoff-top: top-gds top-bumps
-	signoff run signoff/pge_top.toml --out $(BUILD)/signoff/pge_top -j $(SIGNOFF_CORES)
+	signoff run signoff/pge_top.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pge_top -j $(SIGNOFF_CORES)
 
 scan-flush-final: bank-final top-final
 	SCAN_FLUSH_BANK_STAGE=6_final scripts/scan_flush.sh --level pge_bank
