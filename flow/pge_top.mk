@@ -193,7 +193,7 @@ $(TOP_DIR)/late_eco.sum: $(TOP_DIR)/11_eco.odb FORCE
 	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_late_eco.tcl)
 
 $(TOP_DIR)/patch.sum: $(TOP_DIR)/12_late_eco.odb FORCE
-	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_patch.tcl)
+	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_patch.tcl $(TOP_SCRIPTS)/top_extract.tcl)
 
 $(TOP_DIR)/final.sum: $(TOP_DIR)/13_patch.odb FORCE
 	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_final.tcl $(TOP_SCRIPTS)/slvt_swap.tcl)

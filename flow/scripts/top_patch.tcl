@@ -13,15 +13,20 @@ file mkdir $build/reports
 # Extracted timing
 # ------------------------------------------------------------------------------
 
-# The parasitics are read ahead of the constraints, so that the port
+# Extraction drops the router's patches from the wires that it reads. Done
+# in this session, it left the detailed router of rebuild-4's first patch
+# run with 1.39 million violations at 40% of its first pass, so the routed
+# database is extracted in a process of its own and only its SPEF is read
+# here. The parasitics come ahead of the constraints, so that the port
 # reference register is chosen on extracted clock arrivals, as in sign-off.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/12_late_eco.spef
+set spef $build/12_late_eco.spef
+exec env EXTRACT_DB=$build/12_late_eco.odb EXTRACT_SPEF=$spef \
+  openroad -no_init -no_splash -exit [file dirname [info script]]/top_extract.tcl \
+  > $build/logs/patch_extract.log 2>@1
 foreach corner $top_corners {
-  read_spef -corner $corner $build/12_late_eco.spef
+  read_spef -corner $corner $spef
 }
-file delete $build/12_late_eco.spef
+file delete $spef
 set ::clock_tree_built 1
 read_top_constraints
 set_propagated_clock [all_clocks]
@@ -194,10 +199,14 @@ detailed_route \
   -drc_report_iter_step 5 \
   -verbose 1
 
+save_stage 13_patch
+
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
 
+# Written after the database, since extraction changes the wires
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/13_patch.spef
 foreach corner $top_corners {
@@ -206,5 +215,3 @@ foreach corner $top_corners {
 file delete $build/13_patch.spef
 report_state "Patched and routed, extracted"
 report_check_types -max_slew -max_capacitance -violators > $build/reports/13_patch_electrical.rpt
-
-save_stage 13_patch
