@@ -193,6 +193,55 @@ experiments on top-route-6's placement, whose chain nets ran about 450 um
 from the south centre, had read -649.2 ps there before repair, and their
 global routing took 10 to 13 minutes against 2 here.
 
+4 Sign-off of rebuild-3
+=======================
+
+The top's sign-off command ran on rebuild-3's final database at commit
+``d340689`` (documents only since ``16c7e5f``), with its own output folder
+and 8 jobs, over every check but the drawn ones (drc, lvs), the function
+checks that need no layout (coverage, mutants, gatesim, equiv, rtl) and the
+project checks (levels, faults). It was meant as the record run. 18 checks
+passed and three failed, in 6,837 s.
+
+==============  ==========================================================
+Check           Failed item
+==============  ==========================================================
+slack           setup/func/SS: -13.3 ps, ``query_data[31]`` to
+                ``query_ready``; 14 of 17,505 endpoints miss, all from
+                ``query_data`` inputs, by 81.7 ps in all
+clocks          slew/func/TT and slew/shift/TT: 125.6 ps (at most 60) at
+                ``u_crossbar/rsp_data[1][0]`` CLK, 1 of 7,363 pins
+electrical      slew at every corner and mode: 373.4 ps at SS (at most
+                320) at ``place23297/A``, 1 pin
+==============  ==========================================================
+
+Hold passed at every corner (+5.6 ps at FF), and so did port skew (44.9 ps
+at SS, 0 of 466 port registers over), routing (0 violations, 0 opens) and
+the constrained, exceptions and sdc checks. The partition's own sign-off
+folder had been emptied by a stopped run just before, so this run had no
+partition power: it read 8.4 mW and an IR drop of 0.32%, against 369.3 mW
+and 2.27% in top-route-9, whose run followed a whole partition run. Its
+power and IR figures, and the record it wrote, are therefore discarded.
+
+The three failures have one cause each.
+
+- Port reference. The final stage read its constraints before the
+  parasitics, so ``at_mean_arrival`` chose the port reference register on
+  unextracted clock arrivals: a register at 748.9 ps at SS once extracted,
+  against the 768.5 ps of sign-off's choice. Every input path thus read
+  19.6 ps more setup in the flow than in sign-off, and the final stage's
+  repair saw +6.3 ps on ``query_data[31]``. On the same extraction with
+  both corners loaded, the choice gives -4.8 ps, so sign-off's choice at
+  the slow corner alone costs another 8.5 ps there.
+- Branch clock net. The flop ``u_crossbar/rsp_data[1][0]`` was on
+  ``clknet_2_2_0_clock_tap_0_2_net_regs`` from the clock tree stage on, a
+  branch net that drives eight leaf buffers, 43 um from its driver.
+- Slew. The net from ``wire37153`` (BUFx3) to ``place23297``, the last
+  hop of ``scan_in[2]`` into ``u_bank_3``, runs 141 um down the channel.
+  The late ECO repairs slew on global routing estimates before every wire
+  is routed again, and the flow's extraction of the final database read
+  the same 373.4 ps as sign-off, but no stage reported it.
+
 4 Own Checks on rebuild-3
 =========================
 

@@ -194,10 +194,41 @@ puts "Patch: [llength $touched] nets to route again: [lrange $touched 0 19]"
 global_route -end_incremental \
   -congestion_report_file $build/reports/13_patch_congestion.rpt
 
-detailed_route \
-  -output_drc $build/reports/13_patch_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
+# The router can stop with DRT-1231 on a pin that lost its access points,
+# on a net that the patch did not touch (the scan enable of
+# u_crossbar/g_lane_response[1].stored[59] in rebuild-4's first run, ten
+# minutes in). That net's wire is removed too and the router runs again,
+# at most three times.
+set route_tries 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $build/reports/13_patch_drc.rpt \
+      -drc_report_iter_step 5 \
+      -verbose 1
+  } message]
+  set routed_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $routed_log]
+  if {![llength $blocked] || [incr route_tries] > 3} {
+    error "Patch: detailed routing failed: $message"
+  }
+  foreach {line name} $blocked {
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "Patch: no instance for the blocked pin $name"
+    }
+    set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "Patch: pin $name has no access point, net [$net getName] to route again"
+  }
+}
 
 save_stage 13_patch
 
