@@ -242,6 +242,40 @@ The three failures have one cause each.
   is routed again, and the flow's extraction of the final database read
   the same 373.4 ps as sign-off, but no stage reported it.
 
+5 Patch Stage, rebuild-4
+========================
+
+A patch stage (``top_patch.tcl``, ``13_patch.odb``) now runs between the
+late ECO and the final stage, on the routed database:
+
+- A register whose clock net drives more clock buffers than registers
+  moves to the output net of the nearest of those buffers. In rebuild-3
+  this moved only ``u_crossbar/rsp_data[1][0]``, to
+  ``clknet_leaf_26_clock_tap_0_2_net_regs``, whose buffer is 4.7 um away.
+- ``repair_design`` with 10% slew and load margins, on parasitics extracted
+  from the routed database. It inserted 3 buffers in 3 nets.
+- Only the nets whose pins changed or moved lose their wires (8 nets) and
+  are routed again.
+
+The final stage now reads its constraints after the parasitics, so that the
+port reference register is chosen on extracted arrivals, and it repairs
+setup by SLVT swaps to 15 ps in place of 5 ps, for the difference between
+its choice of reference at both corners and sign-off's at each corner
+alone.
+
+rebuild-4 is ``make top-gds`` in the same clone; the stages up to the late
+ECO kept their stamps. The patch stage needed two changes before it ran
+through:
+
+- Extracted in the stage's own session, the database lost the router's
+  patches from its wires, and the detailed router then counted 1.39 million
+  violations at 40% of its first pass. It was stopped. The stage now
+  extracts in a process of its own and reads only the SPEF.
+- The detailed router then stopped with DRT-1231 after ten minutes, on the
+  scan enable pin of ``u_crossbar/g_lane_response[1].stored[59]``, which
+  lost its access points although its net was not touched. The stage now
+  removes such a net's wire and routes again, at most three times.
+
 4 Own Checks on rebuild-3
 =========================
 

@@ -174,60 +174,46 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Only the nets whose pins changed or moved are routed again
+# The nets whose pins changed or moved, for the log
 set touched {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
-    continue
-  }
-  lappend touched $name
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    lappend touched $name
   }
 }
-puts "Patch: [llength $touched] nets to route again: [lrange $touched 0 19]"
+puts "Patch: [llength $touched] nets changed: [lrange $touched 0 19]"
 
 global_route -end_incremental \
   -congestion_report_file $build/reports/13_patch_congestion.rpt
 
-# The router can stop with DRT-1231 on a pin that lost its access points,
-# on a net that the patch did not touch (the scan enable of
-# u_crossbar/g_lane_response[1].stored[59] in rebuild-4's first run, ten
-# minutes in). That net's wire is removed too and the router runs again,
-# at most three times.
-set route_tries 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc $build/reports/13_patch_drc.rpt \
-      -drc_report_iter_step 5 \
-      -verbose 1
-  } message]
-  set routed_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# Routing only the changed nets among the old wires failed in rebuild-4.
+# The router stopped with DRT-1231 on scan enable pins of untouched nets,
+# which had lost their access points (two in turn, each found ten minutes
+# into a pass), and once past that it ended 64 passes with 177 violations,
+# 135 of them shorts between the new buffers' nets and old wires that it
+# did not move. As in the ECO stages, every signal and clock wire is
+# therefore removed, and the router follows the kept guides, updated for
+# the changed nets.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
-  set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $routed_log]
-  if {![llength $blocked] || [incr route_tries] > 3} {
-    error "Patch: detailed routing failed: $message"
-  }
-  foreach {line name} $blocked {
-    set split [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "Patch: no instance for the blocked pin $name"
-    }
-    set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "Patch: pin $name has no access point, net [$net getName] to route again"
-  }
+}
+puts "Patch: $cleared nets to route again"
+
+detailed_route \
+  -output_drc $build/reports/13_patch_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  error "Patch: $violations routing violations remain"
 }
 
 save_stage 13_patch
