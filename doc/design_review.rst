@@ -128,7 +128,10 @@ C1   The signed-off top was built from     high      make signoff rebuilds both 
      the late ECO database of an earlier             from a clean checkout at one          partition SIGNOFF PASS,
      run, kept by make, with the final               commit. The partition's sign-off      byte-identical to
      stage of a later commit on it. No               runs beside the top's flow, once.     bank-route-4; top open,
-     commit was known to rebuild it.                                                       rebuild-2 at ``41ac81a``
+     commit was known to rebuild it.                                                       rebuild-3 at ``16c7e5f``
+                                                                                           to GDS, sign-off failed
+                                                                                           3 items; rebuild-4 with
+                                                                                           the patch stage, open
 
 C2   The partitions' clock tree parted     medium    A trunk up the centre channel and     tree-trunk against
      from the registers' tree at the                 along the spine to one tap per        tree-control: 4,910 hold

@@ -87,6 +87,12 @@ on the same GDS (``signoff run --only drc --seed 7``, its own output folder,
 The whole run's own draw had found 26,686 markers, all in those stock rules,
 and none beyond them.
 
+The partition's whole run was repeated at commit ``adfc4d5`` with
+``--record`` (``make signoff-bank SIGNOFF_ARGS=--record SIGNOFF_CORES=6``
+in the same clone), after a stopped run had emptied its folder. It gave
+SIGNOFF PASS with 28 checks passed (the record check does not compare in a
+recording run) and wrote the same 15 figures to runs/signoff.csv, unchanged.
+
 3 Top
 =====
 
@@ -249,13 +255,14 @@ A patch stage (``top_patch.tcl``, ``13_patch.odb``) now runs between the
 late ECO and the final stage, on the routed database:
 
 - A register whose clock net drives more clock buffers than registers
-  moves to the output net of the nearest of those buffers. In rebuild-3
-  this moved only ``u_crossbar/rsp_data[1][0]``, to
+  moves to the output net of the nearest of those buffers. On rebuild-3's
+  database this moves only ``u_crossbar/rsp_data[1][0]``, to
   ``clknet_leaf_26_clock_tap_0_2_net_regs``, whose buffer is 4.7 um away.
 - ``repair_design`` with 10% slew and load margins, on parasitics extracted
-  from the routed database. It inserted 3 buffers in 3 nets.
-- Only the nets whose pins changed or moved lose their wires (8 nets) and
-  are routed again.
+  from the routed database. It inserts 3 buffers in 3 nets, and the stage
+  then reads no slew violation before routing.
+- Every signal and clock wire is routed again from the kept guides, and
+  the stage stops if any routing violation is left.
 
 The final stage now reads its constraints after the parasitics, so that the
 port reference register is chosen on extracted arrivals, and it repairs
@@ -264,19 +271,46 @@ its choice of reference at both corners and sign-off's at each corner
 alone.
 
 rebuild-4 is ``make top-gds`` in the same clone; the stages up to the late
-ECO kept their stamps. The patch stage needed two changes before it ran
-through:
+ECO kept their stamps. The patch stage took three versions:
 
-- Extracted in the stage's own session, the database lost the router's
-  patches from its wires, and the detailed router then counted 1.39 million
-  violations at 40% of its first pass. It was stopped. The stage now
-  extracts in a process of its own and reads only the SPEF.
-- The detailed router then stopped with DRT-1231 after ten minutes, on the
-  scan enable pin of ``u_crossbar/g_lane_response[1].stored[59]``, which
-  lost its access points although its net was not touched. The stage now
-  removes such a net's wire and routes again, at most three times.
+=========  =============================================================
+Commit     Result
+=========  =============================================================
+08f502d    Extracted in the stage's own session, the database lost the
+           router's patches from its wires. Routing only the 8 changed
+           nets, the detailed router then counted 1.39 million
+           violations at 40% of its first pass, and was stopped. The
+           stage now extracts in a process of its own (a371559).
+ae50f19    The router stopped with DRT-1231 ten minutes into its first
+           pass, on the scan enable pin of
+           ``u_crossbar/g_lane_response[1].stored[59]``, whose net was
+           not touched. With that net's wire removed, it stopped again at
+           90% on ``u_collector/g_lane[5].g_entry[0].stored[120]/SE``. The
+           third try ran through, but ended 64 passes with 177
+           violations, 135 of them shorts between two of the new
+           buffers' nets and old wires that the router did not move.
+6109d39    Every signal and clock wire routed again, as in the ECO
+           stages.
+=========  =============================================================
 
-4 Own Checks on rebuild-3
+The changed final stage was tried by hand, outside make and with its own
+build folder, on the second version's database (6 threads). The figures
+below are the stage's own, at SS for setup and at SS / FF for hold; the
+177 routing violations of that database make them an estimate for the
+routed patch.
+
+.. code-block:: text
+
+   Before swaps: setup -15.2 ps at SS, hold 5.6 ps at FF
+   After 129 setup swaps in 9 rounds (0 refused): setup 15.3 ps at SS, hold 29.1 ps at SS and 5.6 ps at FF
+   slew violations                       0
+
+With its constraints read after the parasitics, the stage sees the query
+port's miss that sign-off found, and 129 SLVT swaps (0.3% of the top's
+cells) leave 15.3 ps. Sign-off's choice of reference would leave about
+8.5 ps less.
+
+6 Own Checks on rebuild-3
 =========================
 
 The own checks of ``make signoff`` were started by hand in the same clone
@@ -297,11 +331,12 @@ Top scan flush             PASS, 36 chains of 1,840 to 1,926 flops,
 Flat timing                started, stopped with the run
 =========================  ==========================================
 
-5 Not Run Yet
+7 Not Run Yet
 =============
 
-The top's whole sign-off run, the remaining own checks of ``make signoff``
-and the hand-off set have not finished in the clean rebuild. The top's
-sign-off run was stopped part-way. The next run resumes ``make
-signoff`` in the same clone, where every flow stage is now up to date, so
-it starts at the top's sign-off run.
+The top's whole sign-off run has not run on rebuild-4, and neither have
+flat timing, the top's own checks of ``make signoff`` and the hand-off set.
+The top's second DRC draw (seed 7, its own output folder, 6 jobs) was
+started on rebuild-3's GDS and stopped after 264 of its 572 windows, to
+free the cores for the patch. The next run resumes ``make signoff`` in the
+same clone from the first stage whose inputs changed.

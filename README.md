@@ -34,9 +34,9 @@ netlist and views byte-identical to bank-route-4's. The top's figures come
 from top-route-9, built by make at commit `26c706c` and run through the
 whole sign-off command at commit `1bfe0fb` (build/signoff/pge_top), and
 flat timing from flat-7 on top-route-9 and bank-route-4. The top's flow has
-changed since (clock trunk, slew limit, scan ports), and no routed top of
-the current flow exists yet, so the top's figures are those of the earlier
-flow.
+changed since (clock trunk, slew limit, scan ports, patch stage), and no
+routed top of the current flow has passed sign-off yet, so the top's
+figures are those of the earlier flow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -66,71 +66,70 @@ flow.
 
 ## Status
 
-The design is not signed off at the current commit. Both levels passed the
-sign-off command on databases of earlier commits: the partition in
-bank-route-3, and the top in top-route-9 at commit `1bfe0fb` (29 checks,
-LVS, DRC and IR drop among them), with flat timing closing at both corners
-in both modes (flat-7). That top was assembled stage by stage: make kept the
-late ECO database of top-route-6 and ran a later commit's final stage on it,
-and `make signoff` had never rebuilt it from a clean checkout.
+The design is not signed off at the current commit.
 
-The clean rebuild, rebuild-1, ran `make signoff` from a clean clone at
-commit `c04df09`. Its partition flow matches bank-route-4 byte for byte, and
-the partition's whole sign-off run in it gives SIGNOFF PASS (29 checks, with
-the current testbench; Run Record: Clean Rebuild). The top's global route
-stopped with congestion on the 64 chain nets of the new scan ports (GRT-0116),
-which commit `41ac81a` moved. rebuild-2 and rebuild-3 are the same target in
-the same clone at `41ac81a` and `16c7e5f` (documents only in between), each
-resuming from the last finished stage. The partition's sign-off gave SIGNOFF
-PASS in each. rebuild-3 took the top through global route, detailed route,
-the ECO, the late ECO and the final stage to GDS with no routing violation.
-Its final stage read setup +6.3 ps at SS and hold +29.1 / +5.6 ps at SS / FF
-(flow figures, Run Record: Clean Rebuild). On that database the routed
-outline check, the SLVT share (1 of 46,535 top cells) and the scan flush of
-both levels pass. The top's whole sign-off run had passed 14 checks, and
-failed none, when it was stopped, so the top has no verdict at this
-commit, and flat timing has not run on the rebuild.
+The partition signs off on the clean rebuild: its whole sign-off run at
+commit `adfc4d5` (`make signoff-bank SIGNOFF_ARGS=--record` in the rebuild
+clone) gives SIGNOFF PASS with the figures of the table, on a routed
+database that is byte-identical to bank-route-4's (Run Record: Clean
+Rebuild).
 
-The top's flow at `41ac81a` differs from that of top-route-9 in four ways,
-each tried on top-route-6's placement against a control run (Run Record: Top
-Closure):
+The top passed the whole sign-off command once, as top-route-9 at commit
+`1bfe0fb` (29 checks, LVS, DRC and IR drop among them), with flat timing
+closing at both corners in both modes (flat-7). That top was assembled
+stage by stage by an earlier flow, and the table's top figures still come
+from it.
 
-- A clock trunk from the pin up the centre channel and along the spine to
-  one tap per partition column, with each column's partitions one stage
-  above its tap. Through global route it needed 4,910 hold buffers
-  against 11,637, left a setup TNS of -2,144 ps against -3,599 ps with the
-  same hold slack, and needed 274 port register delay buffers against 653.
-- The library's 320 ps slew limit in both top SDCs, read by every stage.
-- Each partition's scan ports at the die edge in the side channel next to
-  it, and the top's own chains stitched out from and back to the centre
-  channel. Ports on M7 across the partitions, the first try, overflowed
-  global route in rebuild-1, since the flow's global routing has no M7
-  over the partitions.
-- Timing repair at global route outside incremental routing, since setup
-  repair inside it stopped the router with GRT-0229 once the slew limit was
-  set, with either tree.
+The clean rebuild of the top, rebuild-3, reached GDS with no routing
+violation. The sign-off command on it, run over every check but DRC, LVS
+and the RTL-only and project checks, failed three items (Run Record: Clean
+Rebuild, section 4):
+
+- setup at SS, -13.3 ps on 14 `query_data` inputs, because the final stage
+  chose the port reference register before the parasitics were read and
+  saw +6.3 ps there;
+- clock slew at TT, 125.6 ps against 60 at one flop that the clock tree
+  stage had hung on a branch net;
+- slew, 373.4 ps against 320 on the last channel hop of one scan input.
+
+A patch stage on the routed top and a changed final stage answer them
+(commits `08f502d` to `6109d39`). rebuild-4 ran them in the same clone:
+the first two versions of the patch stage failed in detailed routing, and
+the third, which routes every signal and clock wire again, had not finished
+when this status was written. The changed final stage, tried by hand on the
+second version's database, saw the query port's miss and repaired setup to
++15.3 ps at SS with 129 SLVT swaps, with no slew violation (flow figures,
+Run Record: Clean Rebuild, section 5).
 
 Open items:
 
-- The clean rebuild has no verdict for the top yet, and the remaining own
-  checks of `make signoff` have not run on it.
+- The top's whole sign-off run and flat timing on rebuild-4, then
+  `make signoff` at one commit with both levels passing.
 - Two mutants of the MAC array's reset values survive the sign-off bench;
   no effect at the ports was found on reading, and no formal check was run
   (runs/mutants.rst, section 5). The macro select survivor is caught by the
   four-state run.
-- The partition's committed budgets are exceeded by three maxima on
-  rebuild-1's placed top (`make bank-budgets-report`, 25 of 28 pass, the
-  load credit output by 33.9 ps) and by four on top-route-6's. Flat timing
-  of the routed design is the judge; it passed in flat-7 and has not run on
-  the clean rebuild.
+- The partition's committed budgets are exceeded by three maxima on the
+  rebuild's placed top (`make bank-budgets-report`: 25 of 28 pass; load
+  credit output -28.1 ps, lane query input -15.4 ps, reset input -26.6 ps).
+  Flat timing of the routed design is the judge; it passed in flat-7 and
+  has not run on the clean rebuild.
 - The partition's own clock tree spread (207 to 297 ps at SS) was left as
   it is.
 - About 93,000 of the engine's 119,558 hold buffers sit on scan inputs
   (Specification, section 1.1).
-- DRC is sampled by the sign-off command (572 of the top's 2,856 windows in
-  top-route-9); a second draw (seed 7) passed for the partition, and none
-  has been drawn for the top.
+- DRC is sampled by the sign-off command. A second draw (seed 7) passed for
+  the partition. The top's second draw was started on rebuild-3 and stopped
+  after 264 of its 572 windows, before the patch changed the GDS.
 - Release 1.0 and the hand-off set wait for a signed-off clean rebuild.
+
+The top's flow since `41ac81a` differs from that of top-route-9 in four
+ways, each tried on top-route-6's placement against a control run (Run
+Record: Top Closure): a clock trunk from the pin up the centre channel and
+along the spine to one tap per partition column; the library's 320 ps slew
+limit in both top SDCs; each partition's scan ports at the die edge in the
+side channel next to it; and timing repair at global route outside
+incremental routing.
 
 RTL freeze is declared at commit `5151e37`, whose change keeps the output
 port's ready out of the skid buffer's clock gates (runs/top_signoff.rst).
@@ -151,12 +150,13 @@ the partition through placement with its floorplan check, scan flush and
 SLVT share, and the early sign-off of both levels. Other targets:
 `make bench`, `make mutants`, `make coverage`, the flow stages
 (`make bank-place`, `bank-final`, `bank-views`, `top-place`, `top-route`,
-`top-gds`, `top-views`; `TOP_ECO=0` takes the routed top to its final stage
-without the ECO round), `make flat-timing`, `make slvt-swap-test`,
+`top-patch`, `top-gds`, `top-views`; `TOP_ECO=0` takes the routed top to
+its final stage without the ECO round), `make flat-timing`, `make slvt-swap-test`,
 `make hold-trim-test`, `make bank-budgets-report`, which derives the
 partition's budgets from a placed top and checks them against the committed
 ones, `make signoff`, which rebuilds every level to GDS and runs the sign-off
-command at both levels and the project's own checks, and `make handoff`,
+command at both levels and the project's own checks (`SIGNOFF_ARGS=--record`
+writes the sign-off figures to runs/signoff.csv), and `make handoff`,
 which packages the hand-off set with its manifest into build/handoff.
 
 Tools needed, all installed on the build machine and not by this repository:
