@@ -307,8 +307,22 @@ routed patch.
 
 With its constraints read after the parasitics, the stage sees the query
 port's miss that sign-off found, and 129 SLVT swaps (0.3% of the top's
-cells) leave 15.3 ps. Sign-off's choice of reference would leave about
-8.5 ps less.
+cells) leave 15.3 ps.
+
+The sign-off command then timed that trial database (relinked by hand) in a
+scratch clone at commit ``07423af``, with its own output folder and 6 jobs,
+over the slack, electrical and clocks checks only:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1922 s
+   PASS  slack        30 of 30 items passed, 1922 s
+
+Setup read +17.2 ps at SS (``query_data[33]`` into ``query_pin_data[33]``),
++94.7 ps at TT and +132.9 ps at FF, and hold +29.1 / +17.4 / +5.6 ps at
+SS / TT / FF. The clocks check passed as well (10 of 10, 2,743 s): clock slew at TT
+27.9 ps at most, port skew 44.9 ps at SS. This is no sign-off of rebuild-4, whose routed
+database replaces the trial one.
 
 6 Own Checks on rebuild-3
 =========================

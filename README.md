@@ -98,8 +98,10 @@ the first two versions of the patch stage failed in detailed routing, and
 the third, which routes every signal and clock wire again, had not finished
 when this status was written. The changed final stage, tried by hand on the
 second version's database, saw the query port's miss and repaired setup to
-+15.3 ps at SS with 129 SLVT swaps, with no slew violation (flow figures,
-Run Record: Clean Rebuild, section 5).
++15.3 ps at SS with 129 SLVT swaps, with no slew violation (flow figures).
+The sign-off command's slack, electrical and clocks checks, run alone on
+that trial database, all passed: setup +17.2 ps at SS, hold +5.6 ps at FF,
+clock slew at TT 27.9 ps at most (Run Record: Clean Rebuild, section 5).
 
 Open items:
 
