@@ -290,7 +290,9 @@ ae50f19    The router stopped with DRT-1231 ten minutes into its first
            violations, 135 of them shorts between two of the new
            buffers' nets and old wires that the router did not move.
 6109d39    Every signal and clock wire routed again, as in the ECO
-           stages.
+           stages: 0 violations after 8 passes, 4,605 s for the stage.
+           Extracted: setup -17.2 ps at SS before the final stage's
+           swaps, hold +28.3 / +5.9 ps at SS / FF, 0 slew violations.
 =========  =============================================================
 
 The changed final stage was tried by hand, outside make and with its own
@@ -324,6 +326,26 @@ SS / TT / FF. The clocks check passed as well (10 of 10, 2,743 s): clock slew at
 27.9 ps at most, port skew 44.9 ps at SS. This is no sign-off of rebuild-4, whose routed
 database replaces the trial one.
 
+rebuild-4 then took the patched database through the changed final stage
+to GDS in the same ``make top-gds``:
+
+==================  ========  ==========================================
+Stage               Time, s   Result
+==================  ========  ==========================================
+Patch               4,605     1 register moved, 3 slew buffers, every
+                              wire routed again, 0 violations
+Final               468       before swaps setup -17.5 ps at SS; 140
+                              SLVT swaps in 10 rounds; setup +15.1 ps
+                              at SS, hold +28.3 / +5.9 ps at SS / FF,
+                              0 slew violations
+Relink, GDS         43, 57
+==================  ========  ==========================================
+
+On rebuild-4's final database the routed outline check passes 6 of 6
+(1.61:1, channels 10.008 um, 400 signal pins on their edges, nothing above
+M7), and the SLVT share is 142 of 46,538 top cells (0.31%). The sign-off
+command, flat timing and the scan flush have not run on it.
+
 6 Own Checks on rebuild-3
 =========================
 
@@ -349,7 +371,7 @@ Flat timing                started, stopped with the run
 =============
 
 The top's whole sign-off run has not run on rebuild-4, and neither have
-flat timing, the top's own checks of ``make signoff`` and the hand-off set.
+flat timing, the top's scan flush and the hand-off set.
 The top's second DRC draw (seed 7, its own output folder, 6 jobs) was
 started on rebuild-3's GDS and stopped after 264 of its 572 windows, to
 free the cores for the patch. The next run resumes ``make signoff`` in the

@@ -64,6 +64,8 @@ rebuild-3     pge_top   freeze     DR, extracted     +5.8     0        -13.4    
 rebuild-3     pge_top   freeze     ECO, extracted    +7.2     0        +4.5      0     0                  rebuild.rst
 rebuild-3     pge_top   freeze     GDS, flow         +6.3     0        +5.6      0     0                  rebuild.rst
 rebuild-3     pge_top   freeze     GDS, sign-off     -13.3    -81.7    +5.6      0     0       6,637      rebuild.rst
+rebuild-4     pge_top   freeze     patch, extracted  -17.2             +5.9      0     0                  rebuild.rst
+rebuild-4     pge_top   freeze     GDS, flow         +15.1    0        +5.9      0     0                  rebuild.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ======  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst

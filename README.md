@@ -93,15 +93,19 @@ Rebuild, section 4):
 - slew, 373.4 ps against 320 on the last channel hop of one scan input.
 
 A patch stage on the routed top and a changed final stage answer them
-(commits `08f502d` to `6109d39`). rebuild-4 ran them in the same clone:
-the first two versions of the patch stage failed in detailed routing, and
-the third, which routes every signal and clock wire again, had not finished
-when this status was written. The changed final stage, tried by hand on the
-second version's database, saw the query port's miss and repaired setup to
-+15.3 ps at SS with 129 SLVT swaps, with no slew violation (flow figures).
-The sign-off command's slack, electrical and clocks checks, run alone on
-that trial database, all passed: setup +17.2 ps at SS, hold +5.6 ps at FF,
-clock slew at TT 27.9 ps at most (Run Record: Clean Rebuild, section 5).
+(commits `08f502d` to `6109d39`). rebuild-4 ran them in the same clone. The
+first two versions of the patch stage failed in detailed routing. The third,
+which routes every signal and clock wire again, ended with 0 routing
+violations and 0 slew violations in 4,605 s. Its final stage made 140 SLVT
+swaps and read setup +15.1 ps at SS, hold +28.3 / +5.9 ps at SS / FF and no
+slew violation (flow figures), and the flow went on to GDS. On that database
+the routed outline check (6 of 6) and the SLVT share (142 of 46,538 top
+cells, 0.31%) pass. The sign-off command has not run on it yet.
+
+The changed final stage was first tried by hand on the second version's
+database. There the sign-off command's slack, electrical and clocks checks,
+run alone, all passed: setup +17.2 ps at SS, hold +5.6 ps at FF, clock slew
+at TT 27.9 ps at most (Run Record: Clean Rebuild, section 5).
 
 Open items:
 
