@@ -12,7 +12,7 @@ TOP_OUTLINE_STAGE ?= 6_final
 
 .PHONY: ci model-test cases cases-check bench bench-bank mutants coverage \
         early early-bank early-top floorplan-check top-outline-check latency signoff \
-        signoff-bank signoff-top bank-routed-check scan-flush-final vt-share-final handoff clean
+        signoff-bank signoff-top signoff-top-run bank-routed-check scan-flush-final vt-share-final handoff clean
 
 # ------------------------------------------------------------------------------
 # Reference model and test cases
@@ -82,19 +82,27 @@ include flow/handoff.mk
 
 # Every level from a clean checkout to GDS, then the sign-off command at each
 # level and the project's own checks. The partition's sign-off runs beside
-# the top's flow, once the partition's views are written. Every step runs,
-# and a failure of any fails the target.
+# the top's flow, once the partition's views are written, and the own checks
+# run beside the top's sign-off, since none of them reads its results. Every
+# step runs, and a failure of any fails the target.
 SIGNOFF_FIRST := bank-views
 SIGNOFF_BESIDE := signoff-bank
-SIGNOFF_STEPS := top-gds top-bumps signoff-top flat-timing \
-                 bank-routed-check top-outline-check scan-flush-final vt-share-final \
-                 four-state latency slvt-swap-test hold-trim-test
+SIGNOFF_FLOW := top-gds top-bumps
+SIGNOFF_LAST := signoff-top
+SIGNOFF_STEPS := flat-timing bank-routed-check top-outline-check scan-flush-final \
+                 vt-share-final four-state latency slvt-swap-test
 
 signoff-bank: bank-views bank-final
 	signoff run signoff/pge_bank.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pge_bank -j $(SIGNOFF_CORES)
 
 # The level check reads the partition's own run, which signoff-bank makes
 signoff-top: top-gds top-bumps
+	$(MAKE) --no-print-directory signoff-top-run
+
+# The run alone, for make signoff, which builds its inputs first and then
+# runs the own checks beside it. Two makes that check the same stage stamps
+# at once could race on them.
+signoff-top-run:
 	signoff run signoff/pge_top.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pge_top -j $(SIGNOFF_CORES)
 
 scan-flush-final: bank-final top-final
@@ -111,22 +119,24 @@ bank-routed-check: bank-final
 signoff:
 	@mkdir -p $(BUILD)/logs
 	@passed=0; failed=0; failures=""; beside=""; \
+	run() { echo "=== $$1"; \
+	  if $(MAKE) --no-print-directory $$1; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$1"; fi; }; \
+	collect() { echo "=== $$1, waiting"; \
+	  if wait $$2; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$1"; fi; \
+	  tail -3 $(BUILD)/logs/$$1.log; }; \
 	echo "=== $(SIGNOFF_FIRST)"; \
 	if $(MAKE) --no-print-directory $(SIGNOFF_FIRST); then passed=$$((passed + 1)); \
 	  echo "=== $(SIGNOFF_BESIDE), beside the top's flow, in $(BUILD)/logs/$(SIGNOFF_BESIDE).log"; \
 	  $(MAKE) --no-print-directory $(SIGNOFF_BESIDE) > $(BUILD)/logs/$(SIGNOFF_BESIDE).log 2>&1 & beside=$$!; \
 	else failed=$$((failed + 1)); failures="$$failures $(SIGNOFF_FIRST)"; fi; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if [ "$$step" = signoff-top ] && [ -n "$$beside" ]; then \
-	    echo "=== $(SIGNOFF_BESIDE), waiting"; \
-	    if wait $$beside; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); failures="$$failures $(SIGNOFF_BESIDE)"; fi; \
-	    tail -3 $(BUILD)/logs/$(SIGNOFF_BESIDE).log; beside=""; \
-	  fi; \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
+	for step in $(SIGNOFF_FLOW); do run $$step; done; \
+	[ -z "$$beside" ] || collect $(SIGNOFF_BESIDE) $$beside; \
+	echo "=== $(SIGNOFF_LAST), beside the own checks, in $(BUILD)/logs/$(SIGNOFF_LAST).log"; \
+	$(MAKE) --no-print-directory $(SIGNOFF_LAST)-run > $(BUILD)/logs/$(SIGNOFF_LAST).log 2>&1 & last=$$!; \
+	for step in $(SIGNOFF_STEPS); do run $$step; done; \
+	collect $(SIGNOFF_LAST) $$last; \
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

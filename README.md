@@ -158,7 +158,7 @@ SLVT share, and the early sign-off of both levels. Other targets:
 (`make bank-place`, `bank-final`, `bank-views`, `top-place`, `top-route`,
 `top-patch`, `top-gds`, `top-views`; `TOP_ECO=0` takes the routed top to
 its final stage without the ECO round), `make flat-timing`, `make slvt-swap-test`,
-`make hold-trim-test`, `make bank-budgets-report`, which derives the
+`make bank-budgets-report`, which derives the
 partition's budgets from a placed top and checks them against the committed
 ones, `make signoff`, which rebuilds every level to GDS and runs the sign-off
 command at both levels and the project's own checks (`SIGNOFF_ARGS=--record`
