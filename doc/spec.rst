@@ -28,11 +28,11 @@ Level      Module        Copies  Cells, plan       Synthesized    Routed        
 =========  ============  ======  ================  =============  ==============  ======================
 partition  ``pge_bank``  8       26,000            42,489         56,354          4 ``fakeram_256x128``,
                                                    (rebuild-1)    (bank-route-3)  1 ``fakeram_256x64``
-top        ``pge_top``   1       17,000 to 20,000  27,314         54,825          8 ``pge_bank``
-                                                   (top-route-4)  (top-route-9)
+top        ``pge_top``   1       17,000 to 20,000  27,314         46,538          8 ``pge_bank``
+                                                   (rebuild-1)    (rebuild-4)
 =========  ============  ======  ================  =============  ==============  ======================
 
-The plan's estimates were low at both levels. The routed engine holds 505,657
+The plan's estimates were low at both levels. The routed engine holds 497,370
 cells and 40 SRAMs, against the planned 225,000 cells (section 1.1).
 
 The partition contains the bank store (bucket table, 1,024 point records, load
@@ -70,20 +70,30 @@ stage add no cell. The databases of rebuild-1 after global route were not
 counted. The outline of section 5.1 was derived from an earlier run,
 bank-place-3, which placed 41,636 cells.
 
-The top's netlist was synthesized and placed in top-route-4. The clock tree,
-routing and ECO of top-route-5, the late ECO of top-route-6 and the final
-stage of top-route-9 were all built on that netlist, so top-route-9 is the
-routed form of the synthesized top below.
+The top's synthesis is that of rebuild-1. Its netlist has the same 27,314
+cells and 7,363 flops as that of the earlier top-route-4, with the same
+instance names and masters. The top was placed and its clock tree built in
+rebuild-2, routed through global route, detailed routing, the ECO and the
+late ECO in rebuild-3, and taken through the patch and final stages in
+rebuild-4 (Run Record: Clean Rebuild). The final database of rebuild-4 is
+therefore the routed form of the synthesized top below.
 
 A unit's synthesized cells are those of its RTL instance in the hierarchical
 synthesis report. The weights are told apart from the rest of
 ``u_lane/u_config`` in the netlist, as the registers of the 16 weight rows
 with their clock gates and the cells that serve only them, and the crossbar is
 split by its register groups in the same way. In a routed database, a buffer
-added by the flow is counted with the unit whose registers it drives, or with
-the unit that drives it where it reaches no register. Buffers that neither
-reach nor leave a top register are listed as pass-through wires, and 368 of
-the 396 are on scan chains between the ports and the partitions.
+added by the flow is counted with the unit whose registers it drives, through
+other such buffers, or with the unit whose logic it drives where it reaches no
+register. Where it drives neither, it is counted with the unit that drives it.
+A buffer that reaches the registers of several units goes with the unit that
+has most of them. Buffers that run from a port or a partition to a port or a
+partition, touching no synthesized cell of the top, are listed as
+pass-through wires. In rebuild-4 all 223 of them are on scan chains between
+the ports and the partitions. The query port's clock branch and the delay
+buffers on the clock pins of port registers (291 cells in rebuild-4) are
+counted with the unit whose registers they clock, and the rest of the clock
+network is listed as the clock tree.
 
 The partition's units are listed below, with synthesized cells and flops from
 rebuild-1 and routed cells and hold buffers from bank-route-4. The plan
@@ -124,30 +134,30 @@ and output is registered at the pins (344 flops), and the load FIFO holds
 four beats of 130 bits, one for each load credit.
 
 The top's units are listed below, with synthesized cells and flops from
-top-route-4 and routed cells and hold buffers from top-route-9. The plan
+rebuild-1 and routed cells and hold buffers from rebuild-4. The plan
 estimated only the whole top, 17,000 cells, or about 20,000 with the
 repeaters of its long wires.
 
 ========================  ====================================  ===========  =====  ======  ============
 Unit                      Instance                              Synthesized  Flops  Routed  Hold buffers
 ========================  ====================================  ===========  =====  ======  ============
-Ingest skid buffer        ``u_ingest_skid``                     984          263    3,502   1,762
-Decoder                   ``u_decoder``                         1,083        224    1,560   545
-Load taps                 ``g_load_tap``, valids, credits       1,093        536    2,829   912
-Query pin registers       ``query_pin_*``, ``query_ready``      95           46     546     316
-Dispatcher                ``u_dispatcher``                      606          186    1,863   805
-Crossbar queues           ``u_crossbar``, ``g_queue``           1,098        832    3,578   2,163
-Crossbar bank requests    ``u_crossbar``, ``g_bank_request``    1,941        192    2,459   323
-Crossbar responses        ``u_crossbar``, ``rsp_data``,         10,808       2,248  17,887  5,594
+Ingest skid buffer        ``u_ingest_skid``                     984          263    2,438   1,081
+Decoder                   ``u_decoder``                         1,083        224    1,163   153
+Load taps                 ``g_load_tap``, valids, credits       1,093        536    2,602   231
+Query pin registers       ``query_pin_*``, ``query_ready``      95           46     550     332
+Dispatcher                ``u_dispatcher``                      606          186    1,416   380
+Crossbar queues           ``u_crossbar``, ``g_queue``           1,098        832    3,172   1,751
+Crossbar bank requests    ``u_crossbar``, ``g_bank_request``    1,941        192    2,170   59
+Crossbar responses        ``u_crossbar``, ``rsp_data``,         10,808       2,248  14,589  2,457
                           ``g_lane_response``, ``return_bank``
-Crossbar control          ``u_crossbar``, rest                  1,569        153    1,577   214
-Collector                 ``u_collector``                       6,916        2,384  14,944  6,819
-Output skid buffer        ``u_group_skid``                      1,095        293    1,804   145
-Reset and drain flag      ``u_reset``, ``engine_idle``          26           6      50      22
-Pass-through wires        Between ports and partitions                              396     10
+Crossbar control          ``u_crossbar``, rest                  1,569        153    1,432   70
+Collector                 ``u_collector``                       6,916        2,384  13,206  5,162
+Output skid buffer        ``u_group_skid``                      1,095        293    1,766   153
+Reset and drain flag      ``u_reset``, ``engine_idle``          26           6      80      28
+Pass-through wires        Between ports and partitions                              223     9
 Tie cells                 Constant partition inputs                                 72
-Clock tree                                                                          1,758
-Total                                                           27,314       7,363  54,825  19,630
+Clock tree                                                                          1,659
+Total                                                           27,314       7,363  46,538  11,866
 Plan                                                            17,000
 ========================  ====================================  ===========  =====  ======  ============
 
@@ -164,33 +174,39 @@ column.
 
 Both levels grow from synthesis to the routed database as listed below. The
 partition's figures come from rebuild-1 up to global route and from
-bank-route-4 after it, and the top's from top-route-4 to top-route-9.
+bank-route-4 after it, and the top's from rebuild-1's synthesis and rebuild-4's
+final database.
 
 =================================  =========  =======
 Cells                              Partition  Top
 =================================  =========  =======
 Synthesized                        42,489     27,314
 Removed before placement           -3,283     -3,338
-Repair and port buffers            +2,536     +9,389
+Repair and port buffers            +2,536     +8,965
 Tie cells                                     +72
-Clock tree                         +2,121     +1,758
-Hold buffers                       +12,491    +19,630
-Routed                             56,354     54,825
-Hold buffers on scan inputs        9,786      14,800
+Clock tree                         +2,121     +1,659
+Hold buffers                       +12,491    +11,866
+Routed                             56,354     46,538
+Hold buffers on scan inputs        9,786      10,129
 =================================  =========  =======
 
 The flow removes the synthesis buffers before placement, and the repair that
 follows puts fewer back in the partition and more in the top. The partition
-grows by 33% and the top doubles, mostly through hold buffers. The partition's
+grows by 33% and the top by 70%, mostly through hold buffers. The partition's
 were added at the clock tree stage (5,510) and at global route (6,981). The
-top's were added at the clock tree stage (8,830), at global route (2,795) and
-in the ECO (7,753) of top-route-5, and in the late ECO of top-route-6 (252).
-About three quarters of them at both levels sit on scan inputs, where a flop
-feeds the next flop of its chain without logic between them. In the partition
-the weights take 3,836, two for each register, and the neighbour FIFO 2,081.
-Another 1,113 delay the partition's inputs into their pin registers. In the
-top the collector and the crossbar's responses take 12,413. The partition's
+top's were added at the clock tree stage of rebuild-2 (2,932), and at global
+route (3,064), in the ECO (5,864) and in the late ECO (6) of rebuild-3. The
+patch and final stages of rebuild-4 add none. Each figure is the number of
+hold buffers that a stage's database holds beyond the one before it. The
+global route stage's log reports only 32 for its repair, against the 3,064
+that its database adds. More than three quarters of the hold buffers at both
+levels sit on scan inputs, where a flop feeds the next flop of its chain
+without logic between them. In the partition the weights take 3,836, two for
+each register, and the neighbour FIFO 2,081. Another 1,113 delay the
+partition's inputs into their pin registers. In the top the collector and the
+crossbar's responses take 7,619 and the crossbar queues 1,751. The partition's
 clock tree has 2,121 cells, and 784 of them are load cells that balance it.
+The top's has 1,659, of which 564 are load cells.
 
 The scan swap adds no cell, but it replaces every ``DFFHQNx1`` with an
 ``SDFHx1``, which is 0.073 um² larger. This raises the partition's cell area
@@ -213,17 +229,17 @@ Cells             Plan     Synthesized    Placed         Routed
 Partition         26,000   42,489         41,656         56,354
                            (rebuild-1)    (rebuild-1)    (bank-route-3)
 Eight partitions  208,000  339,912        333,248        450,832
-Top, own cells    17,000   27,314         30,526         54,825
-                           (top-route-4)  (top-route-4)  (top-route-9)
-Engine            225,000  367,226        363,774        505,657
+Top, own cells    17,000   27,314         31,884         46,538
+                           (rebuild-1)    (rebuild-2)    (rebuild-4)
+Engine            225,000  367,226        365,132        497,370
 SRAMs             40       40             40             40
 ================  =======  =============  =============  ==============
 
 The plan gave the engine about 225,000 placed cells. At synthesis the engine
 is 63% over it, and the eight partitions carry 131,912 of the 142,226 cells
 in excess, so the partition's size decides the engine's. The routed engine
-holds 2.25 times the planned cells. Of its 505,657 cells, 119,558 (24%) are
-hold buffers, and 93,088 of those sit on scan inputs.
+holds 2.21 times the planned cells. Of its 497,370 cells, 111,794 (22%) are
+hold buffers, and 88,417 of those sit on scan inputs.
 
 2 Operation
 ===========
@@ -504,16 +520,19 @@ The engine has one clock, ``clk``, at 1.0 GHz at SS (0.63 V, 100 C). In the
 shift mode the same port runs at 100 MHz. Only the rising edge is used. The
 clock enters on the south edge at the centre channel.
 
-The top's clock is distributed by a trunk designed from the floorplan. From
-the pin it runs up the centre channel to the middle of the spine in BUFx12
-stages about 70 um apart, and from there along the spine in a balanced tree
-to one tap in the middle of each of the four partition columns. Every
-register and clock gate of a column hangs on its tap, under a tree that the
-tree builder makes for that tap and for each gated clock. The column's two
-partitions take their clock from a buffer one stage above the tap, so that a
-crossbar hop's launch and capture share the trunk down to that column and
-part only for the last 300 ps or so. The query port's region takes a branch
-of its own from the middle of the spine up the centre channel.
+The top's clock is distributed by a trunk that the tree stage builds from the
+floorplan, in BUFx12 stages at most 70 um apart. From the pin it runs up the
+centre channel to the middle of the spine in four stages, and from there
+along the spine in a balanced tree, three stages to each half and two more to
+a tap in each of the four partition columns. Every register and clock gate of
+a column hangs on its tap, under a tree that the tree builder makes for that
+tap and for each gated clock. The column's two partitions take their clock
+from a buffer fed one stage above the tap, so that a crossbar hop's launch
+and capture share the trunk down to that column and part only for the last
+300 ps or so. The query port's region takes a branch of its own from the
+middle of the spine up the centre channel, two BUFx12 stages to a leaf
+buffer in the region. The trunk and the trees below it, the clock tree of
+section 1.1, hold 1,659 cells in rebuild-4.
 
 Each partition's pin must lead the top's registers by the partition's own
 insertion delay, taken from its Liberty view (the mean of the early and late
@@ -521,7 +540,19 @@ clock tree path, 251.8 ps at SS and 159.0 ps at FF), so that the registers at
 both ends of a hop see the same arrival. The tree stage pads the taps, which
 feed the registers only, with delay buffers until no partition arrives more
 than 12 ps late at SS, and delays the fence branch and any early port
-register the same way.
+register the same way. In rebuild-2 this took five BUFx2 in front of each
+tap, 19 on the fence branch and 269 on port registers. The stage also took
+the clock pin's own net for the root of a register tree, so five more BUFx2
+stand between the pin and the first trunk stage. They delay the partitions
+and the registers alike and leave the offsets unchanged.
+
+The tree stage's report of rebuild-2, with placement parasitics, gives a mean
+clock arrival at the top's registers of 750.8 ps at SS and 448.8 ps at FF.
+The partitions arrive 1.4 to 6.2 ps late at SS and 22.2 to 25.9 ps late at
+FF, because the taps are balanced at SS and the partition's own tree speeds
+up less from SS to FF than the top's buffers. The later stages repair the
+hold that this costs on paths into the partitions (Run Record: Top Closure,
+section 2).
 
 The tree builder alone had parted the partitions' tree from the registers'
 tree at the clock pin, so that nearly the whole insertion delay of about
@@ -582,13 +613,14 @@ the functional mode.
 
 The specification's limit is 2,500 flops per chain. The chains are laid out as
 below. The partition's figures come from its stitched netlist (bank-place-3,
-``scripts/scan_flush.sh``), and the top's are estimated from its registers.
+``scripts/scan_flush.sh``), and the top's from its final database
+(rebuild-4), traced from each ``scan_in`` port to its ``scan_out`` port.
 
 ===========================  ============  ===========  ================
 Chains                       Owner         Flops        Flops a chain
 ===========================  ============  ===========  ================
 4b to 4b+3, for b = 0 to 7   ``u_bank_b``  7,703        1,925 or 1,926
-32 to 35                     ``pge_top``   about 8,000  about 2,000
+32 to 35                     ``pge_top``   7,363        1,840 or 1,841
 ===========================  ============  ===========  ================
 
 All 36 chains reach ``scan_in[35:0]`` and ``scan_out[35:0]`` at the top. A
@@ -610,11 +642,11 @@ The partition's first whole sign-off run (bank_full) puts 44.9 mW on it for
 the workload at TT, 27.9 mW of it in the five SRAMs and 6.8 mW in the clock
 network, or about 1.8 W/mm² over its outline.
 
-The top is fed from bumps on a 50 um pitch for each rail, about 110 per rail
-over the die. Each bump feeds the M9 straps under its 16 um pad at several
-points rather than one, which keeps the top's drop inside its share. The top's
-grid uses M7 to M9, with M8 and M9 for power only, and joins each partition's
-M6 supply pins.
+The top is fed from bumps on a 50 um pitch for each rail, 104 per rail over
+the die (rebuild-4). Each bump feeds the M9 straps under its 16 um pad at
+eight points rather than one, which keeps the top's drop inside its share.
+The top's grid uses M7 to M9, with M8 and M9 for power only, and joins each
+partition's M6 supply pins.
 
 10 Threshold Voltage
 ====================
@@ -630,8 +662,9 @@ miss setup get SLVT cells, and paths that miss hold get RVT cells (or LVT
 in place of SLVT), the launching register included. A port register whose
 clock arrives late gets an SLVT leaf clock buffer, and one whose clock
 arrives early gets RVT twins of its own delay buffers. The routed top
-(top-route-9) has 122 SLVT and 161 RVT cells from these swaps, 0.22% SLVT
-in all.
+(rebuild-4) has 142 SLVT cells from these swaps, 140 on paths that missed
+setup and 2 leaf clock buffers of late port registers, and no RVT cell. That
+is 0.31% of its 46,538 cells.
 
 11 Timing
 =========
