@@ -140,14 +140,15 @@ Engine                                     369.3
 The block has full scan with 36 chains on ``scan_in[35:0]`` and
 ``scan_out[35:0]``. They shift at 100 MHz with ``scan_en`` at 1, which also
 enables all clock gates. Capture runs in the functional mode with ``scan_en``
-at 0. The chains are mapped as below. The partition's lengths are those of its
-stitched netlist, and the top's are estimates.
+at 0. The chains are mapped as below, with the lengths that the scan flush
+traced through the final databases of both levels (``make scan-flush-final``
+on rebuild-4).
 
 ===============  ==========================  ========================
 Chains           Owner                       Flops a chain
 ===============  ==========================  ========================
 4b to 4b+3       ``u_bank_b``, b = 0 to 7    1,925 or 1,926
-32 to 35         ``pge_top``                 about 2,000
+32 to 35         ``pge_top``                 1,840 or 1,841
 ===============  ==========================  ========================
 
 No chain holds more than 2,500 flops. The scan flop has only an inverting
@@ -182,7 +183,9 @@ the south edge for chains 16 to 31 (Specification, section 5.3).
 8 Open Items
 ============
 
-Known limitations are added here as they are found. The README carries the
-current list, with each figure still pending at sign-off. In the partition's
-first whole sign-off run (bank_full), the structure, IR drop, clock,
-electrical and record checks failed and the others passed.
+The items still open at release 1.0 are listed in the README and in Point
+Grouping Engine: Release 1.0. For integration, note that the SRAMs have only a
+typical view, so every timing and power figure through a macro is an
+estimate, and that the partition's committed port budgets are exceeded by
+three maxima in the placed top (Specification, section 11), while flat
+timing of the routed design passes at both corners in both modes.

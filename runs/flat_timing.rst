@@ -194,8 +194,36 @@ The final stage's SLVT swaps took ``scan_in[32]`` into
 The worst hold at SS is the crossing from ``u_bank_5`` into
 ``u_collector/g_lane[5].g_entry[0].stored[124]``, at +1.2 ps as in flat-5.
 
-9 Weak points
-=============
+9 Clean rebuild
+===============
+
+flat-8 is ``make flat-timing`` at commit ``5f1727b`` in the clean rebuild's
+clone, with its reports written to a folder of their own, on the final
+netlists of rebuild-4 (top) and rebuild-1 (partition). Every loaded driver
+had parasitics, no electrical violation was reported, and every session
+passed.
+
+=====  ======  ==========  ========  ============  ============  ======
+Mode   Corner  Setup       Hold      Crossing, S   Crossing, H   Result
+=====  ======  ==========  ========  ============  ============  ======
+func   SS      +16.9 ps    +27.4 ps  +112.8 ps     +27.4 ps      PASS
+func   FF      +131.4 ps   +5.9 ps   +421.9 ps     +14.3 ps      PASS
+shift  SS      +9,037 ps   +38.7 ps  +9,113 ps     +58.0 ps      PASS
+shift  FF      +9,405 ps   +14.9 ps  +9,422 ps     +19.5 ps      PASS
+=====  ======  ==========  ========  ============  ============  ======
+
+The worst setup path runs from ``query_data[30]`` into
+``query_pin_data[30]``, the query port's pin register. The worst hold at FF
+is inside the crossbar, ``u_crossbar/rsp_data[0][99]`` into
+``u_crossbar/g_lane_response[2].stored[99]``, and the worst crossing at SS
+runs from ``u_bank_2``'s pooling into the collector at +27.4 ps. Against
+flat-7, on the earlier flow's top, setup at func SS rose from +5.8 ps to
++16.9 ps and hold from +1.2 ps to +27.4 ps. The flow differs in several ways
+(Run Record: Top Closure), and the share of each in these figures was not
+measured. The same script runs again inside ``make signoff``.
+
+10 Weak points
+==============
 
 The reference register that the script picks is the top register nearest
 the mean at the session's one corner. The top's own sign-off picks the one

@@ -66,6 +66,7 @@ rebuild-3     pge_top   freeze     GDS, flow         +6.3     0        +5.6     
 rebuild-3     pge_top   freeze     GDS, sign-off     -13.3    -81.7    +5.6      0     0       6,637      rebuild.rst
 rebuild-4     pge_top   freeze     patch, extracted  -17.2             +5.9      0     0                  rebuild.rst
 rebuild-4     pge_top   freeze     GDS, flow         +15.1    0        +5.9      0     0                  rebuild.rst
+flat-8        both      freeze     flat, extracted   +16.9    0        +5.9                               flat_timing.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ======  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst
