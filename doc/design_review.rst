@@ -124,14 +124,11 @@ S4   Whether a dropped voxel's points      low       A dropped voxel takes no sp
      used bank space was open, so the                the write pointer returns to its
      model and the RTL could differ.                 start (Interface, section 4.3).
 
-C1   The signed-off top was built from     high      make signoff rebuilds both levels     rebuild-1 at ``c04df09``:
-     the late ECO database of an earlier             from a clean checkout at one          partition SIGNOFF PASS,
-     run, kept by make, with the final               commit. The partition's sign-off      byte-identical to
-     stage of a later commit on it. No               runs beside the top's flow, once.     bank-route-4; top open,
-     commit was known to rebuild it.                                                       rebuild-3 at ``16c7e5f``
-                                                                                           to GDS, sign-off failed
-                                                                                           3 items; rebuild-4 with
-                                                                                           the patch stage, open
+C1   The signed-off top was built from     high      make signoff rebuilds both levels     rebuild-1 to rebuild-4 in
+     the late ECO database of an earlier             from a clean checkout at one          one clone; rebuild-5 at
+     run, kept by make, with the final               commit. The partition's sign-off      ``5f1727b``: SIGNOFF PASS
+     stage of a later commit on it. No               runs beside the top's flow, once.     at both levels (top setup
+     commit was known to rebuild it.                                                       +16.9 ps, hold +5.9 ps)
 
 C2   The partitions' clock tree parted     medium    A trunk up the centre channel and     tree-trunk against
      from the registers' tree at the                 along the spine to one tap per        tree-control: 4,910 hold
@@ -142,9 +139,11 @@ C2   The partitions' clock tree parted     medium    A trunk up the centre chann
 
 C3   The 320 ps slew limit was set only    medium    The limit stands in both SDCs of      tree stage of tree-trunk:
      in the ECO stages. The first whole              the top, which every stage reads.     740 pins over, repaired
-     sign-off run found 125 pins over it,                                                  with 1,403 buffers; the
-     up to 0.68 ns.                                                                        clean rebuild's sign-off,
-                                                                                           planned
+     sign-off run found 125 pins over it,            A patch stage repairs slew on the     with 1,403 buffers;
+     up to 0.68 ns.                                  routed top's extracted wires.         rebuild-3 sign-off 1 pin
+                                                                                           over (373.4 ps);
+                                                                                           rebuild-5 sign-off 0 pins,
+                                                                                           worst 281.4 ps
 
 C4   Scan inputs into u_bank_1 and         low       Each partition's scan ports at the    outline check, pass (fails
      u_bank_4 ran about 450 um from the              die edge in the side channel next     on the old floorplan);
@@ -167,6 +166,6 @@ C6   With the slew limit set, setup        medium    Timing repair at global rou
 C7   The partition's committed budgets     medium    None yet. The committed budgets       bank-budgets-report: 24
      are exceeded by four maxima on the              stay, since flat timing of the        of 28 pass on top-route-6,
      placed top of top-route-6, the row              routed design is the judge.           25 of 28 on rebuild-1;
-     credit input by 66 ps.                                                                flat-7 passes; flat timing
-                                                                                           of rebuild-1, planned
+     credit input by 66 ps.                                                                flat-7 and flat-8 (clean
+                                                                                           rebuild) pass
 ===  ====================================  ========  ====================================  ==========================

@@ -117,22 +117,26 @@ counted from the bumps to the cells and shared as 0.5% in the partitions and
 The SoC places bumps for each rail on a 50 um pitch over the whole block, each
 on a 16 um pad over the top's M9 supply straps. The grid inside the block runs
 from those straps down through M8 and M7 to each partition's M6 supply pins. A
-partition draws 44.9 mW at TT for the workload, 27.9 mW of it in its five
-SRAMs (first whole sign-off run of the partition, bank_full), so the eight
-draw about 360 mW. The table below gives the engine's power at TT for the
-same workload, from the whole sign-off run of the top in top-route-9. It is
-an estimate, since the SRAMs have a typical view only and their power is the
+partition draws 44.9 mW at TT for the workload (whole sign-off run of the
+partition, rebuild-5), so the eight draw about 360 mW. The partition's first
+whole run (bank_full) read the same total and put 27.9 mW of it in the five
+SRAMs. The table below gives the engine's power at TT for the same
+workload, from the whole sign-off run of the top in rebuild-5. It is an
+estimate, since the SRAMs have a typical view only and their power is the
 specification's fixed figure.
 
 =========================================  ==========
 Group                                      Power, mW
 =========================================  ==========
 Eight partitions, as hardened blocks       359.6
-Top's own cells                            9.7
-Of which the clock network                 4.8
-Of which leakage                           0.09
-Engine                                     369.3
+Top's own cells                            8.4
+Of which the clock network                 3.6
+Of which leakage                           0.08
+Engine                                     368.0
 =========================================  ==========
+
+The same run reads a static IR drop of 2.27% on each rail in the top, with
+the partitions' currents included, against its share of 2.5%.
 
 6 Scan
 ======

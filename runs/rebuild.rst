@@ -367,7 +367,64 @@ Top scan flush             PASS, 36 chains of 1,840 to 1,926 flops,
 Flat timing                started, stopped with the run
 =========================  ==========================================
 
-7 Not Run Yet
+7 Sign-off of rebuild-4
+=======================
+
+rebuild-5 is ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=8`` at
+commit ``5f1727b`` in the same clone. Every flow stage of both levels kept
+its stamp, and only the bump plan was written again, since it reads the new
+final database. The partition's sign-off ran beside the top's flow steps,
+and the top's followed it.
+
+.. code-block:: text
+
+   SIGNOFF PASS pge_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack        30 of 30 items passed, 4442 s
+   PASS  ir           2 of 2 items passed, 6644 s
+   PASS  routing      6 of 6 items passed, 7327 s
+   PASS  drc          3 of 3 items passed, 9828 s
+   SIGNOFF PASS pge_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's run took about 25 minutes with the same 15 figures as
+before. The top's took 9,828 s on 8 jobs, beside the top's second DRC draw
+on 5 jobs. Both runs wrote their figures to runs/signoff.csv, which was
+committed as ``4b49667``. The top's main figures are listed below against
+rebuild-3's failed run and top-route-9's pass.
+
+==========================  ==============  ==============  ==============
+Figure                      top-route-9     rebuild-3       rebuild-4
+==========================  ==============  ==============  ==============
+Setup, SS                   +5.8 ps         -13.3 ps        +16.9 ps
+Setup, TT / FF                              +78.6 / +121.8  +96.4 / +131.4
+Hold, SS / TT / FF          +22.9 / +18.2   +29.1 / +17.4   +28.3 / +16.6
+                            / +9.5 ps       / +5.6 ps       / +5.9 ps
+Port skew, SS               45.1 ps         44.9 ps         44.2 ps
+Clock slew, TT              48.2 ps         125.6 ps        29.6 ps
+Slew over 320 ps            0 pins          1 pin           0 pins
+IR drop, VDD / VSS          2.27%           not valid       2.27% / 2.27%
+Power, TT, workload         369.3 mW        not valid       368.0 mW
+Cells placed                54,825          46,535          46,538
+Cell area                   7,295 um2       6,637 um2       6,637 um2
+Wire length                 1.169 m         not read        1.156 m
+DRC, sampled                pass            not run         pass
+LVS                         pass            not run         pass
+==========================  ==============  ==============  ==============
+
+Setup at SS is now +16.9 ps on ``query_data[30]`` into its pin register,
+hold at FF +5.9 ps inside the crossbar (``u_crossbar/rsp_data[0][99]`` into
+``g_lane_response[2].stored[99]``), and the worst clock slew at TT 29.6 ps
+at ``u_decoder/load_valid[5]``. The worst signal slew is 281.4 ps at SS. The
+power is 368.0 mW, 359.6 mW of it in the eight partitions at the 44.94 mW
+of their own run and 8.4 mW in the top's own cells. The DRC deck ran on 572
+of the die's 2,856 windows and judged no marker, with 380,789 markers in the
+18 rules that stock blocks break too. The mutant figure is 90% (27 of 30),
+with every control mutant caught.
+
+The make was ended once the top's sign-off had passed, when it had started
+flat timing. flat-8 had already timed the same netlists (Run Record: Flat
+Timing, section 9), and the release run below runs every own check again.
+
+8 Not Run Yet
 =============
 
 The top's whole sign-off run has not run on rebuild-4, and neither have

@@ -67,9 +67,11 @@ rebuild-3     pge_top   freeze     GDS, sign-off     -13.3    -81.7    +5.6     
 rebuild-4     pge_top   freeze     patch, extracted  -17.2             +5.9      0     0                  rebuild.rst
 rebuild-4     pge_top   freeze     GDS, flow         +15.1    0        +5.9      0     0                  rebuild.rst
 flat-8        both      freeze     flat, extracted   +16.9    0        +5.9                               flat_timing.rst
+rebuild-5     pge_bank  freeze     GDS, sign-off     +37.3    0        +13.6     0     0       7,206      rebuild.rst
+rebuild-5     pge_top   freeze     GDS, sign-off     +16.9    0        +5.9      0     0       6,637      rebuild.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ======  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst
-hold slack at FF. The whole sign-off run of bank-route-2 gave SIGNOFF PASS
-for ``pge_bank``, and that of top-route-9 for ``pge_top``; their figures are
-in signoff.csv beside this file, written by ``signoff run --record``.
+hold slack at FF. The whole sign-off runs of rebuild-5 gave SIGNOFF PASS at
+both levels, and their figures are in signoff.csv beside this file, written
+by ``signoff run --record``.
