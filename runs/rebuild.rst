@@ -422,14 +422,41 @@ with every control mutant caught.
 
 The make was ended once the top's sign-off had passed, when it had started
 flat timing. flat-8 had already timed the same netlists (Run Record: Flat
-Timing, section 9), and the release run below runs every own check again.
+Timing of Both Levels, section 9), and the release run below runs every own
+check again.
 
-8 Not Run Yet
+8 Release Run
 =============
 
-The top's whole sign-off run has not run on rebuild-4, and neither have
-flat timing, the top's scan flush and the hand-off set.
-The top's second DRC draw (seed 7, its own output folder, 6 jobs) was
-started on rebuild-3's GDS and stopped after 264 of its 572 windows, to
-free the cores for the patch. The next run resumes ``make signoff`` in the
-same clone from the first stage whose inputs changed.
+release-1 is ``make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=10`` at
+commit ``4b49667``, which holds the record of rebuild-5, in the same clone.
+Every flow stage kept its stamp. The own checks now run beside the top's
+sign-off run (commit ``fed77da``).
+
+The partition's release run gave SIGNOFF PASS in about 1,200 s, with its
+report reading ``release: true`` and the record check comparing all 17
+recorded figures:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pge_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run and the own checks followed.
+
+9 Second DRC Draw
+=================
+
+The sign-off command's DRC deck runs on a sample of 572 of the top's 2,856
+windows. A second draw on rebuild-4's GDS, ``signoff run
+signoff/pge_top.toml --only drc --seed 7`` with its own output folder and 5
+jobs, beside rebuild-5 and release-1, passed in 12,334 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 12334 s
+           note: the deck ran on 572 of the die's 2856 windows; --seed draws others
+           note: 371666 markers lie in 18 rules that stock blocks break too, and are not judged
+
+With the partition's seed-7 draw (section 2), both levels have passed two
+draws.
