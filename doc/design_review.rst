@@ -128,7 +128,10 @@ C1   The signed-off top was built from     high      make signoff rebuilds both 
      the late ECO database of an earlier             from a clean checkout at one          one clone; rebuild-5 at
      run, kept by make, with the final               commit. The partition's sign-off      ``5f1727b``: SIGNOFF PASS
      stage of a later commit on it. No               runs beside the top's flow, once.     at both levels (top setup
-     commit was known to rebuild it.                                                       +16.9 ps, hold +5.9 ps)
+     commit was known to rebuild it.                                                       +16.9 ps, hold +5.9 ps);
+                                                                                           release-1 at ``4b49667``,
+                                                                                           SIGNOFF PASS, own checks
+                                                                                           13 of 13
 
 C2   The partitions' clock tree parted     medium    A trunk up the centre channel and     tree-trunk against
      from the registers' tree at the                 along the spine to one tap per        tree-control: 4,910 hold

@@ -442,7 +442,54 @@ recorded figures:
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS pge_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release run and the own checks followed.
+The own checks ran beside the top's release run, all on the final
+databases, with the results below.
+
+=========================  ==========================================
+Check                      Result
+=========================  ==========================================
+Flat timing                PASS, 0 of 4 sessions failed, the figures
+                           of flat-8
+Routed partition           PASS, 12 of 12
+Routed top outline         PASS, 6 of 6
+Scan flush                 PASS, partition 4 chains and top 36
+                           chains, 1,840 to 1,926 flops
+SLVT share                 PASS, partition 160 of 56,354 (0.28%),
+                           top 142 of 46,538 (0.31%)
+Four-state reset           PASS, 0 unknown samples in 1,000 cycles
+Bank read latency          PASS, 8 cycles for each of the 8 banks
+SLVT swap test             PASS, setup -22.7 to +0.3 ps in 18 swaps
+=========================  ==========================================
+
+Icarus Verilog cannot read ``rtl/pge_lane.sv`` (an assertion inside the
+elaborator aborts it), so the four-state script simulates the RTL as Yosys
+writes it after ``read_slang`` and ``proc``, as it does in CI.
+
+The top's release run gave SIGNOFF PASS in 7,610 s on 10 jobs, with
+``release: true`` and the record check comparing all 18 recorded
+figures:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 2376 s
+   PASS  slack        30 of 30 items passed, 4593 s
+   PASS  ir           2 of 2 items passed, 6603 s
+   PASS  routing      6 of 6 items passed, 6776 s
+   PASS  drc          3 of 3 items passed, 7610 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pge_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make signoff`` ended with ``signoff: 13 passed, 0 failed``, 2 h 28 min
+after it started. ``make handoff`` then built the set from the same
+databases in 47 s:
+
+.. code-block:: text
+
+   pge_bank in build/flow/pge_top/6_final.gds matches build/flow/pge_bank/6_final.gds ('(0,0;160.056,158.22)', 981650, 484235), copied as it is
+   Pin order of pge_bank: 667 terminals, 723 boxes (south 665, east 0, north 0, west 0, across 0, inside 58)
+   Pin order of pge_top: 402 terminals, 2134 boxes (south 43, east 960, north 78, west 945, across 108, inside 0)
+   handoff_manifest: 65 files, 1,259,107,536 bytes, commit 4b49667, work tree clean
+   handoff: build/handoff/MANIFEST
 
 9 Second DRC Draw
 =================

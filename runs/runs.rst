@@ -69,9 +69,12 @@ rebuild-4     pge_top   freeze     GDS, flow         +15.1    0        +5.9     
 flat-8        both      freeze     flat, extracted   +16.9    0        +5.9                               flat_timing.rst
 rebuild-5     pge_bank  freeze     GDS, sign-off     +37.3    0        +13.6     0     0       7,206      rebuild.rst
 rebuild-5     pge_top   freeze     GDS, sign-off     +16.9    0        +5.9      0     0       6,637      rebuild.rst
+release-1     pge_bank  freeze     GDS, release      +37.3    0        +13.6     0     0       7,206      rebuild.rst
+release-1     pge_top   freeze     GDS, release      +16.9    0        +5.9      0     0       6,637      rebuild.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ======  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst
 hold slack at FF. The whole sign-off runs of rebuild-5 gave SIGNOFF PASS at
 both levels, and their figures are in signoff.csv beside this file, written
-by ``signoff run --record``.
+by ``signoff run --record``. release-1, the release run of release 1.0, gave
+SIGNOFF PASS at both levels with the same figures.
