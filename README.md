@@ -105,6 +105,9 @@ Open items:
   Rebuild, sections 2 and 9).
 - The SRAMs have only a typical view, so every figure through a macro is an
   estimate.
+- A comment in the ECO stage (`flow/scripts/top_eco.tcl`) still names the
+  removed hold buffer trim script. It was left, because the stage's stamp
+  covers that file and an edit would rerun the ECO and every later stage.
 
 The partition's figures come from a database that is byte-identical to
 bank-route-4's. RTL freeze is declared at commit `5151e37`, and any later
