@@ -75,7 +75,8 @@ BANK_CORNERS := $(BANK_SCRIPTS)/bank_corners.tcl constraints/pge_bank.func.sdc \
                 $(wildcard constraints/pge_bank.budgets.sdc)
 
 $(BANK_DIR)/cts.sum: $(BANK_DIR)/3_place.odb FORCE
-	$(call bank_stamp,$< $(BANK_CORNERS) $(BANK_SCRIPTS)/bank_cts.tcl)
+	$(call bank_stamp,$< $(BANK_CORNERS) $(BANK_SCRIPTS)/bank_cts.tcl \
+	  $(BANK_SCRIPTS)/bank_scan_order.tcl)
 
 $(BANK_DIR)/grt.sum: $(BANK_DIR)/4_cts.odb FORCE
 	$(call bank_stamp,$< $(BANK_CORNERS) $(BANK_SCRIPTS)/bank_global_route.tcl)

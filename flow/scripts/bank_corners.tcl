@@ -27,6 +27,41 @@ foreach {corner process} {slow SS fast FF} {
 # Flops, clock gates and clock buffers stay LVT, and SLVT is left to repair
 set bank_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDF*_ASAP7_75t_SL}
 
+# Hold repair margin of the scan inputs, below the 14 ps that an unbuffered
+# hop on one leaf net holds at FF
+set bank_scan_margin 8
+
+proc bank_scan_inputs {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend pins [sta::find_pin "[$inst getName]/SI"]
+    }
+  }
+  return $pins
+}
+
+# Worst hold over both corners, of the functional paths alone or of all
+proc bank_worst_hold {{class all}} {
+  if {$class eq "functional"} {
+    set scan_inputs [bank_scan_inputs]
+    set_false_path -hold -to $scan_inputs
+  }
+  set hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
+  if {$class eq "functional"} { unset_path_exceptions -hold -to $scan_inputs }
+  return $hold
+}
+
+# Hold repair of the functional paths to their margin, with the scan inputs
+# left out, and then of the scan inputs to theirs
+proc bank_repair_hold {functional_margin args} {
+  set scan_inputs [bank_scan_inputs]
+  set_false_path -hold -to $scan_inputs
+  repair_timing -hold -hold_margin $functional_margin {*}$args
+  unset_path_exceptions -hold -to $scan_inputs
+  repair_timing -hold -hold_margin $::bank_scan_margin {*}$args
+}
+
 # ------------------------------------------------------------------------------
 # Stage input
 # ------------------------------------------------------------------------------
@@ -64,6 +99,7 @@ proc bank_report {stage seconds {extra {}}} {
   set cells 0
   set slvt 0
   set buffers 0
+  set hold_buffers 0
   set clock_buffers 0
   set cell_area 0.0
   set tap_area 0.0
@@ -84,12 +120,29 @@ proc bank_report {stage seconds {extra {}}} {
       set cell_area [expr {$cell_area + $area}]
       if {[string match *_SL $name]} { incr slvt }
       if {[regexp {^(BUF|HB)} $name]} { incr buffers }
+      if {[string match hold* [$inst getName]]} { incr hold_buffers }
       if {[string match clkbuf* [$inst getName]] || [string match bank_clock* [$inst getName]] ||
           [string match bank_leaf* [$inst getName]]} {
         incr clock_buffers
       }
     }
   }
+  # Buffers between a flop's output and a scan input, with no logic between
+  set scan_buffers {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SI] getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+      dict set scan_buffers [$driver getName] 1
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
@@ -98,6 +151,8 @@ proc bank_report {stage seconds {extra {}}} {
   puts $report [format "cells                 %8d" $cells]
   puts $report [format "buffers               %8d" $buffers]
   puts $report [format "clock buffers         %8d" $clock_buffers]
+  puts $report [format "hold buffers          %8d" $hold_buffers]
+  puts $report [format "scan input buffers    %8d" [dict size $scan_buffers]]
   puts $report [format "SLVT cells            %8d   %5.1f %%" $slvt [expr {100.0 * $slvt / $cells}]]
   puts $report [format "cell area             %10.1f um2" $cell_area]
   puts $report [format "tap area              %10.1f um2" $tap_area]

@@ -218,6 +218,14 @@ detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Scan order
+# ------------------------------------------------------------------------------
+
+source flow/scripts/bank_scan_order.tcl
+scan_order_restitch $block 4 $bank_dir/reports/scan_order.txt
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Port budgets after the tree
 # ------------------------------------------------------------------------------
 
@@ -235,18 +243,25 @@ report_checks -path_delay min -format summary -group_path_count 20 -corner fast 
 set before_setup [worst_slack -max -corner slow]
 set before_hold  [worst_slack -min -corner fast]
 
+# The tree before repair, for the scan hop figures
+write_db $bank_dir/4_0_tree.odb
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
 # SLVT is allowed here only. Setup first at the slow corner, then hold at
-# both, with a margin for the flat timing of the top, which reads a block's
-# hold 4 to 6 ps worse than the block alone.
+# both, by path class (Specification, section 5.4). Functional paths keep a
+# margin for the flat timing of the top, which reads a block's hold 4 to 6
+# ps worse than the block alone. A scan hop on one leaf net holds about 14
+# ps with no buffer, so the scan inputs get a margin below that, and are
+# left out while the functional paths are repaired.
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use $bank_dont_use
 
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+
+bank_repair_hold 15 -max_buffer_percent 30
 
 # ------------------------------------------------------------------------------
 # Legalization

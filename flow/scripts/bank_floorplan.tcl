@@ -17,11 +17,11 @@ link_design pge_bank
 # ------------------------------------------------------------------------------
 
 # Die on the site grid (0.054 x 0.270), core inset by 20 sites and 4 rows.
-# Sized from the placed run at 8 MACs per lane (5,939 um2 of cells),
-# grown by 15% to routing, which with taps and 6,320 um2 of SRAM fills 54% of
-# the core. The width keeps the top at 1.6:1 with a 100 um spine.
+# The width is set by the macro row. The height is sized from the first
+# global route with the chains ordered along the clock tree (6,495 um2 of
+# cells), which with taps and 6,320 um2 of SRAM fills 54% of the core.
 set die_width   160.056
-set die_height  158.220
+set die_height  153.630
 set core_margin 1.080
 
 initialize_floorplan -site asap7sc7p5t \

@@ -38,7 +38,7 @@ global_route -end_incremental \
 estimate_parasitics -global_routing
 
 # Timing is repaired again only if global routing's parasitics show a setup
-# miss, or hold within 25 ps. The first run missed by 46 ps of setup (clock
+# miss, functional hold within 25 ps or a scan input within its margin. The first run missed by 46 ps of setup (clock
 # gate enables) and 15 ps of hold, and the rerouted nets then by 6 and 10 ps,
 # so more than one round is allowed. The second run left global routing with
 # 10 ps of hold at FF, and 1 ps once extracted. Timed flat with the top, hold
@@ -47,12 +47,11 @@ estimate_parasitics -global_routing
 set rounds 0
 while {$rounds < 3} {
   set setup [worst_slack -max -corner slow]
-  set hold  [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
-  if {$setup >= 0 && $hold >= 25} break
+  if {$setup >= 0 && [bank_worst_hold functional] >= 25 && [bank_worst_hold] >= $bank_scan_margin} break
   incr rounds
   global_route -start_incremental
   repair_timing -setup -setup_margin 10
-  repair_timing -hold -hold_margin 25
+  bank_repair_hold 25
   detailed_placement
   global_route -end_incremental \
     -congestion_report_file $bank_dir/reports/grt_congestion_repair_$rounds.rpt

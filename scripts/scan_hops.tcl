@@ -1,0 +1,108 @@
+# ==============================================================================
+# scan_hops.tcl    Scan hop hold slack and buffers of a partition database
+# ==============================================================================
+
+# openroad -exit scripts/scan_hops.tcl, with HOPS_ODB (database), HOPS_OUT
+# (folder), BANK_DIR and BANK_THREADS as for the flow, and HOPS_SAMPLE (a
+# file of capture flop names whose paths are written in full), optional
+
+source flow/scripts/bank_corners.tcl
+bank_open_built [file tail $::env(HOPS_ODB)]
+set out $::env(HOPS_OUT)
+file mkdir $out
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Clock structure
+# ------------------------------------------------------------------------------
+
+# The clock gate above a leaf net, or "free" for the ungated tree
+proc hops_gate {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return free }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return [$driver getName] }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return free }
+    set net [$input getNet]
+  }
+}
+
+proc hops_arrival {pin} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals clk fast]} { return "" }
+  return [format %.1f [sta::time_sta_ui [dict get $arrivals clk fast]]]
+}
+
+# ------------------------------------------------------------------------------
+# Hops
+# ------------------------------------------------------------------------------
+
+worst_slack -max
+set csv [open $out/hops.csv w]
+puts $csv "capture,launch,same_leaf,same_gate,launch_arrival,capture_arrival,distance_um,buffers,hold_slack"
+set gates [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+
+  # Back from the scan input through buffers to the launching flop
+  set net [[$inst findITerm SI] getNet]
+  set buffers 0
+  set launch ""
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master]} { set launch $driver; break }
+    if {![regexp {^(BUF|HB)} $master]} break
+    if {[string match scan_in_buffer* [$driver getName]]} break
+    incr buffers
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$launch eq ""} continue
+
+  set capture_net [[$inst findITerm CLK] getNet]
+  set launch_net [[$launch findITerm CLK] getNet]
+  foreach clock_net [list $capture_net $launch_net] {
+    if {![dict exists $gates [$clock_net getName]]} {
+      dict set gates [$clock_net getName] [hops_gate $clock_net]
+    }
+  }
+  set same_leaf [expr {$capture_net eq $launch_net}]
+  set same_gate [expr {[dict get $gates [$capture_net getName]] eq [dict get $gates [$launch_net getName]]}]
+  lassign [[$inst findITerm SI] getAvgXY] found x1 y1
+  lassign [[$launch findITerm QN] getAvgXY] found x2 y2
+  set pin [sta::find_pin "$name/SI"]
+  puts $csv [join [list $name [$launch getName] $same_leaf $same_gate \
+    [hops_arrival [sta::find_pin "[$launch getName]/CLK"]] \
+    [hops_arrival [sta::find_pin "$name/CLK"]] \
+    [format %.1f [expr {double(abs($x1 - $x2) + abs($y1 - $y2)) / $dbu}]] $buffers \
+    [format %.1f [get_property $pin slack_min]]] ,]
+}
+close $csv
+
+# ------------------------------------------------------------------------------
+# Sample paths
+# ------------------------------------------------------------------------------
+
+if {[info exists ::env(HOPS_SAMPLE)] && [file exists $::env(HOPS_SAMPLE)]} {
+  set source [open $::env(HOPS_SAMPLE)]
+  set names [split [string trim [read $source]] "\n"]
+  close $source
+  set report [open $out/sample_paths.txt w]
+  close $report
+  foreach name $names {
+    report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1 \
+      -to [sta::find_pin "$name/SI"] >> $out/sample_paths.txt
+  }
+}
