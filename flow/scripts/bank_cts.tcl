@@ -251,7 +251,7 @@ write_db $bank_dir/4_0_tree.odb
 # ------------------------------------------------------------------------------
 
 # SLVT is allowed here only. Setup first at the slow corner, then hold at
-# both, by path class (Specification, section 5.4). Functional paths keep a
+# both, by path class (Specification, section 11). Functional paths keep a
 # margin for the flat timing of the top, which reads a block's hold 4 to 6
 # ps worse than the block alone. A scan hop on one leaf net holds about 14
 # ps with no buffer, so the scan inputs get a margin below that, and are
