@@ -16,7 +16,9 @@ the RTL was written. Findings R1 to R11 come from that review. Findings S1 to
 S4 come from a second review of the specification together with Point Grouping
 Engine: Interface. Findings C1 to C7 come from reading the run records of the
 first signed-off top, and from the runs made to fix them (Run Record: Top
-Closure). No finding eased a requirement.
+Closure). Findings H1 to H6 come from reading release 1.0's databases for
+the cause of its hold buffers (Run Record: Scan Hold Buffers). No finding
+eased a requirement.
 
 The figures that held up under review are the eight-cycle stage table, the
 spine's track capacity, the partition's 665 pins on one edge, the fit of the
@@ -86,14 +88,14 @@ R7   A duplicate VOXEL header, or a POINT  medium    The insert compares the tag
 R8   One scan chain per partition held     low       Four chains per partition and four    scan flush, pass, chains
      about 5,000 flops, twice the limit.             in the top, 36 in all.                of 1,925 and 1,926 flops
 
-R9   With one source point per bump the    medium    Shares of 0.5% and 2.5%, and each     signoff ir, open. The
-     top read about 2.1% of IR drop                  bump feeds the M9 straps under its    partition read 0.596%
-     against a share of 2.0%.                        16 um pad.                            against 0.5% in its first
-                                                                                           whole run (bank_full), and
-                                                                                           the top has not been run.
+R9   With one source point per bump the    medium    Shares of 0.5% and 2.5%, and each     signoff ir, pass: 0.313%
+     top read about 2.1% of IR drop                  bump feeds the M9 straps under its    on the partition
+     against a share of 2.0%.                        16 um pad.                            (rebuild-1), 2.27% on each
+                                                                                           of the top's rails
+                                                                                           (rebuild-5)
 
-R10  Utilization was planned at            medium    54% within 2 points holds on the      routed partition, 53.04%
-     placement, but cell area grows 8 to             routed database, and the outline is
+R10  Utilization was planned at            medium    54% within 2 points holds on the      routed partition, 55.28%
+     placement, but cell area grows 8 to             routed database, and the outline is   (bank-route-3, rebuild-1)
      24% by routing, so the routed                   derived from a placed run plus that
      partition would read 56 to 60%.                 growth.
 
@@ -108,11 +110,11 @@ S1   The partial bit depended on traffic.  medium    Partial covers only the vox
      seen or not with contention.
 
 S2   query_ready has 320 ps, the clock     high      Budgets count from the mean clock     signoff timing of the
-     enters on the south edge and the                arrival at the registers (signoff's   top, flat timing
-     port is on the north edge. Counted              rule), the port registers sit beside  (planned)
-     from the clk pin, the insertion                 the pins, and the skew check holds
-     delay takes most of it.                         them near the mean. The SoC must
-                                                     clock its port registers at that
+     enters on the south edge and the                arrival at the registers (signoff's   top, pass: setup +16.9 ps
+     port is on the north edge. Counted              rule), the port registers sit beside  at SS on query_data[30],
+     from the clk pin, the insertion                 the pins, and the skew check holds    port skew 44.2 ps
+     delay takes most of it.                         them near the mean. The SoC must      (rebuild-5); flat timing,
+                                                     clock its port registers at that      pass (flat-8)
                                                      arrival and keep to the 650 ps
                                                      budgets.
 
@@ -171,4 +173,42 @@ C7   The partition's committed budgets     medium    None yet. The committed bud
      placed top of top-route-6, the row              routed design is the judge.           25 of 28 on rebuild-1;
      credit input by 66 ps.                                                                flat-7 and flat-8 (clean
                                                                                            rebuild) pass
+
+H1   The chains were stitched by           medium    The tree stage restitches the         hold-2 at global route:
+     location before the clock tree, in              chains along a depth-first walk of    6,632 of 7,699 hops on one
+     strips that crossed leaf nets and               the built tree, later branches        leaf, 55 buffers on scan
+     clock gates. 1,540 of a partition's             first (Specification, section 8).     inputs against hold-ref's
+     7,699 hops lay on different gates,                                                    10,505
+     down to -38.5 ps before repair.
+
+H2   Hold repair padded every endpoint to  medium    Functional paths are repaired to      hold-2 at global route:
+     one margin, 15 ps at the tree stage             their margin with the scan inputs     hold +8.2 ps at FF, no hop
+     and 25 ps at global route, above the            left out, and the scan inputs then    on one leaf buffered
+     14.3 ps that an unbuffered hop on               to 8 ps (Specification, section 11).
+     one leaf holds. 3,116 buffers went
+     to such hops.
+
+H3   The top's ECO set 10 ps more hold     medium    The extra uncertainty is applied      top run of release 1.1
+     uncertainty on the clock pins of the            with the scan inputs and the paths    (planned)
+     registers that capture from a                   from the top's own registers and
+     partition, which covers every check             ports left out, which are repaired
+     of those flops, scan inputs too. The            afterwards to their own margins.
+     stage added 5,864 hold buffers in
+     rebuild-3.
+
+H4   The tree stage took the clock pin's   low       The trunk's stages are no register    top tree stage of release
+     net for the root of a register tree             tree roots.                           1.1 (planned)
+     and put five delay buffers between
+     the pin and the trunk.
+
+H5   Hold repair had only BUFx2-class      low       None. Freed for hold repair, the      hold-hb against hold-1:
+     cells, since the platform bars                  HB cells saved 1,222 cells and 47     45,315 against 46,537
+     ``*xp*``, which holds the HB hold               um² at global route and left one      cells, 1 congestion marker
+     cells.                                          congestion marker.
+
+H6   Without the scan hold buffers the     medium    The outline is 153.63 um high, sized  hold-2 at global route,
+     partition reads 52.40% on release               from the first global route with the  53.92%
+     1.0's outline, at the edge of 54%               new order and margins
+     within 2 points.                                (Specification, section 5.1).
 ===  ====================================  ========  ====================================  ==========================
+

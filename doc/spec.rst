@@ -383,32 +383,37 @@ repair and the hold buffers at the macro inputs.
 
 The plan derived an outline of 146 x 141 um from 5,500 scan flops and 20,500
 other cells. That estimate was low, and the first placement filled 65.3% of
-the planned core (bank-place-1, 16 MACs). The outline was therefore derived
-again from the placed partition at 8 MACs, with the areas below.
+the planned core (bank-place-1, 16 MACs). Release 1.0's outline was derived
+again from the placed partition at 8 MACs with a growth to routing of 15%,
+and its routed partition read 55.28% (bank-route-3), with 10,505 hold buffers
+on scan inputs. Release 1.1 orders the chains along the clock tree and gives
+the scan inputs their own hold margin (section 8 and Run Record: Scan Hold
+Buffers), which takes most of those buffers out, so its outline is derived
+from the first global route with that flow. The areas are listed below.
 
 ===================================  =========  ============
 Item                                 Area, um²  Source
 ===================================  =========  ============
 4 ``fakeram_256x128``, 16.72 x 84.0  5,618
 1 ``fakeram_256x64``, 16.72 x 42.0   702
-41,636 placed cells, 7,703 flops     5,939      bank-place-3
-Taps                                 96         bank-place-3
-Growth to routing, 15% (estimate)    891
-Total                                13,246
+41,624 placed cells, 7,703 flops     5,938      hold-2
+Taps                                 94         hold-2
+Growth to global route, 9.2%         545        hold-2
+Total                                12,897
 ===================================  =========  ============
 
-At 54% this needs 24,530 um² of core. The width is set by the row of five
+At 54% this needs 23,883 um² of core. The width is set by the row of five
 macros of 16.72 um along the north edge and three logic columns of 24.77 um,
 which give a core 157.90 um wide. A column carries about 400 vertical wires
 (the read data of two macros, the shared write data and the address), which
-take about a third of its M3 and M5 tracks. The core is 156.06 um high, so
-that the top stays at 1.6:1 (section 5.3), and holds 24,641 um². Of its
-height, 84 um hold the macros and 72 um the lane band and the keep-out below
-them. The die is 160.056 x 158.220 um, an aspect of 1.01 against the
-specification's 1.5.
+take about a third of its M3 and M5 tracks. The core is 151.47 um high, the
+next whole row above the need, and holds 23,917 um². Of its height, 84 um
+hold the macros and 67.5 um the lane band and the keep-out below them. The
+die is 160.056 x 153.630 um, an aspect of 1.04 against the specification's
+1.5.
 
-The routed partition reads 53.04%, with 12% more cell area than at placement
-(route report of the partition).
+The partition reads 53.92% at global route (hold-2), with 9.2% more cell
+area than at placement.
 
 5.2 Partition pins and macros
 -----------------------------

@@ -6,6 +6,7 @@ BANK_DIR     := build/flow/pge_bank
 BANK_SCRIPTS := flow/scripts
 BANK_CONFIG  := flow/pge_bank/config.mk
 BANK_THREADS ?= 4
+BANK_ROUTE_THREADS ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 
 # Sources as the design lists them
@@ -34,12 +35,13 @@ define bank_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# One OpenROAD stage: script, log and wall time
+# One OpenROAD stage: script, log and wall time. Each stage repeats exactly
+# at its thread count, which detailed routing raises to BANK_ROUTE_THREADS.
 define bank_stage
 	@mkdir -p $(BANK_DIR)/logs $(BANK_DIR)/reports
 	@start=$$(date +%s); \
-	BANK_DIR=$(BANK_DIR) BANK_THREADS=$(BANK_THREADS) \
-	  openroad -no_init -no_splash -exit -threads $(BANK_THREADS) $(BANK_SCRIPTS)/$(1).tcl \
+	BANK_DIR=$(BANK_DIR) BANK_THREADS=$(or $(2),$(BANK_THREADS)) \
+	  openroad -no_init -no_splash -exit -threads $(or $(2),$(BANK_THREADS)) $(BANK_SCRIPTS)/$(1).tcl \
 	  > $(BANK_DIR)/logs/$(1).log 2>&1 || { tail -20 $(BANK_DIR)/logs/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BANK_DIR)/logs/times.txt
 endef
@@ -76,7 +78,7 @@ BANK_CORNERS := $(BANK_SCRIPTS)/bank_corners.tcl constraints/pge_bank.func.sdc \
 
 $(BANK_DIR)/cts.sum: $(BANK_DIR)/3_place.odb FORCE
 	$(call bank_stamp,$< $(BANK_CORNERS) $(BANK_SCRIPTS)/bank_cts.tcl \
-	  $(BANK_SCRIPTS)/bank_scan_order.tcl)
+	  $(BANK_SCRIPTS)/scan_order.tcl)
 
 $(BANK_DIR)/grt.sum: $(BANK_DIR)/4_cts.odb FORCE
 	$(call bank_stamp,$< $(BANK_CORNERS) $(BANK_SCRIPTS)/bank_global_route.tcl)
@@ -149,7 +151,7 @@ $(BANK_DIR)/5_1_grt.odb: $(BANK_DIR)/grt.sum
 	$(call bank_stage,bank_global_route)
 
 $(BANK_DIR)/5_2_route.odb: $(BANK_DIR)/route.sum
-	$(call bank_stage,bank_route)
+	$(call bank_stage,bank_route,$(BANK_ROUTE_THREADS))
 
 # ------------------------------------------------------------------------------
 # Fill, final database and GDS

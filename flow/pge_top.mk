@@ -173,7 +173,7 @@ $(TOP_DIR)/7_place.odb: $(TOP_DIR)/place.sum
 # ------------------------------------------------------------------------------
 
 $(TOP_DIR)/cts.sum: $(TOP_DIR)/7_place.odb FORCE
-	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_cts.tcl)
+	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/scan_order.tcl)
 
 $(TOP_DIR)/global_route.sum: $(TOP_DIR)/8_cts.odb FORCE
 	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_global_route.tcl)

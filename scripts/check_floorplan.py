@@ -19,8 +19,9 @@ UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE = 2.0
 MAX_ASPECT = 1.5
 # Cell area added by the clock tree, repair and SRAM hold buffers between
-# placement and routing, within the 8 to 24% seen on ASAP7
-ROUTING_GROWTH = 0.15
+# placement and routing: 9.2% with the scan chains ordered along the clock
+# tree (Run Record: Scan Hold Buffers)
+ROUTING_GROWTH = 0.09
 KEEP_OUT_UM = 2.0
 SIGNAL_LAYERS = ("M5", "M3")
 SUPPLY_LAYER = "M6"

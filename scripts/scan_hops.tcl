@@ -1,13 +1,32 @@
 # ==============================================================================
-# scan_hops.tcl    Scan hop hold slack and buffers of a partition database
+# scan_hops.tcl    Scan hop hold slack and buffers of a database
 # ==============================================================================
 
-# openroad -exit scripts/scan_hops.tcl, with HOPS_ODB (database), HOPS_OUT
-# (folder), BANK_DIR and BANK_THREADS as for the flow, and HOPS_SAMPLE (a
-# file of capture flop names whose paths are written in full), optional
+# openroad -exit scripts/scan_hops.tcl, with HOPS_ODB (database) and
+# HOPS_OUT (folder), and optionally HOPS_SAMPLE (a file of capture flop names
+# whose paths are written in full) and HOPS_SPEF (extracted parasitics, read
+# at both corners). A partition's database needs BANK_DIR and
+# BANK_THREADS as for its flow; with HOPS_LEVEL=top, the top's needs
+# TOP_BUILD, TOP_ABSTRACT and TOP_SDC as for the top's flow.
 
-source flow/scripts/bank_corners.tcl
-bank_open_built [file tail $::env(HOPS_ODB)]
+if {[info exists ::env(HOPS_LEVEL)] && $::env(HOPS_LEVEL) eq "top"} {
+  set top_corners {slow fast}
+  source flow/scripts/top_setup.tcl
+  read_db $::env(HOPS_ODB)
+  set ::clock_tree_built 1
+  read_top_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+} else {
+  source flow/scripts/bank_corners.tcl
+  bank_open_built [file tail $::env(HOPS_ODB)]
+}
+# Extracted parasitics, where given, replace the placement estimate
+if {[info exists ::env(HOPS_SPEF)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(HOPS_SPEF)
+  }
+}
 set out $::env(HOPS_OUT)
 file mkdir $out
 

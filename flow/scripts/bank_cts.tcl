@@ -221,8 +221,14 @@ estimate_parasitics -placement
 # Scan order
 # ------------------------------------------------------------------------------
 
-source flow/scripts/bank_scan_order.tcl
-scan_order_restitch $block 4 $bank_dir/reports/scan_order.txt
+source flow/scripts/scan_order.tcl
+set heads {}
+set tails {}
+for {set chain 0} {$chain < 4} {incr chain} {
+  lappend heads [scan_order_head $block "scan_in\[$chain\]"]
+  lappend tails [scan_order_tail $block "scan_out\[$chain\]"]
+}
+scan_order_restitch $block $heads $tails $bank_dir/reports/scan_order.txt
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

@@ -371,7 +371,9 @@ proc latest_offset {} {
 
 # The register tree's roots are the pins that leave the partitions' clock
 # paths below the column taps for anything but a partition. Each gets the
-# same buffers, so the whole register tree moves as one.
+# same buffers, so the whole register tree moves as one. The trunk's own
+# stages are no roots: taken as one, the clock pin's net got five delay
+# buffers in front of the trunk in release 1.0.
 set partition_nets {}
 foreach name $partitions {
   foreach net [clock_path [[$block findInst $name] findITerm clk]] {
@@ -388,7 +390,8 @@ foreach net $partition_nets {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]
-        || [string match query_port_clk* [$inst getName]]} {
+        || [string match query_port_clk* [$inst getName]]
+        || [string match clock_trunk_* [$inst getName]]} {
       continue
     }
     set on_path 0
@@ -671,6 +674,24 @@ while {[llength $early] && $rounds < 6} {
   }]
 }
 puts "Port registers: [dict size $port_registers], $moved moved, $delayed delay buffers in $rounds rounds"
+
+# ------------------------------------------------------------------------------
+# Scan order
+# ------------------------------------------------------------------------------
+
+# The chains stitched at placement cross the columns' trees, so they are
+# restitched along the built tree (Specification, section 8).
+source [file dirname [info script]]/scan_order.tcl
+estimate_parasitics -placement
+save_stage 8_0_tree
+set heads {}
+set tails {}
+for {set chain 32} {$chain < 36} {incr chain} {
+  lappend heads [scan_order_head $block "scan_in\[$chain\]"]
+  lappend tails [scan_order_tail $block "scan_out\[$chain\]"]
+}
+scan_order_restitch $block $heads $tails $build/reports/8_scan_order.rpt
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # Timing repair

@@ -238,10 +238,6 @@ dict for {gate registers} $gated {
   }
 }
 
-# The hold buffer trim of hold_trim.tcl is not called here: in top-route-5
-# its seventh removal, made while global routing was incremental, stopped
-# the stage with GRT-0703 (no routing segment reaches a pin).
-
 # A routed database that is clean at both corners, with no register to move,
 # is taken as it is, since routing every net again costs 40 minutes and
 # some of the margin that it was routed with.
@@ -267,9 +263,15 @@ repair_timing -setup -setup_margin 5
 # in flat timing, with the partitions' netlists and wires, than through
 # their timing views, which leave out the clock pin's load and the slew at
 # the partition's first clock buffer (Run Record: Flat Timing, third run).
-# The registers that capture from a partition are repaired with 10 ps more
-# hold uncertainty; their setup uncertainty is set again as it stands, since
-# a pin's uncertainty replaces the clock's.
+# The paths from a partition into the registers that capture from it are
+# repaired with 10 ps more hold uncertainty; their setup uncertainty is set
+# again as it stands, since a pin's uncertainty replaces the clock's. A pin's
+# uncertainty covers every check of the flop, so the same flops' paths from
+# the top's own registers and ports, and every scan input, are left out of
+# that pass. They are repaired afterwards to their own margins, the
+# functional paths to 15 ps and the scan inputs to the scan margin. In
+# rebuild-3 the uncertainty on every check of the crossing registers took
+# 5,864 hold buffers in this stage.
 set stream [open $sdc_func]
 set sdc_text [read $stream]
 close $stream
@@ -311,12 +313,23 @@ proc crossing_hold {} {
   }]
 }
 puts "Crossing registers: [llength $crossing_clock_pins], hold [crossing_hold] ps"
+set crossing_data_pins [get_pins -of_objects [get_cells -of_objects $crossing_clock_pins] \
+  -filter "direction == input"]
+set top_starts [concat [all_inputs] [lmap pin [sta::all_registers -clock_pins] {
+  expr {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] ? [continue] : $pin}
+}]]
+set scan_inputs [top_scan_inputs]
+set_false_path -hold -to $scan_inputs
+set_false_path -hold -from $top_starts -to $crossing_data_pins
 set_clock_uncertainty -setup $setup_uncertainty $crossing_clock_pins
 set_clock_uncertainty -hold [expr {$hold_uncertainty + 10}] $crossing_clock_pins
-puts "Crossing registers with 10 ps more hold uncertainty: hold [crossing_hold] ps"
+puts "Crossing paths with 10 ps more hold uncertainty: hold [crossing_hold] ps"
 repair_timing -hold -hold_margin 15 -setup_margin 0
 set_clock_uncertainty -hold $hold_uncertainty $crossing_clock_pins
-puts "Crossing registers repaired: hold [crossing_hold] ps"
+unset_path_exceptions -hold -from $top_starts -to $crossing_data_pins
+unset_path_exceptions -hold -to $scan_inputs
+puts "Crossing paths repaired: hold [crossing_hold] ps"
+top_repair_hold 15 -setup_margin 0
 join_query_region
 detailed_placement
 check_placement -verbose

@@ -46,8 +46,9 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *SEQ_SLVT*/* BUFx
 
 # The first routed run had 125 pins over the 320 ps slew limit once
 # extracted, so slew and load are repaired here with a quarter and a fifth
-# to spare. Hold gets 10 ps, since the first run lost up to 18 ps of it
-# between global route and sign-off.
+# to spare. Functional hold gets 10 ps, since the first run lost up to 18
+# ps of it between global route and sign-off, and the scan inputs their own
+# margin.
 repair_design -slew_margin 25 -cap_margin 20
 join_query_region
 global_route -start_incremental
@@ -60,7 +61,7 @@ global_route -end_incremental
 # corrupt edge usage (GRT-0229, 65534 at one edge) with either clock tree.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -setup_margin 0
+top_repair_hold 10 -setup_margin 0
 join_query_region
 global_route -start_incremental
 detailed_placement

@@ -69,6 +69,34 @@ proc read_top_constraints {} {
   set_dont_use [get_lib_cells {*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}]
 }
 
+# ------------------------------------------------------------------------------
+# Hold repair by path class
+# ------------------------------------------------------------------------------
+
+# A scan hop whose flops share a leaf net holds about 14 ps at FF with no
+# buffer, so the scan inputs are repaired to a margin below that, after the
+# functional paths have been repaired to theirs with the scan inputs left
+# out (Specification, section 11).
+set top_scan_margin 8
+
+proc top_scan_inputs {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend pins [sta::find_pin "[$inst getName]/SI"]
+    }
+  }
+  return $pins
+}
+
+proc top_repair_hold {functional_margin args} {
+  set scan_inputs [top_scan_inputs]
+  set_false_path -hold -to $scan_inputs
+  repair_timing -hold -hold_margin $functional_margin {*}$args
+  unset_path_exceptions -hold -to $scan_inputs
+  repair_timing -hold -hold_margin $::top_scan_margin {*}$args
+}
+
 proc save_stage {name} {
   global build
   # Buffers added by repair join the supply nets

@@ -1,5 +1,5 @@
 # ==============================================================================
-# bank_scan_order.tcl    Scan chains reordered along the clock tree
+# scan_order.tcl    Scan chains reordered along the clock tree
 # ==============================================================================
 
 # The chains stitched at placement run in strips that cross leaf nets and
@@ -85,41 +85,102 @@ proc scan_order_walk {net x y depth} {
 # Restitch
 # ------------------------------------------------------------------------------
 
-proc scan_order_restitch {block chains report_file} {
-  set dbu [$block getDbUnitsPerMicron]
+# The head of a chain is the net that reaches its first scan input, past the
+# port's buffers, and the tail is the pin or port that its last flop drives
+proc scan_order_head {block port_name} {
+  set port [$block findBTerm $port_name]
+  set net [$port getNet]
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} { return [list $net $x $y] }
+      if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} break
+    set net [[$buffer findITerm Y] getNet]
+    lassign [[$buffer findITerm Y] getAvgXY] found x y
+  }
+  error "$port_name reaches no scan input"
+}
 
-  # Chains as stitched, for the report
-  set before_length 0
-  set before_flops {}
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set net [[[$block findInst scan_in_buffer_$chain] findITerm Y] getNet]
+proc scan_order_tail {block port_name} {
+  set tail [$block findBTerm $port_name]
+  set net [$tail getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master]} { return $tail }
+    if {![regexp {^(BUF|HB)} $master]} break
+    set tail [$driver findITerm A]
+    set net [$tail getNet]
+  }
+  error "$port_name is driven by no scan flop"
+}
+
+# Each chain starts on a head net (with the x and y of its driver) and ends
+# on a tail, the output buffer's input pin or the scan output port
+proc scan_order_restitch {block heads tails report_file} {
+  set dbu [$block getDbUnitsPerMicron]
+  set chains [llength $heads]
+
+  # Chains as stitched. Buffers that earlier repair put between two flops
+  # are taken out once the chain is restitched, since they then drive nothing.
+  set before_counts {}
+  set before_total 0
+  set chain_buffers {}
+  foreach head $heads {
+    set net [lindex $head 0]
     set count 0
+    set pending {}
     while {1} {
       set next ""
+      set buffer ""
       foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set name [[$iterm getMTerm] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$name eq "SI"} { set next [$iterm getInst] }
+        if {$name eq "A" && [regexp {^(BUF|HB)} $master]} { set buffer [$iterm getInst] }
       }
-      if {$next eq ""} break
-      lappend before_flops [$next getName]
-      incr count
-      set net [[$next findITerm QN] getNet]
+      if {$next ne ""} {
+        incr count
+        set chain_buffers [concat $chain_buffers $pending]
+        set pending {}
+        set net [[$next findITerm QN] getNet]
+      } elseif {$buffer ne "" && $count > 0} {
+        lappend pending $buffer
+        set net [[$buffer findITerm Y] getNet]
+      } else {
+        break
+      }
     }
     lappend before_counts $count
+    incr before_total $count
   }
 
-  # Walk from the clock port, starting at the first scan input's pin. The
+  # Walk from the clock port, starting at the first chain's head. The
   # arrivals are read from timing updated here.
   worst_slack -max
   set clock_net [[$block findBTerm clk] getNet]
-  lassign [[[$block findInst scan_in_buffer_0] findITerm Y] getAvgXY] found x y
+  lassign [lindex $heads 0] net x y
   set order [scan_order_walk $clock_net $x $y 0]
   set total [llength $order]
-  if {$total != [llength $before_flops]} {
-    error "tree walk found $total scan flops, the chains hold [llength $before_flops]"
+  if {$total != $before_total} {
+    error "tree walk found $total scan flops, the chains hold $before_total"
   }
   if {$total > $chains * 2500} { error "$total flops exceed $chains chains of 2,500" }
 
-  # Equal pieces, each given to the scan ports nearest its middle in x
+  # Equal pieces, each given to the chain whose head lies nearest its middle
+  # in x, in the same west to east order
   set pieces {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set piece [lrange $order [expr {$chain * $total / $chains}] \
@@ -129,9 +190,10 @@ proc scan_order_restitch {block chains report_file} {
     lappend pieces [list [expr {$sum / [llength $piece]}] $piece]
   }
   set ports {}
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    lassign [[[$block findInst scan_in_buffer_$chain] findITerm Y] getAvgXY] found port_x port_y
-    lappend ports [list $port_x $chain]
+  set chain 0
+  foreach head $heads {
+    lappend ports [list [lindex $head 1] $chain]
+    incr chain
   }
   set ports [lsort -integer -index 0 $ports]
   set pieces [lsort -integer -index 0 $pieces]
@@ -144,10 +206,7 @@ proc scan_order_restitch {block chains report_file} {
   foreach port $ports piece $pieces {
     set chain [lindex $port 1]
     set flops [lindex $piece 1]
-    set input_buffer [$block findInst scan_in_buffer_$chain]
-    set output_buffer [$block findInst scan_out_buffer_$chain]
-    set previous [[$input_buffer findITerm Y] getNet]
-    lassign [[$input_buffer findITerm Y] getAvgXY] found last_x last_y
+    lassign [lindex $heads $chain] previous last_x last_y
     set chain_length 0
     foreach flop $flops {
       lassign $flop name flop_x flop_y
@@ -156,26 +215,56 @@ proc scan_order_restitch {block chains report_file} {
       $scan_input disconnect
       $scan_input connect $previous
       set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block ${name}_scan_QN]
+        [$inst findITerm QN] connect $previous
+      }
       set hop [expr {abs($flop_x - $last_x) + abs($flop_y - $last_y)}]
       incr chain_length $hop
       set longest [expr {max($longest, $hop)}]
       lassign [list $flop_x $flop_y] last_x last_y
     }
-    set output [$output_buffer findITerm A]
-    $output disconnect
-    $output connect $previous
-    lassign [$output getAvgXY] found out_x out_y
+
+    set tail [lindex $tails $chain]
+    if {[string match *dbBTerm* $tail]} {
+      $tail disconnect
+      $tail connect $previous
+      set box [lindex [[lindex [$tail getBPins] 0] getBoxes] 0]
+      set out_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set out_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      $tail disconnect
+      $tail connect $previous
+      lassign [$tail getAvgXY] found out_x out_y
+    }
     incr chain_length [expr {abs($out_x - $last_x) + abs($out_y - $last_y)}]
     incr length $chain_length
     incr hops [expr {[llength $flops] + 1}]
     puts $report [format "chain %d  %5d flops  %8.1f um  %s ... %s" $chain [llength $flops] \
       [expr {double($chain_length) / $dbu}] [lindex $flops 0 0] [lindex $flops end 0]]
   }
+  # Buffers left driving nothing go through the resizer, which keeps the
+  # timing graph in step. Destroyed in the database alone, they stopped the
+  # next repair_design with ORD-2018.
+  set idle {}
+  foreach buffer $chain_buffers {
+    set output [[$buffer findITerm Y] getNet]
+    set loads 0
+    if {$output ne "NULL"} {
+      set loads [expr {[llength [$output getITerms]] - 1 + [llength [$output getBTerms]]}]
+    }
+    if {$loads == 0} { lappend idle [$buffer getName] }
+  }
+  set removed [llength $idle]
+  if {$removed} {
+    estimate_parasitics -placement
+    remove_buffers {*}$idle
+  }
+
   puts $report [format "chains before          %s flops" [join $before_counts " "]]
+  puts $report [format "buffers removed        %8d of %d between flops" $removed [llength $chain_buffers]]
   puts $report [format "scan wire, Manhattan   %8.1f um over %d hops" [expr {double($length) / $dbu}] $hops]
   puts $report [format "longest hop            %8.1f um" [expr {double($longest) / $dbu}]]
   close $report
-
-  # Nets that lost their last scan load are kept, since each is a flop's QN
   return $total
 }

@@ -1,0 +1,232 @@
+.. =============================================================================
+.. scan_hold.rst    Hold buffers on scan paths and their recovery
+.. =============================================================================
+
+=========================================
+Run Record: Scan Hold Buffers
+=========================================
+
+1 Cause
+=======
+
+Release 1.0's routed engine holds 111,794 hold buffers in 497,370 cells.
+Most of them sit on scan inputs, where one flop's output feeds the next
+flop's scan input with no logic between. This record finds why each hop
+needed them, from the databases of both levels, and records the fix.
+
+The partition figures come from hold-ref, which is release 1.0's partition
+flow (commit ``06fcb4e``, identical in its flow to ``4b49667``) run again in
+a scratch clone to global route on 4 threads, with a copy of the tree
+stage's database written before repair. Its global route gives the same
+56,354 cells, 7,206.3 um² of cell area and 55.28% utilization as release
+1.0's routed partition (bank-route-3), so it stands for release 1.0. The
+hop figures are read by ``scripts/scan_hops.tcl`` with placement
+parasitics, at both corners, and tabled by ``scripts/scan_hops.py``.
+
+1.1 An unbuffered hop
+---------------------
+
+A hop whose two flops share a leaf net shares its whole clock path, so the
+common path pessimism credit cancels the derates on it. Its hold slack is
+then the launch flop's clock-to-output, derated by 0.95, less the capture
+flop's SI hold requirement and the 8 ps of hold uncertainty.
+``scripts/scan_hop_slack.py`` reads ``SDFHx1_ASAP7_75t_L`` at FF (the arc
+without a condition, as STA uses it) and gives the slack below for the
+clock slews and loads that the hops see (ps, fF).
+
+===========  =====  ====  ========  =======  =======  =====
+Clock slew   Load   Edge  Clk-QN    QN slew  SI hold  Slack
+===========  =====  ====  ========  =======  =======  =====
+10           1.0    rise  31.0      12.9     -2.8     24.2
+10           1.0    fall  29.0      12.8     4.8      14.8
+20           2.0    fall  34.5      17.7     6.7      18.1
+40           1.0    rise  34.9      12.9     -1.1     26.2
+40           1.0    fall  33.2      12.9     9.2      14.3
+40           4.0    fall  42.8      26.6     6.5      26.1
+===========  =====  ====  ========  =======  =======  =====
+
+Falling data binds, and no hop of this kind holds less than 14.3 ps. The
+measured hops agree: the 3,452 hops of hold-ref whose flops share a leaf net
+hold 14.6 ps at worst and 19.4 ps at the median before any repair.
+
+1.2 Partition hops
+------------------
+
+The table gives hold-ref's hops by their clock relation, before repair
+(tree), after the tree stage's repair (CTS) and after global route (GRT). A
+hop shares a gate when both flops lie below the same clock gate, or both in
+the ungated tree, and lies on another gate otherwise. Slack is the worst of
+both corners, and the columns count the hops below each margin.
+
+======  ==========  =====  ======  ======  =====  =====  =====  =====  =======
+Stage   Hops        Count  Worst   Median  < 0    < 8    < 15   < 25   Buffers
+======  ==========  =====  ======  ======  =====  =====  =====  =====  =======
+tree    same leaf   3,452  +14.6   +19.4   0      0      9      3,127  0
+tree    same gate   2,707  -8.1    +16.0   25     168    1,089  2,552  0
+tree    other gate  1,540  -38.5   +5.0    477    1,226  1,418  1,521  0
+CTS     all         7,699  +13.8   +19.3   0      0      44     6,765  3,802
+GRT     same leaf   3,452  +23.6   +31.4   0      0      0      72     3,116
+GRT     same gate   2,707  +22.6   +29.1   0      0      0      180    3,237
+GRT     other gate  1,540  +18.5   +28.6   0      0      0      157    4,148
+======  ==========  =====  ======  ======  =====  =====  =====  =====  =======
+
+The tree stage repaired hold to 15 ps and added 3,802 buffers to the hops
+(5,510 hold buffers in all, for 3,254 endpoints). Global route repaired to
+25 ps, found 7,153 endpoints under it and added 6,950 buffers, 6,699 of them
+on hops. The routed partition then holds 10,505 buffers between a flop's
+output and a scan input (the count of the stage report, which also follows
+the scan input buffers), of 11,880 hold buffers and 56,354 cells.
+
+1.3 Sample hops
+---------------
+
+Twelve hops were taken at the worst, lower quartile, median and upper
+quartile of each relation in hold-ref's tree database, and their paths
+written at FF. Launch and capture are the derated clock arrivals at the two
+flops, common is the nominal delay of the clock path that both share, and
+derate is the part of the 5% derates charged on the rest. The last columns
+give the buffers that the hop held after the tree stage and after global
+route.
+
+=====================================  ======  =======  ======  ======  ======  =====  ===  ===
+Capture flop                           Launch  Capture  Common  Derate  CRPR    Slack  CTS  GRT
+=====================================  ======  =======  ======  ======  ======  =====  ===  ===
+``u_lane/u_config/weights[676]``       168.1   192.6    173.6   0.7     -23.7   +14.6  1    1
+``u_store/u_read/response_data[72]``   170.6   194.0    179.4   0.3     -23.4   +16.4  0    1
+``u_lane/u_neighbours/memory[7][74]``  174.2   198.4    183.3   0.3     -24.2   +19.4  0    1
+``u_lane/u_probe/lookups_issued[4]``   169.2   192.3    177.9   0.3     -23.0   +20.5  0    1
+``u_lane/u_config/weights[1506]``      164.3   208.7    133.7   5.2     -18.5   -8.1   3    4
+``u_lane/u_config/weights[1411]``      159.3   183.3    151.3   2.0     -21.5   +13.3  1    2
+``u_lane/u_neighbours/memory[2][45]``  175.5   200.0    162.9   2.5     -20.8   +16.0  0    1
+``u_lane/u_neighbours/memory[8][93]``  169.1   192.5    158.4   2.2     -20.4   +17.6  0    1
+``u_lane/u_config/weights[1782]``      157.6   211.9    58.3    12.6    -7.4    -31.4  5    6
+``u_lane/u_config/weights[1541]``      167.5   203.9    104.7   8.1     -13.8   -5.2   2    3
+``u_store/u_load/...value[105]``       171.5   196.6    111.9   7.2     -14.6   +5.0   1    3
+``u_lane/u_config/weights[1351]``      164.4   180.9    58.3    11.4    -7.4    +7.3   1    2
+=====================================  ======  =======  ======  ======  ======  =====  ===  ===
+
+The first four share a leaf net, the next four a clock gate, and the last
+four lie on different gates. The worst, ``weights[1782]``, is launched
+below row 1's clock gate at 157.6 ps and captured below row 14's, one split
+leaf buffer deeper, at 211.9 ps. The two paths part after the clock pin's
+net, so 12.6 ps of derate fall on them.
+
+1.4 Contributors
+----------------
+
+1. **Chain order.** Confirmed. The chains were stitched by location before
+   the tree, in strips that cross leaf nets and clock gate groups. Of
+   hold-ref's 7,699 hops, 1,540 lie on different gates and 2,707 on
+   different leaves of one gate. The first group holds +5.0 ps at the
+   median and -38.5 ps at worst before repair, 477 of them below zero, and
+   it took 4,148 of the 10,501 hop buffers.
+2. **One margin for every endpoint.** Confirmed. Every hop is padded to the
+   stage's margin, 15 ps at the tree stage and 25 ps at global route, which
+   lies above the 14.3 to 20 ps that a hop on one leaf holds unbuffered.
+   At global route, 6,765 of the 7,699 hops were under 25 ps, and the 3,452
+   hops on one leaf, none of which was ever below 14 ps, took 3,116
+   buffers. The top's crossing registers are the same fault (section 4).
+3. **The partition's tree.** In hold-ref the scan flops' clock arrives
+   between 163.7 and 209.2 ps at FF (the midpoint of early and late), and
+   the builder added 784 dummy loads to balance it. The spread costs a hop
+   only where its flops lie on different branches, which is contributor 1,
+   so it is a cause through the chain order and not on its own. The tree
+   was left as built (section 2.4).
+4. **No hold cells.** Confirmed at the tree stage, not taken. With the
+   ``HB1xp67`` to ``HB4xp67`` hold cells freed for hold repair only
+   (hold-hb, section 2.3), the same 709 functional endpoints took 782
+   buffers instead of 1,790. At global route the saving shrank to 1,222
+   cells and 47 um² (0.7% of cell area), with one congestion marker.
+
+2 Fix
+=====
+
+2.1 Chain order
+---------------
+
+The tree stage restitches the chains once the tree and the SRAM clocks are
+built and before repair (``flow/scripts/scan_order.tcl``, Specification,
+section 8). A depth-first walk of the tree from the clock pin lists every
+scan flop. Below each net the branches are taken from the latest arrival at
+FF to the earliest and the net's own flops last, in a nearest-neighbour walk,
+so that a hop between two branches launches from the later one. The list is
+cut into four equal chains, which go to the scan ports in west-to-east order.
+The placement stitch stays, so that CI's floorplan check and the scan flush
+keep tracing the chains on the placed and final databases.
+
+The walk keeps 6,632 of 7,699 hops on one leaf net and 20 on different
+gates, and its scan wire comes to 29.7 mm (Manhattan, longest hop 137 um).
+
+2.2 Margins by class
+--------------------
+
+Hold repair runs twice at each stage. The functional paths are repaired
+first, to their stage's margin (15 ps at the tree stage, 25 ps at global
+route), with the scan inputs left out by a hold false path that is removed
+afterwards. Those margins keep their reasons from release 1.0: global
+route's estimate left 10 ps at FF that read 1 ps once extracted, and flat
+timing reads hold inside a partition 4 to 6 ps lower than the block alone.
+The scan inputs are then repaired to 8 ps, below the 14.3 ps of an
+unbuffered hop on one leaf, so that such a hop takes no buffer, and above
+the 4 to 6 ps that flat timing costs.
+
+2.3 Hold cells
+--------------
+
+hold-hb is hold-1 (section 3) with the four ``HB*xp67`` cells freed for the
+hold repair passes only. It saved 1,008 buffers at the tree stage but only
+1,222 cells and 47 um² at global route, where its first repair round ended
+with RSZ-0064 (margin not met) and the route kept one congestion marker.
+The saving does not justify a cell class that the platform bars and that
+no routed run has used, so the hold cells stay barred.
+
+2.4 Partition tree
+------------------
+
+The partition's tree was not changed. With the chains on the tree, its
+arrival spread no longer reaches the scan hops, and no plan to narrow it
+was tried, since each would cost a routed partition and its sign-off.
+
+2.5 Outline
+-----------
+
+hold-1 ran the new order and margins on release 1.0's outline and read
+52.40% at global route, at the edge of the specification's 54% within 2
+points. The outline was made 153.63 um high (569 rows) for 54%, and hold-2
+read 53.92% at global route on it. The die is 160.056 x 153.630 um (24,589
+um², goal 23,400 to 26,900).
+
+3 Results
+=========
+
+The partition's runs at global route are listed below. hold-1 and hold-hb
+ran the flow of commit ``9a6bc20`` on release 1.0's outline, and hold-2 ran
+commit ``1d642e3``.
+
+===========================  ========  ========  ========  ========
+Figure                       hold-ref  hold-1    hold-hb   hold-2
+===========================  ========  ========  ========  ========
+Die height, um               158.22    158.22    158.22    153.63
+Cells                        56,354    46,537    45,315    46,430
+Buffers named ``hold``       11,880    1,610     690       1,687
+Buffers on scan inputs       10,505    69        78        55
+Cell area, um²               7,206.3   6,494.7   6,447.8   6,483.0
+Utilization                  55.28%    52.40%    52.21%    53.92%
+Setup, SS                    +15.0     +11.6     +9.8      +13.7
+Hold, FF                     +25.0     +9.3      +8.2      +8.2
+Congestion markers           0         0         1         0
+Wall time, s                 2,299     436       465       362
+===========================  ========  ========  ========  ========
+
+hold-2's hops before repair and at global route are below.
+
+======  ==========  =====  ======  ======  =====  =====  =====  =======
+Stage   Hops        Count  Worst   Median  < 0    < 8    < 15   Buffers
+======  ==========  =====  ======  ======  =====  =====  =====  =======
+tree    same leaf   6,632  +14.4   +19.4   0      0      15     0
+tree    same gate   1,047  -3.3    +19.9   4      10     124    0
+tree    other gate  20     -13.3   +29.4   1      2      5      0
+GRT     same leaf   6,632  +14.4   +19.3   0      0      16     0
+GRT     same gate   1,047  +8.1    +19.8   0      0      123    34
+GRT     other gate  20     +9.1    +31.2   0      0      3      17
+======  ==========  =====  ======  ======  =====  =====  =====  =======
