@@ -73,12 +73,11 @@ $(BANK_DIR)/place.sum: $(BANK_DIR)/3_2_scan_stitch.odb FORCE
 	$(call bank_stamp,$< $(BANK_COMMON) $(BANK_SCRIPTS)/bank_place.tcl)
 
 # Stages after placement load both corners, and the SDC with its budgets
-BANK_CORNERS := $(BANK_SCRIPTS)/bank_corners.tcl constraints/pge_bank.func.sdc \
-                $(wildcard constraints/pge_bank.budgets.sdc)
+BANK_CORNERS := $(BANK_SCRIPTS)/bank_corners.tcl $(BANK_SCRIPTS)/scan_order.tcl \
+                constraints/pge_bank.func.sdc $(wildcard constraints/pge_bank.budgets.sdc)
 
 $(BANK_DIR)/cts.sum: $(BANK_DIR)/3_place.odb FORCE
-	$(call bank_stamp,$< $(BANK_CORNERS) $(BANK_SCRIPTS)/bank_cts.tcl \
-	  $(BANK_SCRIPTS)/scan_order.tcl)
+	$(call bank_stamp,$< $(BANK_CORNERS) $(BANK_SCRIPTS)/bank_cts.tcl)
 
 $(BANK_DIR)/grt.sum: $(BANK_DIR)/4_cts.odb FORCE
 	$(call bank_stamp,$< $(BANK_CORNERS) $(BANK_SCRIPTS)/bank_global_route.tcl)

@@ -77,8 +77,9 @@ FORCE:
 
 # Floorplan to placement take the partition's outline and pins from its LEF.
 # From the clock tree on, its timing views count too.
-TOP_PHYSICAL := $(TOP_SCRIPTS)/top_setup.tcl $(TOP_SDC) $(TOP_ABSTRACT)/pge_bank.lef
-TOP_COMMON   := $(TOP_SCRIPTS)/top_setup.tcl $(TOP_SDC) $(TOP_VIEWS)
+TOP_PHYSICAL := $(TOP_SCRIPTS)/top_setup.tcl $(TOP_SCRIPTS)/scan_order.tcl $(TOP_SDC) \
+                $(TOP_ABSTRACT)/pge_bank.lef
+TOP_COMMON   := $(TOP_SCRIPTS)/top_setup.tcl $(TOP_SCRIPTS)/scan_order.tcl $(TOP_SDC) $(TOP_VIEWS)
 
 # Views of the partition's own flow are taken as they are; only the abstract
 # is made here.
@@ -173,7 +174,7 @@ $(TOP_DIR)/7_place.odb: $(TOP_DIR)/place.sum
 # ------------------------------------------------------------------------------
 
 $(TOP_DIR)/cts.sum: $(TOP_DIR)/7_place.odb FORCE
-	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/scan_order.tcl)
+	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_cts.tcl)
 
 $(TOP_DIR)/global_route.sum: $(TOP_DIR)/8_cts.odb FORCE
 	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_global_route.tcl)

@@ -21,7 +21,13 @@ if {[info exists ::env(HOPS_LEVEL)] && $::env(HOPS_LEVEL) eq "top"} {
   source flow/scripts/bank_corners.tcl
   bank_open_built [file tail $::env(HOPS_ODB)]
 }
-# Extracted parasitics, where given, replace the placement estimate
+# Global routing's estimate, with HOPS_ROUTE=1, or extracted parasitics,
+# where given, replace the placement estimate
+if {[info exists ::env(HOPS_ROUTE)] && $::env(HOPS_ROUTE)} {
+  set_global_routing_layer_adjustment M2-M6 0.25
+  global_route
+  estimate_parasitics -global_routing
+}
 if {[info exists ::env(HOPS_SPEF)]} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(HOPS_SPEF)
@@ -125,3 +131,25 @@ if {[info exists ::env(HOPS_SAMPLE)] && [file exists $::env(HOPS_SAMPLE)]} {
       -to [sta::find_pin "$name/SI"] >> $out/sample_paths.txt
   }
 }
+
+# ------------------------------------------------------------------------------
+# Classes
+# ------------------------------------------------------------------------------
+
+# Worst hold of the scan inputs and of every other endpoint, at each corner
+set summary [open $out/classes.txt w]
+set scan_inputs {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_inputs [sta::find_pin "[$inst getName]/SI"]
+  }
+}
+foreach corner {slow fast} {
+  set worst_all [worst_slack -min -corner $corner]
+  set_false_path -hold -to $scan_inputs
+  set worst_functional [worst_slack -min -corner $corner]
+  unset_path_exceptions -hold -to $scan_inputs
+  puts $summary [format "%-5s hold, all endpoints %7.1f ps, functional %7.1f ps" \
+    $corner $worst_all $worst_functional]
+}
+close $summary

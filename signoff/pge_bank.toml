@@ -29,8 +29,8 @@ reason = "scan flops are swapped in and chains stitched after placement; the RTL
 # Port budgets, the envelope of the groups derived from the placed top
 [[timing.port]]
 name      = "*"
-input_ns  = [0.095, 0.370]
-output_ns = [0.100, 0.315]
+input_ns  = [0.075, 0.400]
+output_ns = [0.075, 0.290]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4
 

@@ -27,38 +27,27 @@ foreach {corner process} {slow SS fast FF} {
 # Flops, clock gates and clock buffers stay LVT, and SLVT is left to repair
 set bank_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDF*_ASAP7_75t_SL}
 
-# Hold repair margin of the scan inputs, below the 14 ps that an unbuffered
-# hop on one leaf net holds at FF
+# Hold repair by path class (Specification, section 11). Scan hops whose
+# flops share a leaf net are left out while everything else is repaired to
+# the stage's margin, and are then repaired to 8 ps, below the 14 ps that
+# such a hop holds at FF with no buffer.
+source flow/scripts/scan_order.tcl
 set bank_scan_margin 8
 
-proc bank_scan_inputs {} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lappend pins [sta::find_pin "[$inst getName]/SI"]
-    }
-  }
-  return $pins
-}
-
-# Worst hold over both corners, of the functional paths alone or of all
-proc bank_worst_hold {{class all}} {
-  if {$class eq "functional"} {
-    set scan_inputs [bank_scan_inputs]
-    set_false_path -hold -to $scan_inputs
-  }
+# Worst hold over both corners, with or without the scan hops on one leaf
+proc bank_worst_hold {{leaf_hops 1}} {
+  set leaf_inputs [expr {$leaf_hops ? {} : [scan_leaf_inputs]}]
+  if {[llength $leaf_inputs]} { set_false_path -hold -to $leaf_inputs }
   set hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
-  if {$class eq "functional"} { unset_path_exceptions -hold -to $scan_inputs }
+  if {[llength $leaf_inputs]} { unset_path_exceptions -hold -to $leaf_inputs }
   return $hold
 }
 
-# Hold repair of the functional paths to their margin, with the scan inputs
-# left out, and then of the scan inputs to theirs
-proc bank_repair_hold {functional_margin args} {
-  set scan_inputs [bank_scan_inputs]
-  set_false_path -hold -to $scan_inputs
-  repair_timing -hold -hold_margin $functional_margin {*}$args
-  unset_path_exceptions -hold -to $scan_inputs
+proc bank_repair_hold {margin args} {
+  set leaf_inputs [scan_leaf_inputs]
+  if {[llength $leaf_inputs]} { set_false_path -hold -to $leaf_inputs }
+  repair_timing -hold -hold_margin $margin {*}$args
+  if {[llength $leaf_inputs]} { unset_path_exceptions -hold -to $leaf_inputs }
   repair_timing -hold -hold_margin $::bank_scan_margin {*}$args
 }
 

@@ -221,7 +221,6 @@ estimate_parasitics -placement
 # Scan order
 # ------------------------------------------------------------------------------
 
-source flow/scripts/scan_order.tcl
 set heads {}
 set tails {}
 for {set chain 0} {$chain < 4} {incr chain} {
@@ -257,11 +256,9 @@ write_db $bank_dir/4_0_tree.odb
 # ------------------------------------------------------------------------------
 
 # SLVT is allowed here only. Setup first at the slow corner, then hold at
-# both, by path class (Specification, section 11). Functional paths keep a
-# margin for the flat timing of the top, which reads a block's hold 4 to 6
-# ps worse than the block alone. A scan hop on one leaf net holds about 14
-# ps with no buffer, so the scan inputs get a margin below that, and are
-# left out while the functional paths are repaired.
+# both, by path class (Specification, section 11). Every endpoint but the
+# scan hops on one leaf keeps a margin for the flat timing of the top, which
+# reads a block's hold 4 to 6 ps worse than the block alone.
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use $bank_dont_use
 

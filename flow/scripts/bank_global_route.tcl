@@ -38,16 +38,19 @@ global_route -end_incremental \
 estimate_parasitics -global_routing
 
 # Timing is repaired again only if global routing's parasitics show a setup
-# miss, functional hold within 25 ps or a scan input within its margin. The first run missed by 46 ps of setup (clock
-# gate enables) and 15 ps of hold, and the rerouted nets then by 6 and 10 ps,
-# so more than one round is allowed. The second run left global routing with
-# 10 ps of hold at FF, and 1 ps once extracted. Timed flat with the top, hold
-# inside a partition reads 4 to 6 ps worse than alone, so the margin here
-# covers both.
+# miss, or hold within 25 ps on any endpoint but the scan hops on one leaf,
+# or those within their own margin. The first run missed by 46 ps of setup
+# (clock gate enables) and 15 ps of hold, and the rerouted nets then by 6
+# and 10 ps, so more than one round is allowed. The second run left global
+# routing with 10 ps of hold at FF, and 1 ps once extracted. Timed flat with
+# the top, hold inside a partition reads 4 to 6 ps worse than alone, so the
+# margin here covers both. In hold-2, a scan hop between two leaves lost up
+# to 23 ps from this estimate to extraction, so those hops take this margin
+# too.
 set rounds 0
 while {$rounds < 3} {
   set setup [worst_slack -max -corner slow]
-  if {$setup >= 0 && [bank_worst_hold functional] >= 25 && [bank_worst_hold] >= $bank_scan_margin} break
+  if {$setup >= 0 && [bank_worst_hold 0] >= 25 && [bank_worst_hold] >= $bank_scan_margin} break
   incr rounds
   global_route -start_incremental
   repair_timing -setup -setup_margin 10

@@ -264,13 +264,30 @@ set margin(max) 60
 set margin(min) 40
 set step 5
 
+# A class whose worst slot moved the wrong way between two placed tops gets
+# that drift on top of its margin, in ps, keyed by group and side. The tops
+# are release 1.1's, placed once with the placed partition's abstract and
+# once with the routed partition's views of hold-2 (Run Record: Scan Hold
+# Buffers, section 5). That change of views is larger than any later one, so
+# its drift bounds the next.
+set drift {
+  query_in,max     67
+  scan_in,max      45
+  reset_in,max     29
+  lane_rsp_in,max  14
+  query_out,max     7
+  lane_req_out,max  3
+  load_in,min      11
+}
+
 proc budget {group side} {
-  global worst margin step
+  global worst margin step drift
   set value [lindex $worst($group,$side) 0]
+  set extra [expr {[dict exists $drift $group,$side] ? [dict get $drift $group,$side] : 0}]
   if {$side eq "max"} {
-    return [expr {int(ceil(($value + $margin(max)) / double($step))) * $step}]
+    return [expr {int(ceil(($value + $margin(max) + $extra) / double($step))) * $step}]
   }
-  return [expr {int(floor(($value - $margin(min)) / double($step))) * $step}]
+  return [expr {int(floor(($value - $margin(min) - $extra) / double($step))) * $step}]
 }
 
 foreach {group direction ports title} $groups {
@@ -294,6 +311,9 @@ puts $stream "# ================================================================
 puts $stream ""
 puts $stream "# Worst of the eight slots at SS and FF, maxima $margin(max) ps later and minima"
 puts $stream "# $margin(min) ps earlier than measured. Sourced after 'set outside'."
+dict for {key extra} $drift {
+  puts $stream "# [string map {, " "} $key] widened by a further $extra ps of drift between placed tops."
+}
 
 # Measured figures without margin, for bank-budgets-report
 set figures ""

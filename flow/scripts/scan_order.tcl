@@ -82,6 +82,38 @@ proc scan_order_walk {net x y depth} {
 }
 
 # ------------------------------------------------------------------------------
+# Hold classes
+# ------------------------------------------------------------------------------
+
+# Scan inputs whose launching flop, found back through buffers, sits on the
+# same leaf net. Such a hop shares its whole clock path and holds about 14 ps
+# at FF unbuffered, while a hop between leaves moves with the clock paths
+# that it does not share, by up to 23 ps from global route to extraction.
+proc scan_leaf_inputs {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SI] getNet]
+    set launch ""
+    for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} break
+      set master [[$driver getMaster] getName]
+      if {[string match SDFH* $master]} { set launch $driver; break }
+      if {![regexp {^(BUF|HB)} $master]} break
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$launch ne "" && [[$launch findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} {
+      lappend pins [sta::find_pin "[$inst getName]/SI"]
+    }
+  }
+  return $pins
+}
+
+# ------------------------------------------------------------------------------
 # Restitch
 # ------------------------------------------------------------------------------
 

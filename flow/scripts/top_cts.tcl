@@ -681,7 +681,6 @@ puts "Port registers: [dict size $port_registers], $moved moved, $delayed delay 
 
 # The chains stitched at placement cross the columns' trees, so they are
 # restitched along the built tree (Specification, section 8).
-source [file dirname [info script]]/scan_order.tcl
 estimate_parasitics -placement
 save_stage 8_0_tree
 set heads {}

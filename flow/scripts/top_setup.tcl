@@ -73,10 +73,11 @@ proc read_top_constraints {} {
 # Hold repair by path class
 # ------------------------------------------------------------------------------
 
-# A scan hop whose flops share a leaf net holds about 14 ps at FF with no
-# buffer, so the scan inputs are repaired to a margin below that, after the
-# functional paths have been repaired to theirs with the scan inputs left
-# out (Specification, section 11).
+# Scan hops whose flops share a leaf net are left out while everything else
+# is repaired to the stage's margin, and are then repaired to 8 ps, below the
+# 14 ps that such a hop holds at FF with no buffer (Specification, section
+# 11).
+source [file dirname [info script]]/scan_order.tcl
 set top_scan_margin 8
 
 proc top_scan_inputs {} {
@@ -89,11 +90,11 @@ proc top_scan_inputs {} {
   return $pins
 }
 
-proc top_repair_hold {functional_margin args} {
-  set scan_inputs [top_scan_inputs]
-  set_false_path -hold -to $scan_inputs
-  repair_timing -hold -hold_margin $functional_margin {*}$args
-  unset_path_exceptions -hold -to $scan_inputs
+proc top_repair_hold {margin args} {
+  set leaf_inputs [scan_leaf_inputs]
+  if {[llength $leaf_inputs]} { set_false_path -hold -to $leaf_inputs }
+  repair_timing -hold -hold_margin $margin {*}$args
+  if {[llength $leaf_inputs]} { unset_path_exceptions -hold -to $leaf_inputs }
   repair_timing -hold -hold_margin $::top_scan_margin {*}$args
 }
 
