@@ -602,14 +602,27 @@ bucket tables.
 
 Test uses full scan. Scan flops (``SDFHx1``) are swapped in after floorplan by
 the project's script, and the chains are stitched by location after global
-placement. The top's own chains have their ports south of the centre channel,
-so each chain leaves the spine's centre and comes back to it. The top's flops
-are split at the die's middle into a west and an east half and each half by
-height into a lower and an upper pair of bands. A chain walks out along one
-band of its pair and back along the other in 10 um columns, so that its first
-and last flops lie next to the centre channel. There is one clock and one edge, so the chains need no lockup
-latches. The scan flop has only an inverting output, so a chain inverts at
-every flop, and the scan flush predicts its pattern with that parity.
+placement, so that the placed database already holds chains within their
+limits. The top's own chains have their ports south of the centre channel.
+Its flops are split at the die's middle into a west and an east half and each
+half by height into a lower and an upper pair of bands, and a chain walks out
+along one band of its pair and back along the other in 10 um columns.
+
+Once the clock tree is built, the tree stage of each level restitches its
+chains along the tree (``flow/scripts/scan_order.tcl``). A depth-first walk
+from the clock pin lists every scan flop. Below each net the branches are
+taken from the latest clock arrival at FF to the earliest, and the net's own
+flops come last in a nearest-neighbour walk, so that the flops of one leaf
+net stay together and a hop between two branches launches from the later
+one. The list is cut into equal chains, which take the level's scan ports in
+west-to-east order. A hop whose flops share a leaf net shares its whole
+clock path and holds at least 14.3 ps at FF without a buffer (Run Record:
+Scan Hold Buffers, section 1.1). In the partition 6,632 of 7,699 hops lie on
+one leaf, and the rest cross between leaves (hold-2).
+
+There is one clock and one edge, so the chains need no lockup latches. The
+scan flop has only an inverting output, so a chain inverts at every flop,
+and the scan flush predicts its pattern with that parity.
 
 Clock gates are ``ICGx1`` cells behind ``pge_clock_gate``, with the test
 enable on ``scan_en``, so all gated clocks run while ``scan_en`` is high. In
@@ -617,9 +630,9 @@ the shift mode ``scan_en`` is 1 and the clock runs at 100 MHz. Capture runs in
 the functional mode.
 
 The specification's limit is 2,500 flops per chain. The chains are laid out as
-below. The partition's figures come from its stitched netlist (bank-place-3,
-``scripts/scan_flush.sh``), and the top's from its final database
-(rebuild-4), traced from each ``scan_in`` port to its ``scan_out`` port.
+below. The partition's figures come from its reordered database (hold-2),
+and the top's from release 1.0's final database (rebuild-4), traced from each
+``scan_in`` port to its ``scan_out`` port.
 
 ===========================  ============  ===========  ================
 Chains                       Owner         Flops        Flops a chain
@@ -715,29 +728,47 @@ partition pin of the eight slots it takes the arrival of an input, or the part
 of the period that the top takes after an output, at SS and FF, counted from
 the partition's mean register arrival. The worst maximum is raised by 60 ps
 (40 ps for the skew between a top register and that arrival, 20 ps for
-detours) and the worst minimum is lowered by 40 ps, and both are rounded
-outward to 5 ps. The budgets are listed below as ranges from the minimum to
-the maximum. A group holds one bus of Point Grouping Engine: Interface,
-section 7, with its credit.
+detours) and the worst minimum is lowered by 40 ps. A group whose worst slot
+moved the wrong way between two placed tops is widened by that drift as well.
+Release 1.1 took the drift between its top placed with the placed
+partition's abstract and its top placed with the routed partition's views
+(hold-2), which is a larger change of views than any that follows. Both ends
+are then rounded outward to 5 ps. The budgets are listed below as ranges from
+the minimum to the maximum, with the drift included. A group holds one bus of
+Point Grouping Engine: Interface, section 7, with its credit.
 
-=============  ===========  ===========
-Group          Input, ps    Output, ps
-=============  ===========  ===========
-Load           15 to 455    -25 to 455
-Query          60 to 540    10 to 440
-Row            -5 to 370    -45 to 590
-Reset          75 to 470
-Scan           95 to 720    100 to 715
-Lane request   45 to 475    -40 to 550
-Lane response  -5 to 475
-Bank request   5 to 445
-Bank response               -45 to 315
-=============  ===========  ===========
+=============  ===========  ===========  ==============================
+Group          Input, ps    Output, ps   Drift added, ps
+=============  ===========  ===========  ==============================
+Load           0 to 430     -20 to 545   input minimum 11
+Query          75 to 695    35 to 445    input maximum 67, output 7
+Row            5 to 400     -45 to 605
+Reset          70 to 575                 maximum 29
+Scan           75 to 560    75 to 475    input maximum 45
+Lane request   55 to 460    -35 to 575   output maximum 3
+Lane response  5 to 465                  maximum 14
+Bank request   15 to 440
+Bank response               -45 to 290
+=============  ===========  ===========  ==============================
 
-Of the functional groups the row outputs leave the partition the least time,
-380 ps from its register to the pin. With these budgets the routed partition
-has +33.8 ps of setup slack at SS and +0.8 ps of hold slack at FF, with
-extracted parasitics (final report of the partition).
+Of the functional groups the query inputs leave the partition the least
+time, 275 ps from the pin to its register. Each input goes straight to a pin
+register, and in hold-2 that path held 328 ps of setup slack against the
+earlier budget of 540 ps.
+
+Hold is repaired by path class at each stage. Every endpoint but the scan
+hops on one leaf net is repaired to the stage's margin: at the partition 15
+ps after the tree and 25 ps at global route, since global route's estimate
+has read up to 12 ps above the extracted hold on functional paths and up to
+23 ps on scan hops between leaves (hold-2), and flat timing reads hold
+inside a partition 4 to 6 ps below the block alone. The top repairs to 5,
+10, 15 and 8 ps in its tree, global route, ECO and late ECO stages. The scan
+hops on one leaf are left out of that pass and then repaired to 8 ps, below
+the 14.3 ps that they hold unbuffered and above what flat timing costs. The
+top's ECO repairs the paths from a partition into the registers that capture
+from it with 10 ps more hold uncertainty, with those registers' scan inputs
+and their paths from the top's own registers and ports left out of that
+pass.
 
 12 Verification
 ===============

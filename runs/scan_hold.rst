@@ -160,15 +160,28 @@ gates, and its scan wire comes to 29.7 mm (Manhattan, longest hop 137 um).
 2.2 Margins by class
 --------------------
 
-Hold repair runs twice at each stage. The functional paths are repaired
-first, to their stage's margin (15 ps at the tree stage, 25 ps at global
-route), with the scan inputs left out by a hold false path that is removed
-afterwards. Those margins keep their reasons from release 1.0: global
-route's estimate left 10 ps at FF that read 1 ps once extracted, and flat
-timing reads hold inside a partition 4 to 6 ps lower than the block alone.
-The scan inputs are then repaired to 8 ps, below the 14.3 ps of an
-unbuffered hop on one leaf, so that such a hop takes no buffer, and above
-the 4 to 6 ps that flat timing costs.
+Hold repair runs twice at each stage. Every endpoint but the scan hops on
+one leaf net is repaired first, to the stage's margin (15 ps at the tree
+stage, 25 ps at global route), with those hops left out by a hold false path
+that is removed afterwards. Those margins keep their reasons from release
+1.0: global route's estimate left 10 ps at FF that read 1 ps once extracted,
+and flat timing reads hold inside a partition 4 to 6 ps lower than the block
+alone. The hops on one leaf are then repaired to 8 ps, below the 14.3 ps of
+an unbuffered hop, so that such a hop takes no buffer, and above the 4 to 6
+ps that flat timing costs.
+
+hold-2 first gave every scan input the 8 ps margin. Its extracted hold at
+FF was +1.6 ps, on a hop between two leaves of weight row gates
+(``weights[989]`` to ``weights[997]``, launch at 169.6 ps, capture at 232.7
+ps, one hold buffer). Compared hop by hop, global route's estimate
+(``scripts/scan_hops.tcl`` with HOPS_ROUTE=1) against extraction, the hops
+on one leaf lost 0.7 ps at the median and 8.0 ps at worst, and none held
+less than 13.7 ps once extracted. The 1,067 hops between leaves lost 0.5 ps
+at the median, 10.4 ps at the 99th percentile and 23.3 ps at worst, the
+largest losses on the split leaves of the weight rows, whose launch arrival
+read 12 to 26 ps earlier once extracted. Those hops move as much as
+functional paths do, so from hold-3 on they take the stage's margin, and
+only the hops on one leaf keep the 8 ps.
 
 2.3 Hold cells
 --------------

@@ -61,6 +61,17 @@ while {$rounds < 3} {
   estimate_parasitics -global_routing
 }
 
+# Timing repair resizes drivers and adds hold buffers as loads after the slew
+# repair above. In hold-2, 20 pins of the MAC array then read up to 329.6 ps
+# at sign-off against the 320 ps limit, so slew and load are repaired once
+# more, with the same margins, on the final netlist of this stage.
+global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 20
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $bank_dir/reports/grt_congestion_repair_final.rpt
+estimate_parasitics -global_routing
+
 # ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------
