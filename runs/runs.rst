@@ -71,6 +71,15 @@ rebuild-5     pge_bank  freeze     GDS, sign-off     +37.3    0        +13.6    
 rebuild-5     pge_top   freeze     GDS, sign-off     +16.9    0        +5.9      0     0       6,637      rebuild.rst
 release-1     pge_bank  freeze     GDS, release      +37.3    0        +13.6     0     0       7,206      rebuild.rst
 release-1     pge_top   freeze     GDS, release      +16.9    0        +5.9      0     0       6,637      rebuild.rst
+hold-ref      pge_bank  freeze     global route      +15.0    0        +25.0     0             7,206      scan_hold.rst
+hold-1        pge_bank  freeze     global route      +11.6    0        +9.3      0             6,495      scan_hold.rst
+hold-hb       pge_bank  freeze     global route      +9.8     0        +8.2      1             6,448      scan_hold.rst
+hold-2        pge_bank  freeze     global route      +13.7    0        +8.2      0             6,483      scan_hold.rst
+hold-2        pge_bank  freeze     GDS, extracted    +42.1    0        +1.6      0     0       6,483      scan_hold.rst
+hold-2        pge_bank  freeze     sign-off, fail    +42.1    0        +1.6      0     0       6,483      scan_hold.rst
+hold-3        pge_bank  freeze     global route      +13.8    0        +13.7     0             6,548      scan_hold.rst
+hold-3        pge_bank  freeze     GDS, extracted    +38.5    0        +13.3     0     0       6,548      scan_hold.rst
+topj          pge_top   freeze     CTS               +5.8              -9.8                               scan_hold.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ======  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst

@@ -243,3 +243,141 @@ GRT     same leaf   6,632  +14.4   +19.3   0      0      16     0
 GRT     same gate   1,047  +8.1    +19.8   0      0      123    34
 GRT     other gate  20     +9.1    +31.2   0      0      3      17
 ======  ==========  =====  ======  ======  =====  =====  =====  =======
+
+hold-2 was routed on 8 threads (2,216 s, 0 violations after the last
+iteration) and extracted with +42.1 ps of setup at SS and +1.6 ps of hold at
+FF. The sign-off command's whole run of its database (its own output folder,
+6 jobs) passed 27 checks and failed two:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 235 s
+           fail slew/func/SS: 20 pins over; worst u_lane/u_mac/_14965_/A 0.3296 ns (at most 0.32)
+   FAIL  record       13 of 17 items passed, 0 s
+           fail wire_length_um: 2.9921e+05, recorded as 2.8683e+05 (within 5.74e+03)
+
+The 20 pins are loads of one net, driven by a placement buffer (``BUFx3``,
+``u_lane/u_mac/place3702``) some 50 um east of its 26 loads. The record
+check compares with release 1.0's figures, which this flow is meant to
+change. Its power read 44.867 mW at TT against release 1.0's 44.945 mW.
+
+4 Second Pass
+=============
+
+hold-3 reruns the partition from its tree stage with three changes: the
+scan hops between leaves take the stage's hold margin (section 2.2), global
+route repairs slew and load once more after its timing rounds, and the port
+budgets are derived again (section 5). It ran commit ``90ab871``. At global
+route it gave the figures below against hold-2's.
+
+===========================  ========  ========
+Figure                       hold-2    hold-3
+===========================  ========  ========
+Cells                        46,430    47,288
+Buffers named ``hold``       1,687     2,563
+Buffers on scan inputs       55        938
+Cell area, um²               6,483.0   6,548.1
+Utilization                  53.92%    54.20%
+Setup, SS                    +13.7     +13.8
+Hold, FF                     +8.2      +13.7
+Wall time, s                 362       627
+===========================  ========  ========
+
+The 1,067 hops between leaves took 934 buffers, and the hops on one leaf
+none. The buffers on scan inputs stay below the target of 980 for a
+partition, a tenth of the 9,786 scan input hold buffers counted for release
+1.0. This record's own count on hold-ref is 10,505, since it takes every
+buffer of any origin between a flop and a scan input.
+
+5 Budgets
+=========
+
+The partition's committed budgets of release 1.0 came from an earlier placed
+top. On release 1.1's top placed with hold-2's views, ``make
+bank-budgets-report`` passed 25 of 28 of them (load credit output 480.6 ps
+against 455, lane query input 564.5 against 540, reset input 481.8 against
+470). The same top placed with the abstract of hold-2's placed database
+passed 27 of 28.
+
+The budgets were derived once more, by ``make bank-budgets`` on the top
+placed with hold-2's views. Between the two placed tops, seven classes moved
+the wrong way: the query input maximum by 67.0 ps, scan input maximum 44.6,
+reset input maximum 29.0, lane response input maximum 13.7, query output
+maximum 6.1 and lane request output maximum 2.3, and the load input minimum
+by 10.2 ps. The change from the abstract of a placed partition to the views
+of a routed one is larger than any change of views that follows, so each of
+these classes is widened by its drift, rounded up to the ps, on top of the
+derivation's margins of 60 ps (maxima) and 40 ps (minima). The budgets are
+listed in the specification, section 11. The query inputs, whose budget
+moved most, go straight to pin registers that held 328 ps of slack under the
+old budget.
+
+hold-3 was closed against them. On the top placed with hold-3's views
+(commit ``90ab871``), ``make bank-budgets-report`` passes 28 of 28. Each
+class keeps the margin below over the worst of the eight slots, as measured
+without the derivation's margins.
+
+==========================  ============  ============
+Class                       Maximum, ps   Minimum, ps
+==========================  ============  ============
+Load input                  53.3          52.9
+Load credit output          59.2          41.3
+Query input                 145.7         32.4
+Query credit output         69.8          39.1
+Row credit input            42.4          38.8
+Row output                  86.3          42.7
+Reset input                 85.3          48.0
+Scan input                  108.1         44.4
+Scan output                 62.4          45.0
+Lane request credit input   64.5          40.5
+Lane request output         41.1          40.6
+Lane response input         95.9          40.7
+Bank request input          62.8          49.5
+Bank response output        59.1          42.6
+==========================  ============  ============
+
+hold-3 was routed on 8 threads (2,892 s, beside the top's runs) with no
+violation left, and extracted with +38.5 ps of setup at SS and +13.3 ps of
+hold at FF. Its worst hold is now a hop on one leaf. Extracted, the hops on
+one leaf hold +13.3 ps at worst and those between leaves +20.1 ps, and every
+endpoint but the scan inputs +14.9 ps at FF.
+
+6 Top
+=====
+
+topj is a judging run of the top at commit ``c2cc979`` in a clone of its
+own, with hold-2's routed views, from floorplan through the ECO stage. It
+judges the top's changes and is not the release run, since hold-3 changed
+the views.
+
+6.1 Chain order
+---------------
+
+The tree stage wrote its database before the restitch, and
+``scripts/scan_hops.tcl`` read both, with placement parasitics.
+
+=========  ==========  =====  ======  ======  =====  =====  =====  =======
+Order      Hops        Count  Worst   Median  < 0    < 8    < 15   Buffers
+=========  ==========  =====  ======  ======  =====  =====  =====  =======
+placement  same leaf   1,468  +15.0   +19.4   0      0      0      0
+placement  same gate   1,790  -40.6   +15.8   100    145    730    1
+placement  other gate  4,101  -82.9   +8.2    572    1,930  3,564  5
+tree       same leaf   6,341  +15.1   +18.3   0      0      0      0
+tree       same gate   941    +5.2    +16.9   0      1      227    6
+tree       other gate  77     +4.7    +19.5   0      4      29     10
+=========  ==========  =====  ======  ======  =====  =====  =====  =======
+
+The tree rows are after the stage's repair. The walk keeps 6,341 of the
+top's 7,359 hops on one leaf, against 1,468 in the placement order, whose
+4,101 hops between clock gates held down to -82.9 ps. The four chains hold
+1,840 or 1,841 flops, and their scan wire comes to 26.3 mm with a longest
+hop of 527 um, where a chain passes from one column's tree to the next.
+
+6.2 Clock pin
+-------------
+
+With the trunk's stages taken out of the register tree roots, the tree stage
+found 4 roots and put 6 delay buffers in front of each, and none between the
+clock pin and the trunk. The stage's report gives a mean register arrival
+of 661.6 ps at SS, against 750.8 ps in release 1.0's rebuild-2, and the
+partitions arrive within -4.7 to +0.4 ps of it at SS.
