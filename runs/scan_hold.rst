@@ -342,6 +342,47 @@ hold at FF. Its worst hold is now a hop on one leaf. Extracted, the hops on
 one leaf hold +13.3 ps at worst and those between leaves +20.1 ps, and every
 endpoint but the scan inputs +14.9 ps at FF.
 
+The sign-off command's whole run of hold-3's database (its own output
+folder, 6 jobs, 1,251 s) passed 28 checks. The record check failed, since it
+compares with release 1.0's recorded figures, which this release changes:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 140 s
+   PASS  slack        36 of 36 items passed, 143 s
+   PASS  drc          3 of 3 items passed, 1240 s
+   FAIL  record       13 of 17 items passed, 0 s
+           fail cell_area_um2: 6548.1, recorded as 7206.3 (within 144)
+           fail die_area_um2: 24589, recorded as 25324 (within 506)
+   SIGNOFF FAIL pge_bank (not signed off): 28 passed; failed: record
+
+Its figures against release 1.0's partition (rebuild-1, rebuild-5) are
+listed below.
+
+===========================  ===========  ===========
+Figure                       Release 1.0  hold-3
+===========================  ===========  ===========
+Routed cells                 56,354       47,288
+Hold buffers                 11,880       2,563
+Buffers on scan inputs       10,505       938
+Cell area, um²               7,206.3      6,548.1
+Die area, um²                25,324       24,589
+Utilization                  55.28%       54.20%
+Wire length, um              286,830      299,860
+Setup, SS                    +37.3 ps     +38.5 ps
+Hold, SS                     +35.5 ps     +33.0 ps
+Hold, TT                     +25.0 ps     +22.3 ps
+Hold, FF                     +13.6 ps     +13.3 ps
+Power at TT, workload        44.945 mW    44.870 mW
+IR drop                      0.313%       0.318%
+Clock slew at TT             25.7 ps      22.3 ps
+Port skew at SS              15.2 ps      14.2 ps
+===========================  ===========  ===========
+
+Power hardly moves, since 27.9 mW of it is in the SRAMs and 6.8 mW in the
+clock, and the hold buffers that went were small loads on nets that toggle
+only as often as their flops.
+
 6 Top
 =====
 

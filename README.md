@@ -63,7 +63,56 @@ SIGNOFF PASS with the release bars, and every own step passed
 (`signoff: 13 passed, 0 failed`, 2 h 28 min). `make handoff` then built the hand-off set from the same
 databases (65 files, 1.26 GB, in build/handoff with its MANIFEST). The release note is Point Grouping Engine:
 Release 1.0 in doc/, and the runs are recorded in Run Record: Clean
-Rebuild, sections 7 to 9. Later commits change documents only.
+Rebuild, sections 7 to 9. The commits after it on main prepare release
+1.1 and change the flow, so the figures of the table above are rebuilt from
+release 1.0's own checkout, not from main.
+
+### Release 1.1, in progress
+
+Release 1.1 recovers the hold buffers on scan paths and closes the
+partition against budgets from its final placed top. The RTL and testbench
+are unchanged. What landed on main, with its runs (Run Record: Scan Hold
+Buffers):
+
+- The cause, read from release 1.0's partition flow run again (hold-ref) and
+  from the top's tree stage (topj): the chains were stitched by location
+  across leaf nets and clock gates, and hold repair padded every endpoint,
+  scan hops included, to one margin above the 14.3 ps that a hop on one
+  leaf holds without a buffer. Review rows H1 to H6 hold the findings.
+- Both levels restitch their chains along the built clock tree, and hold is
+  repaired by path class (Specification, sections 8 and 11). The top's ECO
+  applies the crossing registers' extra hold uncertainty to the paths from
+  the partitions only, and the tree stage puts no delay buffer between the
+  clock pin and the trunk.
+- The partition's outline is 153.63 um high (54.20% routed), and its
+  budgets were derived again on release 1.1's placed top, with seven classes
+  widened by their measured drift. On the top placed with the closed
+  partition's views, `make bank-budgets-report` passes 28 of 28 (main build,
+  commit `90ab871`).
+
+The closed partition is hold-3 (commit `90ab871`). The sign-off command's
+whole run of it passed every check but the record check, which compares
+with release 1.0's recorded figures and passes only once release 1.1 is
+recorded.
+
+| Figure | Release 1.0 | hold-3 |
+|---|---|---|
+| Routed cells | 56,354 | 47,288 |
+| Hold buffers | 11,880 | 2,563 |
+| Buffers on scan inputs | 10,505 | 938 (target at most 980) |
+| Cell area | 7,206.3 um² | 6,548.1 um² |
+| Die area | 25,324 um² | 24,589 um² |
+| Utilization, routed | 55.28% | 54.20% |
+| Setup at SS | +37.3 ps | +38.5 ps |
+| Hold at SS / TT / FF | +35.5 / +25.0 / +13.6 ps | +33.0 / +22.3 / +13.3 ps |
+| Power at TT, workload | 44.945 mW | 44.870 mW (estimate) |
+| IR drop | 0.313% | 0.318% |
+
+Still open for release 1.1: the top's flow with hold-3's views to GDS, its
+sign-off, flat timing, the own checks and the scan hold buffer count at the
+top (judged so far on topj, Run Record: Scan Hold Buffers, section 6), and
+then `make signoff` with `--record` and `--release` at one commit and `make
+handoff`. The release note has no release 1.1 yet.
 
 Closed since the earlier sign-off of top-route-9:
 
@@ -82,7 +131,7 @@ Closed since the earlier sign-off of top-route-9:
   chains run out from and back to the centre channel.
 - Flat timing of the clean rebuild passes at both corners in both modes.
 
-Open items:
+Open items of release 1.0:
 
 - Two mutants of the MAC array's reset values survive the sign-off bench;
   no effect at the ports was found on reading, and no formal check was run
@@ -92,22 +141,24 @@ Open items:
   rebuild's placed top (`make bank-budgets-report`: 25 of 28 pass; load
   credit output -28.1 ps, lane query input -15.4 ps, reset input -26.6 ps).
   Flat timing of the routed design is the judge, and it passes (flat-8).
+  Release 1.1's budgets pass 28 of 28 on its own placed top.
 - The partition's own clock tree spread (207 to 297 ps at SS) was left as
   it is.
 - About 88,000 of the engine's 111,794 hold buffers sit on scan inputs
-  (Specification, section 1.1).
+  (Specification, section 1.1). Release 1.1's partition holds 938 on its
+  scan inputs.
 - The top's tree stage takes the clock pin's own net for the root of a
   register tree, so five delay buffers stand between the pin and the trunk.
   They delay every sink alike and were left in place (Specification,
-  section 6).
+  section 6). Main's tree stage no longer inserts them (topj).
 - DRC is sampled by the sign-off command on 572 of the top's 2,856 windows.
   A second draw with seed 7 passed at both levels (Run Record: Clean
   Rebuild, sections 2 and 9).
 - The SRAMs have only a typical view, so every figure through a macro is an
   estimate.
-- A comment in the ECO stage (`flow/scripts/top_eco.tcl`) still names the
-  removed hold buffer trim script. It was left, because the stage's stamp
-  covers that file and an edit would rerun the ECO and every later stage.
+- A comment in release 1.0's ECO stage (`flow/scripts/top_eco.tcl`) still
+  names the removed hold buffer trim script. It was left there, because the
+  stage's stamp covers that file, and is gone on main.
 
 The partition's figures come from a database that is byte-identical to
 bank-route-4's. RTL freeze is declared at commit `5151e37`, and any later
