@@ -422,3 +422,29 @@ found 4 roots and put 6 delay buffers in front of each, and none between the
 clock pin and the trunk. The stage's report gives a mean register arrival
 of 661.6 ps at SS, against 750.8 ps in release 1.0's rebuild-2, and the
 partitions arrive within -4.7 to +0.4 ps of it at SS.
+
+6.3 Global route
+----------------
+
+topj's global route took 3,670 s and ended without overflow, after 27 extra
+iterations. Its figures against release 1.0's routed top (rebuild-4) are
+below, with placement parasitics for the hops.
+
+===========================  ===========  ===========
+Figure                       Release 1.0  topj, GRT
+===========================  ===========  ===========
+Own cells                    46,538       35,666
+Buffers named ``hold``       11,866       944
+Buffers on scan hops         10,129       38
+Cell area, um²               6,637        5,813
+Setup, SS                    +15.1 ps     -27.6 ps
+Hold, SS                     +28.3 ps     +15.1 ps
+Hold, FF                     +5.9 ps      +10.0 ps
+===========================  ===========  ===========
+
+Release 1.0's figures are those of its final stage (its 10,129 scan input
+hold buffers as counted for release 1.0), so the table compares a finished
+top with one at global route. topj's worst setup is the group
+port's ready path into the output skid buffer's registers, which sit behind
+a clock gate some 80 ps ahead of the reference register at SS. The ECO stage
+delays such gates, as it did in release 1.0.
