@@ -77,8 +77,7 @@ FORCE:
 
 # Floorplan to placement take the partition's outline and pins from its LEF.
 # From the clock tree on, its timing views count too.
-TOP_PHYSICAL := $(TOP_SCRIPTS)/top_setup.tcl $(TOP_SCRIPTS)/scan_order.tcl $(TOP_SDC) \
-                $(TOP_ABSTRACT)/pge_bank.lef
+TOP_PHYSICAL := $(TOP_SCRIPTS)/top_setup.tcl $(TOP_SDC) $(TOP_ABSTRACT)/pge_bank.lef
 TOP_COMMON   := $(TOP_SCRIPTS)/top_setup.tcl $(TOP_SCRIPTS)/scan_order.tcl $(TOP_SDC) $(TOP_VIEWS)
 
 # Views of the partition's own flow are taken as they are; only the abstract

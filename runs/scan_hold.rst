@@ -383,6 +383,12 @@ Power hardly moves, since 27.9 mW of it is in the SRAMs and 6.8 mW in the
 clock, and the hold buffers that went were small loads on nets that toggle
 only as often as their flops.
 
+The own checks of ``make signoff`` that read the partition alone were run by
+hand on hold-3's final database and pass: the scan flush of its four chains
+(1,925 or 1,926 flops, ``scripts/scan_flush.sh`` with the final stage), the
+SLVT share (120 of 47,288 cells, 0.25%) and the routed floorplan check (12 of
+12, 54.2%).
+
 6 Top
 =====
 

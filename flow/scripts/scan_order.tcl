@@ -158,6 +158,29 @@ proc scan_order_tail {block port_name} {
   error "$port_name is driven by no scan flop"
 }
 
+# The scan flop that a net reaches, directly or through buffers that earlier
+# repair put on it, and those buffers. A buffer can also feed functional
+# loads, so every buffered branch is searched.
+proc scan_order_next {net {depth 0}} {
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} { return [list $inst {}] }
+    if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend branches $inst
+    }
+  }
+  if {$depth >= 8} { return [list "" {}] }
+  foreach buffer $branches {
+    set output [[$buffer findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    lassign [scan_order_next $output [expr {$depth + 1}]] flop buffers
+    if {$flop ne ""} { return [list $flop [concat [list $buffer] $buffers]] }
+  }
+  return [list "" {}]
+}
+
 # Each chain starts on a head net (with the x and y of its driver) and ends
 # on a tail, the output buffer's input pin or the scan output port
 proc scan_order_restitch {block heads tails report_file} {
@@ -172,28 +195,12 @@ proc scan_order_restitch {block heads tails report_file} {
   foreach head $heads {
     set net [lindex $head 0]
     set count 0
-    set pending {}
     while {1} {
-      set next ""
-      set buffer ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        set name [[$iterm getMTerm] getName]
-        set master [[[$iterm getInst] getMaster] getName]
-        if {$name eq "SI"} { set next [$iterm getInst] }
-        if {$name eq "A" && [regexp {^(BUF|HB)} $master]} { set buffer [$iterm getInst] }
-      }
-      if {$next ne ""} {
-        incr count
-        set chain_buffers [concat $chain_buffers $pending]
-        set pending {}
-        set net [[$next findITerm QN] getNet]
-      } elseif {$buffer ne "" && $count > 0} {
-        lappend pending $buffer
-        set net [[$buffer findITerm Y] getNet]
-      } else {
-        break
-      }
+      lassign [scan_order_next $net] next buffers
+      if {$next eq ""} break
+      incr count
+      set chain_buffers [concat $chain_buffers $buffers]
+      set net [[$next findITerm QN] getNet]
     }
     lappend before_counts $count
     incr before_total $count

@@ -4,6 +4,7 @@
 
 set top_corners {slow fast}
 source [file dirname [info script]]/top_setup.tcl
+source [file dirname [info script]]/scan_order.tcl
 
 read_db $build/10_detail_route.odb
 set ::clock_tree_built 1

@@ -4,6 +4,7 @@
 
 set top_corners {slow fast}
 source [file dirname [info script]]/top_setup.tcl
+source [file dirname [info script]]/scan_order.tcl
 
 read_db $build/8_cts.odb
 set ::clock_tree_built 1

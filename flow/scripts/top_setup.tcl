@@ -76,8 +76,7 @@ proc read_top_constraints {} {
 # Scan hops whose flops share a leaf net are left out while everything else
 # is repaired to the stage's margin, and are then repaired to 8 ps, below the
 # 14 ps that such a hop holds at FF with no buffer (Specification, section
-# 11).
-source [file dirname [info script]]/scan_order.tcl
+# 11). The stages that repair hold source scan_order.tcl for the hops.
 set top_scan_margin 8
 
 proc top_scan_inputs {} {
