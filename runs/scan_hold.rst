@@ -389,6 +389,22 @@ hand on hold-3's final database and pass: the scan flush of its four chains
 SLVT share (120 of 47,288 cells, 0.25%) and the routed floorplan check (12 of
 12, 54.2%).
 
+A second DRC draw on hold-3's GDS (``signoff run --only drc --seed 7``, its
+own output folder, 692 s) passed as well:
+
+.. code-block:: text
+
+   note: the deck ran on 55 of the die's 272 windows; --seed draws others
+   note: 26554 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  drc          3 of 3 items passed, 692 s
+
+hold-3 ran at commit ``90ab871``. Commit ``0cf3806`` later changed how
+``scan_order.tcl`` traces the placed chains before it restitches them, for
+the top's chains, which hold repair buffers on shared nets. The partition's
+placed chains hold none, so its result is unchanged, but the file's new
+content changes the partition's stage stamps from the tree stage on, and a
+rebuild reruns those stages.
+
 6 Top
 =====
 
