@@ -342,6 +342,11 @@ hold at FF. Its worst hold is now a hop on one leaf. Extracted, the hops on
 one leaf hold +13.3 ps at worst and those between leaves +20.1 ps, and every
 endpoint but the scan inputs +14.9 ps at FF.
 
+The routed partition is drawn in pge_bank_routed.png beside this record
+(``scripts/layout_png.py`` on hold-3's final database): the five SRAMs dark
+along the north edge, the lane's units in colour below them and the store in
+blue, with fill in light grey.
+
 The sign-off command's whole run of hold-3's database (its own output
 folder, 6 jobs, 1,251 s) passed 28 checks. The record check failed, since it
 compares with release 1.0's recorded figures, which this release changes:
