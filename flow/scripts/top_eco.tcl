@@ -316,9 +316,12 @@ proc crossing_hold {} {
 puts "Crossing registers: [llength $crossing_clock_pins], hold [crossing_hold] ps"
 set crossing_data_pins [get_pins -of_objects [get_cells -of_objects $crossing_clock_pins] \
   -filter "direction == input"]
-set top_starts [concat [all_inputs] [lmap pin [sta::all_registers -clock_pins] {
-  expr {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] ? [continue] : $pin}
-}]]
+set top_starts [all_inputs -no_clocks]
+foreach pin [sta::all_registers -clock_pins] {
+  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend top_starts $pin
+  }
+}
 set scan_inputs [top_scan_inputs]
 set_false_path -hold -to $scan_inputs
 set_false_path -hold -from $top_starts -to $crossing_data_pins
