@@ -246,8 +246,8 @@ clock tree and repairs hold by path class (sections 8 and 11). Its routed
 partition (hold-3) holds 47,288 cells, of which 2,563 are hold buffers and
 938 sit on scan inputs, with 6,548 um² of cells on the smaller outline of
 section 5.1. Its top has been taken to global route only, on the views of an
-earlier partition run (topj: 35,666 own cells, 944 hold buffers, 38 of them
-on scan hops), so release 1.1's engine totals are not yet known.
+earlier partition run (topj: 35,666 own cells, 944 hold buffers and 38
+buffers on scan hops), so release 1.1's engine totals are not yet known.
 
 2 Operation
 ===========
