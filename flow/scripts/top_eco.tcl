@@ -267,12 +267,12 @@ repair_timing -setup -setup_margin 5
 # The paths from a partition into the registers that capture from it are
 # repaired with 10 ps more hold uncertainty; their setup uncertainty is set
 # again as it stands, since a pin's uncertainty replaces the clock's. A pin's
-# uncertainty covers every check of the flop, so the same flops' paths from
-# the top's own registers and ports, and every scan input, are left out of
-# that pass. They are repaired afterwards to their own margins, the
-# functional paths to 15 ps and the scan inputs to the scan margin. In
-# rebuild-3 the uncertainty on every check of the crossing registers took
-# 5,864 hold buffers in this stage.
+# uncertainty covers every check of the flop, so the same flops' inputs that
+# no partition reaches, and every scan input, are left out of that pass.
+# They are repaired afterwards to their own margins, the functional paths to
+# 15 ps and the scan hops on one leaf to the scan margin. In rebuild-3 the
+# uncertainty on every check of the crossing registers took 5,864 hold
+# buffers in this stage.
 set stream [open $sdc_func]
 set sdc_text [read $stream]
 close $stream
@@ -287,6 +287,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == pge_bank" *]] 
   }
 }
 set crossing_registers {}
+set crossing_ends {}
 foreach end [get_fanout -from $partition_outputs -endpoints_only -flat] {
   if {[$end is_top_level_port]} {
     continue
@@ -294,6 +295,7 @@ foreach end [get_fanout -from $partition_outputs -endpoints_only -flat] {
   set inst [[sta::sta_to_db_pin $end] getInst]
   if {![[$inst getMaster] isBlock]} {
     dict set crossing_registers [$inst getName] 1
+    dict set crossing_ends [get_full_name $end] 1
   }
 }
 set crossing_clock_pins {}
@@ -314,24 +316,24 @@ proc crossing_hold {} {
   }]
 }
 puts "Crossing registers: [llength $crossing_clock_pins], hold [crossing_hold] ps"
-set crossing_data_pins [get_pins -of_objects [get_cells -of_objects $crossing_clock_pins] \
-  -filter "direction == input"]
-set top_starts [all_inputs -no_clocks]
-foreach pin [sta::all_registers -clock_pins] {
-  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-    lappend top_starts $pin
+# The pass leaves out every scan input and the crossing registers' other
+# inputs, which no partition reaches, by one hold false path to them. A pin
+# that both a partition and the top reach keeps the extra uncertainty on its
+# paths from the top as well. An exception with -from and -to lists of this
+# size stopped OpenSTA when it was unset.
+set excluded [top_scan_inputs]
+foreach pin [get_pins -of_objects [get_cells -of_objects $crossing_clock_pins] -filter "direction == input"] {
+  if {![dict exists $crossing_ends [get_full_name $pin]]} {
+    lappend excluded $pin
   }
 }
-set scan_inputs [top_scan_inputs]
-set_false_path -hold -to $scan_inputs
-set_false_path -hold -from $top_starts -to $crossing_data_pins
+set_false_path -hold -to $excluded
 set_clock_uncertainty -setup $setup_uncertainty $crossing_clock_pins
 set_clock_uncertainty -hold [expr {$hold_uncertainty + 10}] $crossing_clock_pins
 puts "Crossing paths with 10 ps more hold uncertainty: hold [crossing_hold] ps"
 repair_timing -hold -hold_margin 15 -setup_margin 0
 set_clock_uncertainty -hold $hold_uncertainty $crossing_clock_pins
-unset_path_exceptions -hold -from $top_starts -to $crossing_data_pins
-unset_path_exceptions -hold -to $scan_inputs
+unset_path_exceptions -hold -to $excluded
 puts "Crossing paths repaired: hold [crossing_hold] ps"
 top_repair_hold 15 -setup_margin 0
 join_query_region
