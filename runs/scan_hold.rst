@@ -475,3 +475,36 @@ top with one at global route. topj's worst setup is the group
 port's ready path into the output skid buffer's registers, which sit behind
 a clock gate some 80 ps ahead of the reference register at SS. The ECO stage
 delays such gates, as it did in release 1.0.
+
+6.4 ECO
+-------
+
+topj's detailed route took 2,014 s with no violation left. Extracted at the
+ECO stage's start, the routed top read +19.9 ps of setup at SS and +8.9 /
+-3.2 ps of hold at SS / FF, with 62 slew and load misses.
+
+The ECO stage's first two runs stopped in the crossing pass. The first
+stopped on a Tcl expression with an unmatched bracket in the list of the
+top's start points. The second repaired the crossing paths (106 endpoints
+below 15 ps with the extra uncertainty, 149 hold buffers) and then ended
+without a message in ``unset_path_exceptions``, which was removing a hold
+false path from 7,578 start points to the 17,216 inputs of the crossing
+registers. The same removal ended a scratch session in the same way. The
+pass now leaves out the scan inputs and the crossing registers' inputs that
+no partition reaches, 20,275 pins, by one false path to them, whose removal
+a scratch session on topj's routed database took without fault.
+
+In the third run the crossing pass found 106 endpoints below its margin and
+added 149 hold buffers, where rebuild-3's pass, with the uncertainty on
+every check of those registers, added 5,864. The functional pass then found
+268 endpoints below 15 ps and added 276, and the pass of the scan hops on
+one leaf found none below 8 ps.
+
+.. code-block:: text
+
+   Crossing registers: 4304, hold 13.1 0.1 ps
+   Crossing paths with 10 ps more hold uncertainty: hold 35.1 17.5 ps
+   [INFO RSZ-0032] Inserted 149 hold buffers.
+   Crossing paths repaired: hold 13.1 0.1 ps
+   [INFO RSZ-0032] Inserted 276 hold buffers.
+   [INFO RSZ-0033] No hold violations found.
