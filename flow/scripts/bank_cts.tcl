@@ -221,6 +221,8 @@ estimate_parasitics -placement
 # Scan order
 # ------------------------------------------------------------------------------
 
+# The chains stitched at placement cross leaf nets and clock gates, so they
+# are restitched along the built tree (Specification, section 8).
 set heads {}
 set tails {}
 for {set chain 0} {$chain < 4} {incr chain} {
