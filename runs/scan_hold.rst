@@ -476,6 +476,14 @@ port's ready path into the output skid buffer's registers, which sit behind
 a clock gate some 80 ps ahead of the reference register at SS. The ECO stage
 delays such gates, as it did in release 1.0.
 
+The top built with hold-3's views in the main build (top-1, commit
+``0cf3806`` to global route) gave +20.6 ps of setup at SS after its tree
+stage and +6.2 ps at global route, with hold +11.8 / +9.6 ps at SS / FF, no
+overflow, 36,013 own cells, 1,095 buffers named ``hold`` and 49 buffers on
+scan hops. Its tree stage put 6 delay buffers at each of the 4 register tree
+roots and none at the clock pin, and reports a mean register arrival of
+664.4 ps at SS.
+
 6.4 ECO
 -------
 
