@@ -108,11 +108,18 @@ recorded.
 | Power at TT, workload | 44.945 mW | 44.870 mW (estimate) |
 | IR drop | 0.313% | 0.318% |
 
-Still open for release 1.1: the top's flow with hold-3's views to GDS, its
-sign-off, flat timing, the own checks and the scan hold buffer count at the
-top (judged so far on topj, Run Record: Scan Hold Buffers, section 6), and
-then `make signoff` with `--record` and `--release` at one commit and `make
-handoff`. The release note has no release 1.1 yet.
+The top was built with hold-3's views to global route (top-1, setup +6.2
+ps at SS, hold +9.6 ps at FF, no overflow, 36,013 own cells against release
+1.0's 46,538, 1,095 buffers named `hold` against 11,866, and 49 buffers on
+scan hops). A judging run on the views of the earlier partition run (topj)
+took the top's ECO stage with the new crossing pass (Run Record: Scan Hold
+Buffers, section 6).
+
+Still open for release 1.1: the top with hold-3's views from detailed
+routing to GDS, its sign-off, flat timing, the own checks and the scan hold
+buffer count on the final top, and then `make signoff` with `--record` and
+`--release` at one commit and `make handoff`. The release note has no
+release 1.1 yet.
 
 Closed since the earlier sign-off of top-route-9:
 
