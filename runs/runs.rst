@@ -81,6 +81,8 @@ hold-3        pge_bank  freeze     global route      +13.8    0        +13.7    
 hold-3        pge_bank  freeze     GDS, extracted    +38.5    0        +13.3     0     0       6,548      scan_hold.rst
 topj          pge_top   freeze     CTS               +5.8              -9.8                               scan_hold.rst
 topj          pge_top   freeze     global route      -27.6    -2,462   +10.0     0             5,813      scan_hold.rst
+topj          pge_top   freeze     route, extracted  +19.9             -3.2      0     0                  scan_hold.rst
+topj          pge_top   freeze     ECO, repaired     +19.9    0        +13.7           0       5,864      scan_hold.rst
 top-1         pge_top   freeze     CTS               +20.6             -1.1                               scan_hold.rst
 top-1         pge_top   freeze     global route      +6.2     0        +9.6      0             5,831      scan_hold.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ======  =========  ==================

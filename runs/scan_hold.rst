@@ -516,3 +516,22 @@ one leaf found none below 8 ps.
    Crossing paths repaired: hold 13.1 0.1 ps
    [INFO RSZ-0032] Inserted 276 hold buffers.
    [INFO RSZ-0033] No hold violations found.
+
+After the repair the stage read +19.9 ps of setup at SS and +18.4 / +13.7 ps
+of hold at SS / FF on the extracted wires, with one slew or load miss left,
+and routed every signal wire again in 2,630 s to 0 violations. Its database
+holds 36,231 own cells, 1,239 buffers named ``hold`` and 311 buffers on scan
+hops, against release 1.0's 10,129 scan input hold buffers in the top. The
+stages after the ECO (late ECO, patch, final) have not run on topj, and its
+extracted timing after the ECO's routing was not read.
+
+7 Not Run
+=========
+
+- The top with hold-3's views (top-1) was in detailed routing when this
+  record was written. Its ECO and later stages, its sign-off run, flat
+  timing of both levels and the top's own checks have not run.
+- ``make signoff`` with ``--record`` and ``--release`` at one commit, and
+  ``make handoff``, have not run for release 1.1.
+- The partition's tree spread was not narrowed (section 2.4), and no flat
+  timing has measured the 4 to 6 ps that the hold margins allow for.

@@ -112,8 +112,10 @@ The top was built with hold-3's views to global route (top-1, setup +6.2
 ps at SS, hold +9.6 ps at FF, no overflow, 36,013 own cells against release
 1.0's 46,538, 1,095 buffers named `hold` against 11,866, and 49 buffers on
 scan hops). A judging run on the views of the earlier partition run (topj)
-took the top's ECO stage with the new crossing pass (Run Record: Scan Hold
-Buffers, section 6).
+took the top's ECO stage with the new crossing pass: 149 hold buffers there
+against release 1.0's 5,864, setup +19.9 ps at SS and hold +13.7 ps at FF
+after repair, and 311 buffers on the top's scan hops against 10,129 (Run
+Record: Scan Hold Buffers, section 6).
 
 Still open for release 1.1: the top with hold-3's views from detailed
 routing to GDS, its sign-off, flat timing, the own checks and the scan hold
