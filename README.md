@@ -93,7 +93,9 @@ Buffers):
 The closed partition is hold-3 (commit `90ab871`). The sign-off command's
 whole run of it passed every check but the record check, which compares
 with release 1.0's recorded figures and passes only once release 1.1 is
-recorded.
+recorded. Later commits change the partition's tree stage scripts (the
+chain trace for the top, a comment) without changing its result, but its
+content stamps move, so a rebuild runs it again from that stage.
 
 | Figure | Release 1.0 | hold-3 |
 |---|---|---|
@@ -113,7 +115,7 @@ ps at SS, hold +9.6 ps at FF, no overflow, 36,013 own cells against release
 1.0's 46,538, 1,095 buffers named `hold` against 11,866, and 49 buffers on
 scan hops). A judging run on the views of the earlier partition run (topj)
 took the top's ECO stage with the new crossing pass: 149 hold buffers there
-against release 1.0's 5,864, setup +19.9 ps at SS and hold +13.7 ps at FF
+against 5,864 in rebuild-3, setup +19.9 ps at SS and hold +13.7 ps at FF
 after repair, and 311 buffers on the top's scan hops against 10,129 (Run
 Record: Scan Hold Buffers, section 6).
 
