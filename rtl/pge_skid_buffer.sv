@@ -7,6 +7,7 @@ module pge_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             close,
   input  logic             scan_en,
   input  logic             enable,
   input  logic             in_valid,
@@ -55,6 +56,13 @@ module pge_skid_buffer #(
       end
       spare_valid <= spare_valid_next;
       in_ready    <= enable & ~spare_valid_next;
+    end
+
+    // Both handshake registers clear ahead of the reset, so that no transfer
+    // is taken after the first edge of a reset
+    if (close) begin
+      out_valid <= 1'b0;
+      in_ready  <= 1'b0;
     end
   end
 

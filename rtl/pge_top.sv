@@ -28,6 +28,7 @@ module pge_top
   logic [3:0] column_rst_n;
   logic       reset;
   logic       started;
+  logic       port_close;
 
   pge_reset_pipeline u_reset (
     .clk          (clk),
@@ -36,6 +37,10 @@ module pge_top
     .reset        (reset),
     .started      (started)
   );
+
+  // The port registers take rst_n from its pin, so that the ports close at
+  // the first edge of a reset.
+  assign port_close = ~rst_n;
 
   // ---------------------------------------------------------------------------
   // Ingest and load bus
@@ -58,6 +63,7 @@ module pge_top
   ) u_ingest_skid (
     .clk       (clk),
     .reset     (reset),
+    .close     (port_close),
     .scan_en   (scan_en),
     .enable    (started),
     .in_valid  (ingest_valid),
@@ -128,7 +134,8 @@ module pge_top
 
   // Pin registers, fenced at the north edge by their query_ prefix. Every
   // cycle is captured, and the dispatcher sees a taken beat one cycle later.
-  // The valid register needs no reset, because ready is low throughout reset.
+  // The valid register needs no reset, because ready is low from the first
+  // edge of a reset, and a query taken at that edge is dropped with it.
   assign query_taken = query_valid & query_ready;
 
   always_ff @(posedge clk) begin
@@ -139,7 +146,7 @@ module pge_top
   // Ready falls right after the last query is taken, because the dispatcher
   // closes the port only a cycle later.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | port_close) begin
       query_ready <= 1'b0;
     end else begin
       query_ready <= query_ready_next & ~(query_taken & query_data[31]);
@@ -224,6 +231,7 @@ module pge_top
   ) u_group_skid (
     .clk       (clk),
     .reset     (reset),
+    .close     (port_close),
     .scan_en   (scan_en),
     .enable    (started),
     .in_valid  (row_valid),
