@@ -77,8 +77,8 @@ set_output_delay  {*}$outside -min 0   $group_outputs
 # Reset and scan, south edge
 # ------------------------------------------------------------------------------
 
-# The reset is registered right behind its pin, so 500 ps outside still
-# leaves room for the wire up the centre channel.
+# The reset is registered right behind its pin, and it also clears the port
+# registers at the west, north and east edges within the cycle.
 set_input_delay   {*}$outside -max 500 [get_ports rst_n]
 set_input_delay   {*}$outside -min 0   [get_ports rst_n]
 

@@ -72,10 +72,10 @@ models carry the insertion delay of that tree in their arcs. Clock jitter must
 stay within the 30 ps setup and 8 ps hold uncertainty of the constraints.
 
 ``rst_n`` is synchronous to ``clk`` and active low. The SoC drives it from a
-register clocked by ``clk`` and holds it low for at least 16 cycles. While it
-is low, and for a few cycles after it rises until every partition has left
-reset, ``ingest_ready``, ``query_ready`` and ``group_valid`` are low. A beat
-may be offered in the first cycle after reset and is taken when ready rises.
+register clocked by ``clk`` and holds it low for at least 16 cycles. The
+ports close at the first edge that samples it low and open again as given in
+Interface, section 9. A beat may be offered in the first cycle after reset
+and is taken when ready rises.
 Reset returns the engine to EMPTY and drops each frame, query and row held in
 it, so the next frame must start with a frame start (Interface, sections 2 and
 9).

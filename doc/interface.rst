@@ -65,10 +65,10 @@ Reset puts the engine in EMPTY. The transitions are as follows.
   table and enters LOAD. A FRAME start in LOAD abandons the frame being
   loaded.
 * A FRAME end beat is accepted only in LOAD. In EMPTY it is consumed with no
-  effect. After a FRAME end, no further ingest beat is accepted until every
-  bank has processed it and every beat before it. The engine then enters
-  QUERY, or EMPTY when bit 1 of the FRAME end payload (no queries follow) is
-  set.
+  effect. After a FRAME end, the beats behind it, which may already be taken
+  at the port, take effect only once every bank has processed it and every
+  beat before it. The engine then enters QUERY, or EMPTY when bit 1 of the
+  FRAME end payload (no queries follow) is set.
 * In QUERY the query port is open until it accepts a query whose last flag is
   set. A FRAME or CONFIG beat that arrives in QUERY waits at the head of the
   ingest stream until that query has been accepted and the engine holds no
@@ -141,7 +141,8 @@ voxel never share its bank. With ``seed`` the frame's hash seed:
 
 A CONFIG payload holds the word index in bits 4:0 and the value in bits
 127:8 (value bit v is payload bit 8+v). The words are listed below. Words 18
-to 31 are consumed with no effect.
+to 31 are consumed with no effect. Payload bits 7:5 and value bits that no
+field names are ignored.
 
 =========  ============================================  =====================
 Word       Value fields                                  Takes effect
@@ -408,13 +409,15 @@ given in section 10.1.
 
 ``rst_n`` is synchronous and active low, and must be held low for at least
 16 cycles. It is registered twice in the top and twice more in each
-partition. While any register of the engine is in reset, and until every
-partition has left reset, ``ingest_ready`` and ``query_ready`` are low and
-``group_valid`` is low. Reset returns every phase, credit, queue and
-configuration register to its initial value. It does not clear the SRAMs,
-whose contents are unused until a FRAME start has cleared the bucket tables.
-A beat offered in the first cycle after reset is accepted as soon as ready
-rises.
+partition. From the first rising edge of ``clk`` that samples ``rst_n`` low,
+``ingest_ready``, ``query_ready`` and ``group_valid`` are low. A beat or query
+transferred at that edge is dropped with the reset. The three stay low until
+every partition has left reset, and ``ingest_ready`` rises at the fifth rising
+edge of ``clk`` that samples ``rst_n`` high. Reset returns every phase,
+credit, queue and configuration register to its initial value. It does not
+clear the SRAMs, whose contents are unused until a FRAME start has cleared the
+bucket tables. A beat offered in the first cycle after reset is accepted as
+soon as ready rises.
 
 10 Arbitration and Ordering
 ===========================
@@ -514,7 +517,8 @@ the lowest-numbered lane with a free slot. After reset lane 0 comes first, so
 queries go to lanes 0 to 7 in turn while every lane has a free slot. The
 pointer is kept across phases, and a new phase continues from the lane after
 the one that took the last query of the previous phase. A lane runs its
-queries in the order it receives them.
+queries in the order it receives them. A query alone in the engine gives its
+row after the same number of cycles in every lane.
 
 Each lane passes its rows to the collector in the order of its queries, and
 the collector holds up to two rows for each lane. In each cycle in which the

@@ -598,12 +598,15 @@ not reset, such as the data of the memory path, are emptied while their valids
 are held clear, which takes up to eight cycles. The minimum of 16 cycles
 covers these twelve with a margin of four.
 
-While any register is in reset, and until every partition has left it,
-``ingest_ready``, ``query_ready`` and ``group_valid`` are low. The partitions
-leave reset two cycles after the top, and a beat taken in that gap would reach
-a bank still in reset and be lost with its credit. Reset does not clear the
-SRAMs, because their contents are unused until a frame start has cleared the
-bucket tables.
+The port registers (``in_ready`` and ``out_valid`` of both skid buffers, and
+``query_ready``) also clear on ``rst_n`` taken from its pin, so the ports close
+at the first edge that samples it low, two cycles before the reset register
+reaches them. That path has the reset input's budget of 500 ps and runs to
+the west, north and east edges. The ports stay closed until every partition
+has left reset, since the partitions leave it two cycles after the top, and a
+beat taken in that gap would reach a bank still in reset and be lost with its
+credit. Reset does not clear the SRAMs, because their contents are unused
+until a frame start has cleared the bucket tables.
 
 8 Test
 ======
