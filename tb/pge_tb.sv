@@ -932,11 +932,14 @@ module pge_tb;
       reset_done = 1'b1;
     end
 
-    // Quiet in reset and until the partitions leave it
-    if (low_cycles > RESET_PIPELINE) begin
+    // Quiet in reset and until the partitions leave it. The ports close at
+    // the first edge that samples rst_n low, and each edge samples the cycle
+    // before it, so the values sampled from the second such edge on are
+    // those of the reset.
+    if (low_cycles > 1) begin
       assert (!ingest_ready && !query_ready && !group_valid)
-      else report_error($sformatf("ready or valid high in reset (ingest %b query %b group %b)",
-                                  ingest_ready, query_ready, group_valid));
+      else report_error($sformatf("ready or valid high in the cycle after edge %0d of reset (ingest %b query %b group %b)",
+                                  low_cycles - 1, ingest_ready, query_ready, group_valid));
     end
     if (reset_done && high_cycles > 0 && high_cycles <= RESET_PIPELINE) begin
       assert (!ingest_ready && !query_ready && !group_valid)
