@@ -788,7 +788,8 @@ A Python reference model follows Point Grouping Engine: Interface and writes
 each test case with its expected rows. The self-checking testbench of
 ``pge_top``, written from the same document, checks each row bit for bit and
 the rules at the ports. Its runs, listed below, take under 40 seconds in all,
-and every one of them passes in the sign-off bench run bench_m8.
+and every one of them passes in the sign-off bench run bench_top, which reads
+the figures of section 4 as bench_m8 did.
 
 ============  ================================================================
 Run           Content
@@ -803,6 +804,9 @@ hotbank       All lanes on one bank, ``hot_bank_requests_per_cycle``
 partial       Partial bit under contention, expected 0 and 1
 reset         Reset of exactly 16 cycles in mid-traffic with the streams
               running on, a beat offered in the first cycle after it
+reset_entry   The reset run, then a reset of exactly 16 cycles entered in
+              QUERY with all three ports high, each checked low from the
+              cycle after its first edge, and case reset after it
 start         Registers from random values (the seed is printed), a reset of
               exactly 16 cycles, a beat offered in the first cycle after it
 workload      All lanes busy for 4,000 cycles, ``lane_cycles_per_neighbor``

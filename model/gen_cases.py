@@ -779,6 +779,49 @@ def case_reset():
         assert row["features"][8:] == [0] * 8
     assert sum(not model.decode_row(result.row)["empty"] for _, result in engine.results) > 30
     assert engine.geometry == model.Geometry()
+    return case
+
+
+# A frame in QUERY at the start of a reset. The testbench sends every beat
+# but the last and the phase's first seven queries, holds group_ready low
+# until their rows wait at the output, and offers the last beat (word 20,
+# which no function uses) and the eighth query in the cycle before the
+# reset's first edge. The ninth query closes the phase and is never offered,
+# so the query port stays open after the eighth. After the reset the
+# testbench runs the case that follows, whose query IDs differ from these, so
+# that a row left from before the reset cannot pass as one of its own.
+ENTRY_QUERIES = 9
+UNUSED_WORD = 20
+
+
+def case_reset_entry(after):
+    case = Case("reset_entry", 112)
+    seed = 0x4C2E19
+    grid = (63, 63, 63)
+    case.weights()
+    case.frame_word(seed, 2, grid)
+    case.query_word(radius2=16, k=1, scale=170, requant_shift=16)
+    configuration = list(case.ingest)
+    case.frame_start(shift=2, seed=seed)
+    points = random_frame(case, (20, 24, 28), (5, 5, 5), 24, 6)
+    case.frame_end()
+    case.ingest.append(model.config_beat(UNUSED_WORD, case.random.getrandbits(120)))
+    case.group_ids = {bits(query, 32, 12) for query in after.queries}
+    case.query_group(query_positions(case, points, ENTRY_QUERIES, 2))
+    engine = finish(case)
+
+    # One phase of K = 1 rows, all with a point
+    assert engine.group == 1 and len(engine.results) == ENTRY_QUERIES
+    decoded = [model.decode_row(result.row) for _, result in engine.results]
+    assert all(row["truncated"] and not row["empty"] for row in decoded)
+    assert [bits(query, 31, 1) for query in case.queries] == [0] * (ENTRY_QUERIES - 1) + [1]
+    assert not {bits(query, 32, 12) for query in case.queries} & {bits(query, 32, 12) for query in after.queries}
+    assert case.ingest[-1] >> 128 == model.TYPE_CONFIG and bits(case.ingest[-1], 0, 5) == UNUSED_WORD
+
+    # The case after the reset gives other rows if this configuration
+    # outlives the reset
+    kept = model.run_model(configuration + after.ingest, after.queries)
+    assert rows_of(kept) != rows_of(model.run_model(after.ingest, after.queries))
 
 
 # =============================================================================
@@ -801,7 +844,7 @@ def main():
     case_hotbank()
     case_partial()
     case_reset_pre()
-    case_reset()
+    case_reset_entry(case_reset())
     case_workload()
     return 0
 

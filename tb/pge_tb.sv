@@ -25,6 +25,10 @@ module pge_tb;
   localparam int OPENING_QUERIES = 8 * 2 + 2;
   localparam int HELD_QUERIES    = 8 * (2 + 2);
   localparam int HOLD_CYCLES     = 2000;
+  localparam int ENTRY_QUERIES   = 9;
+  localparam int ENTRY_SETTLE    = 2000;
+  localparam int UNUSED_WORD     = 20;
+  localparam int READY_EDGE      = 5;
 
 `ifdef PGE_TB_PROBES
   localparam bit PROBES          = 1'b1;
@@ -108,12 +112,15 @@ module pge_tb;
   int   group_k      [MAX_GROUPS];
   int   first_phase  = 0;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     BOOT,
     PRELUDE,
     INTERRUPT,
     RUN,
     DRAIN,
+    ENTRY,
+    ENTRY_WAIT,
+    ENTRY_RESET,
     FINISHED
   } state_t;
 
@@ -403,6 +410,14 @@ module pge_tb;
   bit           first_waiting = 1'b0;
   logic [129:0] first_beat    = '0;
 
+  // Reset entered with all three ports high (test reset_entry), and its
+  // cycles checked from its first edge to the release
+  bit entry_done   = 1'b0;
+  bit entry_start  = 1'b0;
+  bit entry_over   = 1'b0;
+  int entry_low    = 0;
+  int entry_cycles = 0;
+
   int ingest_sent = 0;
   int query_sent  = 0;
   int rows_taken  = 0;
@@ -606,6 +621,9 @@ module pge_tb;
     if (first_waiting) begin
       report_error("the ingest beat offered in the first cycle after reset was never taken");
     end
+    if (test == "reset_entry" && !entry_over) begin
+      report_error("the reset entry was not checked through its release");
+    end
 
     $display("SUMMARY test=%s seed=%0d rows %0d of %0d correct, groups %0d, ingest %0d of %0d, queries %0d of %0d, cycles %0d, errors %0d",
              test, seed, rows_good, row_count, group_count, ingest_sent, ingest_count,
@@ -625,6 +643,114 @@ module pge_tb;
     end
     report_error(message);
     finish_run();
+  endtask
+
+  // The reset run's traffic is checked whole before the frame of the reset
+  // entry. Its case ends with a CONFIG beat of word 20, which no function
+  // uses, behind a phase of nine queries whose last flag is on the ninth.
+  task automatic start_entry();
+    $display("PART reset: rows %0d of %0d correct, ingest %0d of %0d, queries %0d of %0d, cycle %0d",
+             rows_good, row_count, ingest_sent, ingest_count, query_sent, query_count, cycle);
+    if (rows_good != row_count) begin
+      report_error($sformatf("%0d of %0d rows of case reset correct", rows_good, row_count));
+    end
+    entry_done = 1'b1;
+    if (!load_case("reset_entry")) begin
+      abort_run("cannot load case reset_entry");
+      return;
+    end
+    if (query_count != ENTRY_QUERIES || first_phase != query_count || ingest_count < 2 ||
+        ingest_memory[ingest_count][129:128] != 2'd2 ||
+        int'(ingest_memory[ingest_count][4:0]) != UNUSED_WORD) begin
+      abort_run("case reset_entry must end with word 20 and one phase of nine queries");
+      return;
+    end
+    restart_streams();
+    checking  = 1'b0;
+    state     = ENTRY;
+    state_age = 0;
+    idle_age  = 0;
+    drive_entry();
+  endtask
+
+  // Every beat but the last and the phase's first seven queries, back to
+  // back, with group_ready low so that the rows wait at the output
+  task automatic drive_entry();
+    bit ingest_fire;
+    bit query_fire;
+    ingest_fire = ingest_valid && ingest_ready;
+    query_fire  = query_valid && query_ready;
+    if (ingest_fire) begin
+      ingest_sent = ingest_sent + 1;
+    end
+    if (!ingest_valid || ingest_fire) begin
+      if (ingest_sent < ingest_count - 1) begin
+        ingest_valid <= 1'b1;
+        ingest_data  <= ingest_memory[ingest_sent + 1][129:0];
+      end else begin
+        ingest_valid <= 1'b0;
+      end
+    end
+    if (query_fire) begin
+      query_sent = query_sent + 1;
+    end
+    if (!query_valid || query_fire) begin
+      if (query_sent < query_count - 2) begin
+        query_valid <= 1'b1;
+        query_data  <= query_memory[query_sent + 1];
+      end else begin
+        query_valid <= 1'b0;
+      end
+    end
+    group_ready <= 1'b0;
+    if (ingest_fire || query_fire) begin
+      idle_age = 0;
+    end else begin
+      idle_age = idle_age + 1;
+    end
+  endtask
+
+  // A beat or query taken in reset is dropped with it, and the next one is
+  // offered, as after any transfer. The port checks report the transfer.
+  task automatic follow_reset_streams();
+    if (ingest_valid && ingest_ready) begin
+      ingest_sent = ingest_sent + 1;
+      ingest_valid <= ingest_sent < ingest_count;
+      ingest_data  <= ingest_memory[ingest_sent + 1][129:0];
+    end
+    if (query_valid && query_ready) begin
+      query_sent = query_sent + 1;
+      query_valid <= query_sent < query_count;
+      query_data  <= query_memory[query_sent + 1];
+    end
+  endtask
+
+  // The row at the output is the expected row of one of the seven queries
+  // sent
+  task automatic check_entry_row();
+    int found;
+    found = 0;
+    if (!group_valid) begin
+      report_error("reset entry: no row waiting at the output");
+      return;
+    end
+    for (int q = 1; q <= query_count - 2; q++) begin
+      if (query_memory[q][43:32] == group_data[139:128]) begin
+        for (int r = 1; r <= row_count && found == 0; r++) begin
+          if (row_memory[r][139:128] == group_data[139:128]) begin
+            found = r;
+          end
+        end
+      end
+    end
+    if (found == 0) begin
+      report_error($sformatf("reset entry: unexpected row at the output, %s", row_text(group_data)));
+    end else if (row_memory[found][144:0] !== group_data) begin
+      report_error($sformatf("reset entry: row mismatch at the output\n  expected %s\n  received %s",
+                             row_text(row_memory[found][144:0]), row_text(group_data)));
+    end else begin
+      $display("ENTRY row %03h waits at the output, as expected, in cycle %0d", group_data[139:128], cycle);
+    end
   endtask
 
   // The lane slots and the query buffer are free when the first query phase
@@ -772,7 +898,7 @@ module pge_tb;
         if (state_age >= ((test == "start") ? START_RESET : BOOT_CYCLES)) begin
           if (test == "latency" && !PROBES) begin
             abort_run("test latency needs the bench built with PGE_TB_PROBES");
-          end else if (test == "reset") begin
+          end else if (test == "reset" || test == "reset_entry") begin
             if (load_case("reset_pre")) begin
               interrupt_cycle = 30 + int'(next_random(reset_random) % (ingest_count + 20 * query_count + 1));
               checking = 1'b0;
@@ -847,7 +973,74 @@ module pge_tb;
       DRAIN: begin
         drive_streams(1'b0);
         if (state_age >= DRAIN_CYCLES) begin
-          finish_run();
+          if (test == "reset_entry" && !entry_done) begin
+            start_entry();
+          end else begin
+            finish_run();
+          end
+        end
+      end
+
+      // Frame of the reset entry, with every beat but the last and the
+      // phase's first seven queries
+      ENTRY: begin
+        drive_entry();
+        if (ingest_sent == ingest_count - 1 && query_sent == query_count - 2) begin
+          state     = ENTRY_WAIT;
+          state_age = 0;
+        end
+      end
+
+      // The seven rows finish and wait at the output. Then rst_n falls from
+      // this register, and the last beat (word 20) and the eighth query are
+      // offered in the same cycle, the last one before the reset's first
+      // edge. The ninth query, which closes the phase, is never offered, so
+      // the query port is open.
+      ENTRY_WAIT: begin
+        if (state_age >= ENTRY_SETTLE) begin
+          check_entry_row();
+          rst_n        <= 1'b0;
+          ingest_valid <= 1'b1;
+          ingest_data  <= ingest_memory[ingest_count][129:0];
+          query_valid  <= 1'b1;
+          query_data   <= query_memory[query_count - 1];
+          entry_start  <= 1'b1;
+          reset_under_test = 1'b1;
+          state     = ENTRY_RESET;
+          state_age = 0;
+        end
+      end
+
+      // Reset of exactly 16 cycles. The beat and the query offered before
+      // its first edge are transferred at that edge and dropped with the
+      // reset. The first beat and query of case reset are offered from then
+      // on and held until they are taken.
+      ENTRY_RESET: begin
+        if (state_age > 1) begin
+          follow_reset_streams();
+        end
+        if (state_age == 1) begin
+          if (ingest_valid && ingest_ready) begin
+            ingest_sent = ingest_sent + 1;
+          end
+          if (query_valid && query_ready) begin
+            query_sent = query_sent + 1;
+          end
+          $display("ENTRY %0d of %0d beats and %0d of %0d queries transferred by the first edge of reset, in cycle %0d",
+                   ingest_sent, ingest_count, query_sent, query_count, cycle);
+          if (load_case("reset")) begin
+            restart_streams();
+            offer_first();
+          end else begin
+            abort_run("cannot load case reset");
+          end
+        end
+        if (state_age >= MID_RESET) begin
+          checking  = 1'b1;
+          rst_n     <= 1'b1;
+          state     = RUN;
+          state_age = 0;
+          idle_age  = 0;
         end
       end
 
@@ -857,7 +1050,7 @@ module pge_tb;
     endcase
 
     // Watchdog
-    if ((state == RUN || state == PRELUDE) && idle_age >= WATCHDOG_CYCLES) begin
+    if ((state == RUN || state == PRELUDE || state == ENTRY) && idle_age >= WATCHDOG_CYCLES) begin
       abort_run($sformatf("watchdog, no transfer for %0d cycles (ingest %0d of %0d, queries %0d of %0d, rows %0d of %0d)",
                           idle_age, ingest_sent, ingest_count, query_sent, query_count, rows_taken, row_count));
     end
@@ -960,7 +1153,47 @@ module pge_tb;
     end
     group_waiting <= rst_n && group_valid && !group_ready;
     group_held    <= group_data;
+
+    check_entry_ports();
   end
+
+  // Reset entry, edge by edge from the first that samples rst_n low: the
+  // three ports high in the cycle before it, low from the cycle after it
+  // to the cycle after the fourth edge that samples rst_n high, and
+  // ingest_ready high from the fifth such edge on, with the beat offered
+  // since the reset waiting.
+  task automatic check_entry_ports();
+    if (!entry_start || entry_over) begin
+      return;
+    end
+    if (!rst_n && low_cycles == 1) begin
+      if (!(ingest_ready && query_ready && group_valid)) begin
+        report_error($sformatf("reset entry: ports not all high in the cycle before the first edge of reset (ingest_ready %b query_ready %b group_valid %b)",
+                               ingest_ready, query_ready, group_valid));
+      end
+    end else if (!rst_n || high_cycles <= READY_EDGE) begin
+      entry_cycles = entry_cycles + 1;
+      if (ingest_ready || query_ready || group_valid) begin
+        if (!rst_n) begin
+          report_error($sformatf("reset entry: port high in the cycle after edge %0d of reset (ingest_ready %b query_ready %b group_valid %b)",
+                                 low_cycles - 1, ingest_ready, query_ready, group_valid));
+        end else begin
+          report_error($sformatf("reset entry: port high in cycle %0d after reset (ingest_ready %b query_ready %b group_valid %b)",
+                                 high_cycles, ingest_ready, query_ready, group_valid));
+        end
+      end else begin
+        entry_low = entry_low + 1;
+      end
+    end else begin
+      if (!ingest_ready || !ingest_valid) begin
+        report_error($sformatf("reset entry: ingest_ready %b, ingest_valid %b in cycle %0d after reset, after the fifth edge that samples rst_n high",
+                               ingest_ready, ingest_valid, high_cycles));
+      end
+      $display("ENTRY ports low in %0d of %0d cycles, from the cycle after the first edge of reset to cycle %0d after reset, ingest_ready high in cycle %0d",
+               entry_low, entry_cycles, READY_EDGE, high_cycles);
+      entry_over = 1'b1;
+    end
+  endtask
 
 `ifdef PGE_TB_PROBES
 
