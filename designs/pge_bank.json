@@ -58,7 +58,7 @@
       "+test=backpressure +seed=6",
       "+test=hotbank +seed=7",
       "+test=partial +seed=8",
-      "+test=reset +seed=33",
+      "+test=reset_entry +seed=33",
       "+test=workload +seed=10",
       "+test=reset +seed=21",
       "+test=start +seed=12 +verilator+rand+reset+2"
