@@ -787,9 +787,7 @@ pass.
 A Python reference model follows Point Grouping Engine: Interface and writes
 each test case with its expected rows. The self-checking testbench of
 ``pge_top``, written from the same document, checks each row bit for bit and
-the rules at the ports. Its runs, listed below, take under 40 seconds in all,
-and every one of them passes in the sign-off bench run bench_top, which reads
-the figures of section 4 as bench_m8 did.
+the rules at the ports. Its runs, listed below, take under 40 seconds in all.
 
 ============  ================================================================
 Run           Content
