@@ -189,11 +189,19 @@ $(TOP_DIR)/eco.sum: $(TOP_DIR)/10_detail_route.odb FORCE
 	@echo "TOP_ECO=$(TOP_ECO)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# TOP_LATE_ECO = 0 and TOP_PATCH = 0 pass the database on unchanged in the
+# same way, each without its second routing.
+TOP_LATE_ECO ?= 1
 $(TOP_DIR)/late_eco.sum: $(TOP_DIR)/11_eco.odb FORCE
-	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_late_eco.tcl)
+	@sha256sum $< $(TOP_COMMON) $(TOP_SCRIPTS)/top_late_eco.tcl | cut -d' ' -f1 > $@.new
+	@echo "TOP_LATE_ECO=$(TOP_LATE_ECO)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+TOP_PATCH ?= 1
 $(TOP_DIR)/patch.sum: $(TOP_DIR)/12_late_eco.odb FORCE
-	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_patch.tcl $(TOP_SCRIPTS)/top_extract.tcl)
+	@sha256sum $< $(TOP_COMMON) $(TOP_SCRIPTS)/top_patch.tcl $(TOP_SCRIPTS)/top_extract.tcl | cut -d' ' -f1 > $@.new
+	@echo "TOP_PATCH=$(TOP_PATCH)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_DIR)/final.sum: $(TOP_DIR)/13_patch.odb FORCE
 	$(call top_stamp,$< $(TOP_COMMON) $(TOP_SCRIPTS)/top_final.tcl $(TOP_SCRIPTS)/slvt_swap.tcl)
@@ -215,10 +223,18 @@ else
 endif
 
 $(TOP_DIR)/12_late_eco.odb: $(TOP_DIR)/late_eco.sum
+ifeq ($(TOP_LATE_ECO),0)
+	cp $(TOP_DIR)/11_eco.odb $@
+else
 	$(call top_stage,late_eco)
+endif
 
 $(TOP_DIR)/13_patch.odb: $(TOP_DIR)/patch.sum
+ifeq ($(TOP_PATCH),0)
+	cp $(TOP_DIR)/12_late_eco.odb $@
+else
 	$(call top_stage,patch)
+endif
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.sum $(TOP_SCRIPTS)/top_relink.tcl
 	$(call top_stage,final)
