@@ -7,7 +7,8 @@ module pge_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             reset,
-  input  logic             close,
+  input  logic             in_close,
+  input  logic             out_close,
   input  logic             scan_en,
   input  logic             enable,
   input  logic             in_valid,
@@ -58,11 +59,13 @@ module pge_skid_buffer #(
       in_ready    <= enable & ~spare_valid_next;
     end
 
-    // Both handshake registers clear ahead of the reset, so that no transfer
-    // is taken after the first edge of a reset
-    if (close) begin
+    // A handshake register on a port clears ahead of the reset, so that the
+    // port takes no transfer after the first edge of a reset
+    if (in_close) begin
+      in_ready <= 1'b0;
+    end
+    if (out_close) begin
       out_valid <= 1'b0;
-      in_ready  <= 1'b0;
     end
   end
 

@@ -63,7 +63,8 @@ module pge_top
   ) u_ingest_skid (
     .clk       (clk),
     .reset     (reset),
-    .close     (port_close),
+    .in_close  (port_close),
+    .out_close (1'b0),
     .scan_en   (scan_en),
     .enable    (started),
     .in_valid  (ingest_valid),
@@ -231,7 +232,8 @@ module pge_top
   ) u_group_skid (
     .clk       (clk),
     .reset     (reset),
-    .close     (port_close),
+    .in_close  (1'b0),
+    .out_close (port_close),
     .scan_en   (scan_en),
     .enable    (started),
     .in_valid  (row_valid),

@@ -116,16 +116,17 @@ tapcell -distance 25 \
 
 # The query pins sit on the north edge at the centre channel, 100 um and more
 # from the spine. Their pin registers are fenced in at the top of that channel
-# so that the 320 ps left to the engine hold from pin to register and from the
-# ready register back to its pin. The fence is sized for a quarter of the rows
-# inside the channel, which leaves room for the scan swap, port buffers and
-# hold repair.
+# so that the 320 ps left to the engine hold from pin to register. The ready
+# register stays outside, because rst_n clears it within the cycle and the
+# placement stage moves it down the channel towards the reset pin. The fence
+# is sized for a quarter of the rows inside the channel, which leaves room
+# for the scan swap, port buffers and hold repair.
 set centre_low  [expr {2 * $pitch_x - $channel}]
 set centre_high [expr {2 * $pitch_x}]
 set query_cells {}
 set query_area 0.0
 foreach inst [$block getInsts] {
-  if {[string match query_pin_* [$inst getName]] || [string match query_ready* [$inst getName]]} {
+  if {[string match query_pin_* [$inst getName]]} {
     lappend query_cells $inst
     set master [$inst getMaster]
     set query_area [expr {$query_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]

@@ -8,6 +8,108 @@ read_db $build/6_scan_stitch.odb
 read_top_constraints
 
 estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Port registers on the reset
+# ------------------------------------------------------------------------------
+
+# rst_n clears the handshake register of each stream port within the cycle,
+# from the south edge to ports up to 540 um away. Global placement leaves the
+# register at its own port, so it moves to the point of the way from the
+# reset pin to the port's pin (up the centre channel, then along its row)
+# that divides the way in proportion to the time left on each side. The
+# external delays are those of the SDC.
+set period  1000.0
+set outside {rst_n 500.0 ingest_ready 450.0 query_ready 650.0 group_valid 500.0}
+
+# Registers and output ports that a net reaches through logic alone
+proc reached {net} {
+  set registers {}
+  set ports {}
+  set seen {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ports $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential]} {
+        lappend registers $inst
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [list [lsort -unique $registers] $ports]
+}
+
+proc pin_centre {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc way_point {points distance} {
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $leg && $leg > 0} {
+      set share [expr {double($distance) / $leg}]
+      return [list [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]]
+    }
+    set distance [expr {$distance - $leg}]
+  }
+  return [lindex $points end]
+}
+
+set reset_port [$block findBTerm rst_n]
+lassign [pin_centre $reset_port] reset_x reset_y
+set reset_side [expr {$period - [dict get $outside rst_n]}]
+foreach register [lindex [reached [$reset_port getNet]] 0] {
+  set output NULL
+  foreach iterm [$register getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  set driven [lindex [reached $output] 1]
+  if {[llength $driven] != 1} {
+    continue
+  }
+  set port [lindex $driven 0]
+  if {![dict exists $outside [$port getName]]} {
+    error "Reset port registers: no external delay for [$port getName]"
+  }
+  lassign [pin_centre $port] port_x port_y
+  lassign [$register getLocation] x y
+  set way [list [list $reset_x $reset_y] [list $reset_x $y] [list $port_x $y] [list $port_x $port_y]]
+  set length 0
+  foreach from [lrange $way 0 end-1] to [lrange $way 1 end] {
+    incr length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  set port_side [expr {$period - [dict get $outside [$port getName]]}]
+  lassign [way_point $way [expr {round($length * $reset_side / ($reset_side + $port_side))}]] new_x new_y
+  $register setLocation $new_x $new_y
+  puts [format "Reset port register %s for %s: %.1f um of way, moved from (%.1f, %.1f) to (%.1f, %.1f)" \
+    [$register getName] [$port getName] [ord::dbu_to_microns $length] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $new_x] [ord::dbu_to_microns $new_y]]
+}
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -38,7 +140,6 @@ proc driver_of {iterm} {
   return NULL
 }
 
-set block [ord::get_db_block]
 set group [$block findGroup query_port]
 if {$group ne "NULL"} {
   foreach port [$block getBTerms] {
