@@ -9,7 +9,9 @@ Runs of the Engine
 Every run that decided something is listed below, in order. Slack is the
 worst setup slack at SS with ideal clocks and placement parasitics unless the
 stage says otherwise. Overflow and DRC are blank until routing. Area is the
-standard-cell area without SRAMs, taps and fill.
+standard-cell area without SRAMs, taps and fill. The RTL named reset is the
+frozen RTL with the port registers cleared at the first edge of a reset
+(Run Record: Reset Entry at the Ports).
 
 ============  ========  =========  ================  =======  =======  ========  ====  ======  =========  ==================
 Run           Level     RTL        Stage             WNS, ps  TNS, ps  Hold, ps  Ovfl  DRC     Area, um2  Record
@@ -85,6 +87,9 @@ topj          pge_top   freeze     route, extracted  +19.9             -3.2     
 topj          pge_top   freeze     ECO, repaired     +19.9    0        +13.7           0       5,864      scan_hold.rst
 top-1         pge_top   freeze     CTS               +20.6             -1.1                               scan_hold.rst
 top-1         pge_top   freeze     global route      +6.2     0        +9.6      0             5,831      scan_hold.rst
+bank-11       pge_bank  freeze     global route      +11.2    0        +8.0      0             6,548      scan_hold.rst
+bank-11       pge_bank  freeze     GDS, sign-off     +28.9    0        +7.7      0     0       6,548      scan_hold.rst
+top-2         pge_top   reset      CTS               -89.3             -5.5                               reset_entry.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ======  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst

@@ -525,12 +525,49 @@ hops, against release 1.0's 10,129 scan input hold buffers in the top. The
 stages after the ECO (late ECO, patch, final) have not run on topj, and its
 extracted timing after the ECO's routing was not read.
 
-7 Not Run
+7 Partition Rebuilt
+===================
+
+The partition was built again from its synthesis on a new machine (bank-11,
+commit ``7af4b3a``, 4 threads and 8 for detailed routing). Its flow differs
+from hold-3's by the chain trace of ``0cf3806``, which the tree stage's
+restitch uses, and its result is not hold-3's: the restitch left other
+chains, and global route ended its loop with +8.0 ps of hold at FF where
+hold-3 had +13.7 ps. The sign-off command's whole run of it (its own folder,
+6 jobs, at commit ``0345d37``) passed 28 checks and failed the record check
+only, on the same four figures as hold-3's. Detailed routing took 4,774 s,
+since the CI run and other jobs shared the cores with it.
+
+===========================  ===========  ===========  ===========
+Figure                       Release 1.0  hold-3       bank-11
+===========================  ===========  ===========  ===========
+Cells                        56,354       47,288       47,259
+Hold buffers                 11,880       2,563        2,573
+Buffers on scan inputs       10,505       938          914
+Cell area, um²               7,206.3      6,548.1      6,547.7
+Utilization, routed          55.28%       54.20%       54.19%
+Setup at SS, ps              +37.3        +38.5        +28.9
+Hold at SS / TT / FF, ps     +35.5 /      +33.0 /      +32.6 /
+                             +25.0 /      +22.3 /      +20.2 /
+                             +13.6        +13.3        +7.7
+Power at TT, mW              44.945       44.870       44.996
+IR drop                      0.313%       0.318%       0.316%
+Port skew, ps                             14.2         20.0
+Clock slew at TT, ps         25.7         22.3         23.0
+===========================  ===========  ===========  ===========
+
+The own checks on its final database passed: scan flush of the four chains,
+SLVT share 0.34% (161 of 47,259 cells) and the routed floorplan check, 12
+of 12. Hold at FF keeps 7.7 ps, above the 4 to 6 ps that flat timing has
+been seen to take from a block, and flat timing has not yet measured it.
+
+8 Not Run
 =========
 
-- The top with hold-3's views (top-1) was in detailed routing when this
-  record was written. Its ECO and later stages, its sign-off run, flat
-  timing of both levels and the top's own checks have not run.
+- The top with the partition's views was built again with the reset repair
+  (Run Record: Reset Entry at the Ports). Its later stages, its sign-off
+  run, flat timing of both levels and the top's own checks are listed
+  there.
 - ``make signoff`` with ``--record`` and ``--release`` at one commit, and
   ``make handoff``, have not run for release 1.1.
 - The partition's tree spread was not narrowed (section 2.4), and no flat

@@ -1,0 +1,89 @@
+.. =============================================================================
+.. reset_entry.rst    Ports closing at the first edge of a reset
+.. =============================================================================
+
+=====================================
+Run Record: Reset Entry at the Ports
+=====================================
+
+1 Cause
+=======
+
+``rst_n`` passed two registers of the top (``u_reset/rst_n_first``, then
+``u_reset/reset``) before it reached the registers behind the three stream
+ports: ``in_ready`` of the ingest skid buffer, ``query_ready`` and
+``out_valid`` of the output skid buffer. The ports therefore stayed open in
+the cycle after the first edge that sampled ``rst_n`` low (E1) and in the one
+after E2, and closed only after E3. A beat or query held valid across the
+reset was taken at E1, E2 and E3 and dropped by the reset. An upstream that
+is not reset with the engine and keeps a FRAME start valid across the reset
+loses it, and the engine then drops the whole frame.
+
+The testbench checked the ports only once ``rst_n`` had been low for more
+than four cycles. The new run ``reset_entry`` reproduces the case: a frame
+with voxel shift 2 and K 1, seven of the phase's nine queries accepted and
+their rows waiting with ``group_ready`` low, and then a 16-cycle reset with
+a CONFIG beat (word 20) and the eighth query held valid. On the RTL of commit
+``7af4b3a`` it fails (bench run in its own folder):
+
+.. code-block:: text
+
+   ERROR cycle 6275: reset entry: port high in the cycle after edge 1 of reset (ingest_ready 1 query_ready 1 group_valid 1)
+   ERROR cycle 6276: reset entry: port high in the cycle after edge 2 of reset (ingest_ready 0 query_ready 1 group_valid 1)
+   ENTRY ports low in 18 of 20 cycles, from the cycle after the first edge of reset to cycle 5 after reset, ingest_ready high in cycle 6
+   BENCH FAIL
+
+The generic check, which now starts from the cycle after E1 in every reset
+of every run, also fails run ``reset +seed=21`` on that RTL.
+
+2 Fix
+=====
+
+The register that drives each port also clears on ``rst_n`` taken from its
+pin (``port_close`` in ``pge_top``, ``in_close`` and ``out_close`` of
+``pge_skid_buffer``). The other handshake registers of the skid buffers
+follow the reset register as before. A beat taken at E1 reaches the decoder,
+which is reset one cycle later, and rows that the collector passes on while
+``group_valid`` is held low are dropped. Release is unchanged:
+``ingest_ready`` rises at the fifth edge that samples ``rst_n`` high.
+
+With the fix all twelve bench runs pass (``make bench``, 15 of 15 items),
+and the figures stay at 30.995 cycles per neighbour and 0.798 hot-bank
+requests per cycle. With only the ``query_ready`` part of the fix undone,
+``reset_entry`` still fails (``query_ready 1`` in the cycles after E1 and
+E2). CI's mutant run (``make mutants``) passes with the same three survivors
+as before (Run Record: Mutants).
+
+3 Layout
+========
+
+The new paths run from the reset pin at the south edge of the centre channel
+to the ports at the west, north and east edges, with the 500 ps of the
+reset's input budget spent outside. The first top built with them (top-2,
+commit ``0345d37``, in which both handshake registers of each skid buffer
+took ``rst_n``) missed setup at its tree stage on every such path that left
+the centre channel:
+
+============================================  ===========  ==============
+Endpoint                                      Placed at    Slack at SS
+============================================  ===========  ==============
+``u_ingest_skid/out_valid``                   (46, 202)    -89.3 ps
+``u_ingest_skid/in_ready``                    (46, 201)    -82.0 ps
+``query_ready``                               (335, 400)   -29.7 ps
+``u_group_skid/in_ready``                     (408, 200)   -6.5 ps
+``u_group_skid/out_valid``                    (413, 200)   +1.4 ps
+============================================  ===========  ==============
+
+Global placement left each register at its own port, up to 540 um of way
+from the reset pin. The ingest registers' clocks arrived 102 ps before the
+port reference register's, and the rest of the design held +21 ps or more.
+
+Only the three registers that drive a port now take ``rst_n``, and the
+placement stage moves each of them along the way from the reset pin to its
+port's pin, up the centre channel and then along its row, to the point that
+divides the way in proportion to the time left on each side: the period less
+the reset's 500 ps, and the period less the port's own external delay. The
+query ready register leaves the query fence for this. On top-2's global
+placement the ingest register moves from (45.7, 201.3) to (280.4, 201.3),
+``query_ready`` from (335.1, 402.8) to (335.4, 240.2), and the output
+register by 5 um.
