@@ -88,14 +88,14 @@ foreach register [lindex [reached [$reset_port getNet]] 0] {
       set output [$iterm getNet]
     }
   }
-  set driven [lindex [reached $output] 1]
+  # A chain's last flop also reaches its scan output
+  set driven [lmap port [lindex [reached $output] 1] {
+    expr {[dict exists $outside [$port getName]] ? $port : [continue]}
+  }]
   if {[llength $driven] != 1} {
     continue
   }
   set port [lindex $driven 0]
-  if {![dict exists $outside [$port getName]]} {
-    error "Reset port registers: no external delay for [$port getName]"
-  }
   lassign [pin_centre $port] port_x port_y
   lassign [$register getLocation] x y
   set way [list [list $reset_x $reset_y] [list $reset_x $y] [list $port_x $y] [list $port_x $port_y]]
