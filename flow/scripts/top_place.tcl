@@ -78,6 +78,29 @@ proc way_point {points distance} {
   return [lindex $points end]
 }
 
+# Gates that feed only the moved register go with it, or the reset would
+# still run to the port and back. The walk stops at a net with more loads.
+proc move_cone {iterms x y} {
+  set moved 0
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set gate [$other getInst]
+      if {![$other isOutputSignal] || [[$gate getMaster] isSequential] || [[$gate getMaster] isBlock]} {
+        continue
+      }
+      $gate setLocation $x $y
+      incr moved
+      set inputs [lmap pin [$gate getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+      incr moved [move_cone $inputs $x $y]
+    }
+  }
+  return $moved
+}
+
 set reset_port [$block findBTerm rst_n]
 lassign [pin_centre $reset_port] reset_x reset_y
 set reset_side [expr {$period - [dict get $outside rst_n]}]
@@ -106,9 +129,10 @@ foreach register [lindex [reached [$reset_port getNet]] 0] {
   set port_side [expr {$period - [dict get $outside [$port getName]]}]
   lassign [way_point $way [expr {round($length * $reset_side / ($reset_side + $port_side))}]] new_x new_y
   $register setLocation $new_x $new_y
-  puts [format "Reset port register %s for %s: %.1f um of way, moved from (%.1f, %.1f) to (%.1f, %.1f)" \
+  set gates [move_cone [list [$register findITerm D]] $new_x $new_y]
+  puts [format "Reset port register %s for %s: %.1f um of way, moved from (%.1f, %.1f) to (%.1f, %.1f) with %d gates" \
     [$register getName] [$port getName] [ord::dbu_to_microns $length] \
-    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $new_x] [ord::dbu_to_microns $new_y]]
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $new_x] [ord::dbu_to_microns $new_y] $gates]
 }
 
 # ------------------------------------------------------------------------------
