@@ -87,3 +87,22 @@ query ready register leaves the query fence for this. On top-2's global
 placement the ingest register moves from (45.7, 201.3) to (280.4, 201.3),
 ``query_ready`` from (335.1, 402.8) to (335.4, 240.2), and the output
 register by 5 um.
+
+top-3 (commit ``2a9865f``) moved the registers alone. Their D gates stayed
+at the ports, so the reset ran to the port and back. Its tree stage read
+-251.4 ps at SS into the ingest register and -37.0 ps into
+``query_pin_data[31]``, and its global route -339.9 ps. It was stopped in
+detailed routing. Commit ``eaff949`` moves every gate that feeds only a moved
+register with it (5 gates with the ingest register, 8 with ``query_ready``, 3
+with the output register). On top-3's global placement, with ideal clocks
+and no repair, the reset paths then read +61.8, +29.9 and -13.4 ps at SS.
+
+4 Not Run
+=========
+
+- The top from commit ``eaff949`` has not run past placement. Its tree
+  stage, routing, ECO stages, GDS, the sign-off runs of both levels with the
+  reset repair, flat timing at both corners in both modes and the own
+  checks have not run. No layout of the repair is signed off.
+- Whether the late ECO and patch stages are still needed is not known.
+  ``TOP_LATE_ECO=0`` and ``TOP_PATCH=0`` skip them for that judgement.

@@ -90,6 +90,8 @@ top-1         pge_top   freeze     global route      +6.2     0        +9.6     
 bank-11       pge_bank  freeze     global route      +11.2    0        +8.0      0             6,548      scan_hold.rst
 bank-11       pge_bank  freeze     GDS, sign-off     +28.9    0        +7.7      0     0       6,548      scan_hold.rst
 top-2         pge_top   reset      CTS               -89.3             -5.5                               reset_entry.rst
+top-3         pge_top   reset      CTS               -251.4            -2.0                               reset_entry.rst
+top-3         pge_top   reset      global route      -339.9   -1,085   +10.1                                  reset_entry.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ======  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst

@@ -69,10 +69,20 @@ release 1.0's own checkout, not from main.
 
 ### Release 1.1, in progress
 
-Release 1.1 recovers the hold buffers on scan paths and closes the
-partition against budgets from its final placed top. The RTL and testbench
-are unchanged. What landed on main, with its runs (Run Record: Scan Hold
-Buffers):
+Release 1.1 recovers the hold buffers on scan paths, closes the partition
+against budgets from its final placed top, and closes the three stream
+ports at the first edge of a reset. What landed on main, with its runs (Run
+Record: Scan Hold Buffers, Run Record: Reset Entry at the Ports):
+
+- The registers that drive `ingest_ready`, `query_ready` and `group_valid`
+  also clear on `rst_n` from its pin, so no port takes a transfer after the
+  first edge that samples `rst_n` low (Interface, section 9). This RTL change
+  after freeze comes from a failing test: the new bench run `reset_entry`
+  fails on the earlier RTL and all twelve runs pass now (`make bench`);
+  `make mutants` passes with the same three survivors. The placement stage
+  moves those three registers, with the gates that feed only them, onto the
+  way between the reset pin and their port. Whether the top closes with
+  these paths is open (below).
 
 - The cause, read from release 1.0's partition flow run again (hold-ref) and
   from the top's tree stage (topj): the chains were stitched by location
@@ -119,11 +129,31 @@ against 5,864 in rebuild-3, setup +19.9 ps at SS and hold +13.7 ps at FF
 after repair, and 311 buffers on the top's scan hops against 10,129 (Run
 Record: Scan Hold Buffers, section 6).
 
-Still open for release 1.1: the top with hold-3's views from detailed
-routing to GDS, its sign-off, flat timing, the own checks and the scan hold
-buffer count on the final top, and then `make signoff` with `--record` and
-`--release` at one commit and `make handoff`. The release note has no
-release 1.1 yet.
+The partition was rebuilt from synthesis at commit `7af4b3a` (bank-11):
+47,259 cells, 914 buffers on scan inputs, setup +28.9 ps at SS, hold +32.6
+/ +20.2 / +7.7 ps at SS / TT / FF, 54.19% routed. The sign-off command's
+whole run of it passed 28 checks and failed only the record check, which
+compares with release 1.0's figures (Run Record: Scan Hold Buffers, section
+7). Its own checks (scan flush, SLVT share 0.34%, routed floorplan check)
+pass.
+
+The top with the reset repair has reached global route only, and no top of
+release 1.1 is signed off. top-2 (commit `0345d37`) missed setup by up to
+89.3 ps at its tree stage on the new reset paths. top-3 (commit `2a9865f`)
+moved the registers without their input gates, and its global route read
+-339.9 ps at SS (Run Record: Reset Entry at the Ports). Commit `eaff949`
+moves the gates with them; at placement, with ideal clocks and no repair,
+the reset paths read +61.8, +29.9 and -13.4 ps. It has not been run through
+the tree stage.
+
+Still open for release 1.1: the top from commit `eaff949` through the tree
+stage to GDS, its sign-off, flat timing at both corners in both modes, the
+own checks and the scan hold buffer count on the final top, and then `make
+signoff` with `--record` and `--release` at one commit and `make handoff`.
+The late ECO and patch stages can be skipped (`TOP_LATE_ECO=0`,
+`TOP_PATCH=0`) once a run shows that the new layout does not need them;
+until then they stay in the build. The release note has no release 1.1
+yet.
 
 Closed since the earlier sign-off of top-route-9:
 
