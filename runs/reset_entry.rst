@@ -97,6 +97,31 @@ register with it (5 gates with the ingest register, 8 with ``query_ready``, 3
 with the output register). On top-3's global placement, with ideal clocks
 and no repair, the reset paths then read +61.8, +29.9 and -13.4 ps at SS.
 
+top-4 (commit ``54132a2``) is the first top built with that move. The
+placement stage moved the ingest register 223 um east with 5 gates,
+``query_ready`` 1 um with 8 gates and the output register 0.3 um with 3
+gates. Its stages read as follows, at SS for setup and at FF for hold.
+
+================  ==========  ==========  ==============================================
+Stage             Setup       Hold        Worst setup endpoint
+================  ==========  ==========  ==============================================
+Tree              -34.9 ps    -1.8 ps     ``query_pin_data[31]`` from ``query_data[31]``
+Global route      -22.2 ps    +9.4 ps     ``u_group_skid/out_valid`` from ``group_ready``
+Routed            +16.2 ps    -10.7 ps    ``group_data[68]``
+ECO, repaired     +4.0 ps     +13.9 ps    before the ECO's second routing
+================  ==========  ==========  ==============================================
+
+No reset path was the worst at any stage. At global route, read again with
+the constraints after the parasitics, they held +12.5 ps into the output
+register, +27.3 ps into ``query_ready`` and +55.0 ps into the ingest
+register. The tree stage's worst path is a side effect of the move:
+``query_ready`` clears when a taken query has bit 31 set, so that bit now
+also feeds a gate 167 um south of the pins, and the buffer that placement put
+on the shared net loaded the port's driver with 31 fF (139 ps at the pin).
+Repair at global route took this path back to +36.0 ps. The routed figures
+come from the database extracted in a session of its own, with 35 slew
+violations left for the ECO stage.
+
 4 Not Run
 =========
 

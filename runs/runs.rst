@@ -92,6 +92,11 @@ bank-11       pge_bank  freeze     GDS, sign-off     +28.9    0        +7.7     
 top-2         pge_top   reset      CTS               -89.3             -5.5                               reset_entry.rst
 top-3         pge_top   reset      CTS               -251.4            -2.0                               reset_entry.rst
 top-3         pge_top   reset      global route      -339.9   -1,085   +10.1                                  reset_entry.rst
+top-4         pge_top   reset      CTS               -34.9             -1.8                               reset_entry.rst
+top-4         pge_top   reset      global route      -22.2    -265     +9.4      0                        reset_entry.rst
+top-4         pge_top   reset      route, extracted  +16.2    0        -10.7     0     0                  reset_entry.rst
+top-4         pge_top   reset      ECO, repaired     +4.0     0        +13.9                              reset_entry.rst
+bank-11       pge_bank  freeze     sign-off, record  +28.9    0        +7.7      0     0       6,548      scan_hold.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ======  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst

@@ -538,6 +538,18 @@ hold-3 had +13.7 ps. The sign-off command's whole run of it (its own folder,
 only, on the same four figures as hold-3's. Detailed routing took 4,774 s,
 since the CI run and other jobs shared the cores with it.
 
+A second whole run on the same database, at commit ``54132a2`` with
+``--record`` and 5 jobs (``make signoff-bank``), gave SIGNOFF PASS with 28
+checks in 2,034 s and wrote the partition's 15 figures to runs/signoff.csv
+(the top's rows there are still release 1.0's).
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 605 s
+   PASS  mutants      2 of 2 items passed, 2034 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pge_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 ===========================  ===========  ===========  ===========
 Figure                       Release 1.0  hold-3       bank-11
 ===========================  ===========  ===========  ===========
