@@ -12,6 +12,7 @@ PIN = re.compile(r'\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+|[^()\s]*)\s*\)')
 PORT = re.compile(r'^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+?)\s*;', re.M)
 SLICE = re.compile(r'^(\S+)\[(\d+):(\d+)\]$')
 STATEMENT = re.compile(r'^(module|input|output|inout|wire)\b|^[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(')
+ALIAS = re.compile(r'^assign\s+(\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)\s*=\s*(\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)$')
 
 SCAN_FLOP = re.compile(r'^SDF')
 PLAIN_FLOP = re.compile(r'^(DFF|DHL|DLL)')
@@ -45,9 +46,15 @@ class Netlist:
         if not header:
             raise ValueError(f'{path}: no module {level}')
         body = text[header.start():text.index('endmodule', header.start())]
+        # A port whose net has another name is joined to it by an assign of
+        # one net to another, which the chain follows like a wire
+        self.aliases = {}
         for statement in body.split(';'):
             statement = statement.strip()
-            if statement and not STATEMENT.match(statement):
+            alias = ALIAS.match(statement)
+            if alias:
+                self.aliases.setdefault(net_name(alias.group(2)), []).append(net_name(alias.group(1)))
+            elif statement and not STATEMENT.match(statement):
                 raise ValueError(f'{path}: statement not read: {statement[:60]}')
         self.text = text
         self.ports = {}
@@ -89,6 +96,8 @@ class Netlist:
             seen.add(current)
             if current == f'scan_out[{chain}]':
                 found.append((None, None, inversions))
+            for alias in self.aliases.get(current, []):
+                frontier.append((alias, inversions))
             for name, pin in self.loads.get(current, []):
                 master, pins = self.instances[name]
                 block_input = re.fullmatch(r'scan_in\[(\d+)\]', pin)
