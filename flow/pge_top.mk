@@ -189,18 +189,18 @@ $(TOP_DIR)/eco.sum: $(TOP_DIR)/10_detail_route.odb FORCE
 	@echo "TOP_ECO=$(TOP_ECO)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The late ECO and the patch stage repaired release 1.0's routed top, which
-# ran both (commit 4b49667). The top with the reset port registers is taken
-# from the ECO stage to the final stage without them, so both pass the
-# database on unchanged by default. TOP_LATE_ECO = 1 and TOP_PATCH = 1 run
-# them again.
+# The late ECO repaired release 1.0's routed top (commit 4b49667). The top
+# with the reset port registers does without it, so it passes the database
+# on unchanged by default, and TOP_LATE_ECO = 1 runs it again. The patch
+# stage stays on, since six nets down the channels kept up to 398 ps
+# of slew at SS without it, against the 320 ps limit.
 TOP_LATE_ECO ?= 0
 $(TOP_DIR)/late_eco.sum: $(TOP_DIR)/11_eco.odb FORCE
 	@sha256sum $< $(TOP_COMMON) $(TOP_SCRIPTS)/top_late_eco.tcl | cut -d' ' -f1 > $@.new
 	@echo "TOP_LATE_ECO=$(TOP_LATE_ECO)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-TOP_PATCH ?= 0
+TOP_PATCH ?= 1
 $(TOP_DIR)/patch.sum: $(TOP_DIR)/12_late_eco.odb FORCE
 	@sha256sum $< $(TOP_COMMON) $(TOP_SCRIPTS)/top_patch.tcl $(TOP_SCRIPTS)/top_extract.tcl | cut -d' ' -f1 > $@.new
 	@echo "TOP_PATCH=$(TOP_PATCH)" >> $@.new
