@@ -222,7 +222,28 @@ flat-7, on the earlier flow's top, setup at func SS rose from +5.8 ps to
 (Run Record: Top Closure), and the share of each in these figures was not
 measured. The same script runs again inside ``make signoff``.
 
-10 Weak points
+10 Reset repair
+===============
+
+flat-9 is ``make flat-timing`` at commit ``a97ce06`` on the final netlists
+of top-4, the top with the reset port registers (Run Record: Reset Entry at
+the Ports), and bank-11. Every session passed with no unannotated driver.
+
+=====  ======  ==========  ========  ============  ============  ======
+Mode   Corner  Setup       Hold      Crossing, S   Crossing, H   Result
+=====  ======  ==========  ========  ============  ============  ======
+func   SS      +15.4 ps    +6.0 ps   +140.2 ps     +17.8 ps      PASS
+func   FF      +118.9 ps   +7.0 ps   +396.6 ps     +12.5 ps      PASS
+shift  SS      +9,029 ps   +27.4 ps  +9,140 ps     +66.5 ps      PASS
+shift  FF      +9,406 ps   +7.7 ps   +9,442 ps     +19.3 ps      PASS
+=====  ======  ==========  ========  ============  ============  ======
+
+Hold at func SS and FF is 6.0 and 7.0 ps here, against +27.4 and +5.9 ps in
+flat-8, since the top's hold is now repaired by path class with smaller
+margins (Run Record: Scan Hold Buffers). top-4 failed its sign-off on slew,
+so these figures are not those of a signed-off top.
+
+11 Weak points
 ==============
 
 The reference register that the script picks is the top register nearest

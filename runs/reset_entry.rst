@@ -122,12 +122,62 @@ Repair at global route took this path back to +36.0 ps. The routed figures
 come from the database extracted in a session of its own, with 35 slew
 violations left for the ECO stage.
 
+The late ECO and patch stages were left out (``TOP_LATE_ECO=0``,
+``TOP_PATCH=0``, the defaults at commit ``a97ce06``), and the final stage
+took the ECO's database. Read before its swaps it had -17.4 ps at SS, on
+``query_data[31]`` into ``query_ready``, and six SLVT swaps left +15.2 ps.
+
+.. code-block:: text
+
+   Before swaps: setup -17.4 ps at SS, hold 6.4 ps at FF
+   After 6 setup swaps in 7 rounds (0 refused): setup 15.2 ps at SS, hold 6.2 ps at SS and 7.7 ps at FF
+
+On the final database, with its SPEF at both corners and the constraints
+read after it, the reset paths held +74.4 ps into ``query_ready``, +89.8 ps
+into the output register and +94.8 ps into the ingest register at SS, and
+at least +42.1 ps of hold at FF.
+
+The sign-off command's whole run of this top (``make signoff-top-run
+SIGNOFF_ARGS=--record``, 10 jobs, its own folder) failed the electrical
+check on slew. Six nets that run about 150 um down the channels between
+partitions reached up to 398 ps at SS against the 320 ps limit, in both
+modes and at every corner.
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 3517 s
+   PASS  slack        30 of 30 items passed, 3518 s
+
+   place23307/A                            0.320000    0.398128   -0.078128 (VIOLATED)
+   place23318/A                            0.320000    0.378157   -0.058157 (VIOLATED)
+   output23631/A                           0.320000    0.374190   -0.054190 (VIOLATED)
+
+Setup read +15.6 ps at SS (``query_data[31]`` into ``query_ready``), +90.4
+ps at TT and +118.9 ps at FF, and hold +6.3 / +9.0 / +7.7 ps at SS / TT /
+FF. These are the misses that the patch stage repairs on extracted wires
+(Run Record: Clean Rebuild, section 5), so it is on again by default from
+commit ``ad8eea1``. The late ECO stays off, since timing closed without it.
+
+Flat timing of this top with bank-11 (flat-9, Run Record: Flat Timing of
+Both Levels) passed in all four sessions. Among the own checks, the
+routed floorplan and outline checks, SLVT share (0.02% at the top, 6 of
+37,066 cells), the four-state reset run, bank latency and the SLVT swap
+test passed at once. The scan flush failed first on a statement that its
+netlist reader did not know, ``assign scan_out[32] = \scan_out[32]23640``,
+which write_verilog gives since the placement stage's port buffer left
+the port's net under another name. The reader now follows an assign of one
+net to another (commit ``5284776``), and an assign with an expression still
+stops it. All 36 chains of the top then flushed.
+
+The routed top is drawn in pge_top_reset.png beside this record
+(``scripts/layout_png.py`` on top-4's final database).
+
 4 Not Run
 =========
 
-- The top from commit ``eaff949`` has not run past placement. Its tree
-  stage, routing, ECO stages, GDS, the sign-off runs of both levels with the
-  reset repair, flat timing at both corners in both modes and the own
-  checks have not run. No layout of the repair is signed off.
-- Whether the late ECO and patch stages are still needed is not known.
-  ``TOP_LATE_ECO=0`` and ``TOP_PATCH=0`` skip them for that judgement.
+- The patch stage has not run on top-4, and no top with the reset repair
+  is signed off.
+- The sign-off run of top-4 is recorded above as far as it had run when
+  this record was written. Its layout checks are given in the README's
+  status with the commit that adds them.
+- The top's hold buffers on scan hops were not counted on top-4.
