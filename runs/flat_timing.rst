@@ -239,9 +239,10 @@ shift  FF      +9,406 ps   +7.7 ps   +9,442 ps     +19.3 ps      PASS
 =====  ======  ==========  ========  ============  ============  ======
 
 Hold at func SS and FF is 6.0 and 7.0 ps here, against +27.4 and +5.9 ps in
-flat-8, since the top's hold is now repaired by path class with smaller
-margins (Run Record: Scan Hold Buffers). top-4 failed its sign-off on slew,
-so these figures are not those of a signed-off top.
+flat-8. The top's hold is now repaired by path class with smaller margins
+(Run Record: Scan Hold Buffers), and how much of the change that explains
+was not measured. top-4 failed its sign-off on slew, so these figures are
+not those of a signed-off top.
 
 11 Weak points
 ==============
