@@ -81,8 +81,8 @@ Record: Scan Hold Buffers, Run Record: Reset Entry at the Ports):
   fails on the earlier RTL and all twelve runs pass now (`make bench`);
   `make mutants` passes with the same three survivors. The placement stage
   moves those three registers, with the gates that feed only them, onto the
-  way between the reset pin and their port. Whether the top closes with
-  these paths is open (below).
+  way between the reset pin and their port. The top built with them
+  (top-4) meets timing on these paths, and it is not signed off (below).
 
 - The cause, read from release 1.0's partition flow run again (hold-ref) and
   from the top's tree stage (topj): the chains were stitched by location
@@ -137,23 +137,41 @@ compares with release 1.0's figures (Run Record: Scan Hold Buffers, section
 7). Its own checks (scan flush, SLVT share 0.34%, routed floorplan check)
 pass.
 
-The top with the reset repair has reached global route only, and no top of
-release 1.1 is signed off. top-2 (commit `0345d37`) missed setup by up to
-89.3 ps at its tree stage on the new reset paths. top-3 (commit `2a9865f`)
-moved the registers without their input gates, and its global route read
--339.9 ps at SS (Run Record: Reset Entry at the Ports). Commit `eaff949`
-moves the gates with them; at placement, with ideal clocks and no repair,
-the reset paths read +61.8, +29.9 and -13.4 ps. It has not been run through
-the tree stage.
+The partition's sign-off ran again on bank-11 at commit `54132a2` with
+`--record` (`make signoff-bank`, 5 jobs) and gave SIGNOFF PASS with 28
+checks. It wrote the partition's figures to runs/signoff.csv, whose top
+rows are still release 1.0's.
 
-Still open for release 1.1: the top from commit `eaff949` through the tree
-stage to GDS, its sign-off, flat timing at both corners in both modes, the
-own checks and the scan hold buffer count on the final top, and then `make
-signoff` with `--record` and `--release` at one commit and `make handoff`.
-The late ECO and patch stages can be skipped (`TOP_LATE_ECO=0`,
-`TOP_PATCH=0`) once a run shows that the new layout does not need them;
-until then they stay in the build. The release note has no release 1.1
-yet.
+The top with the reset repair was built from placement to GDS as top-4
+(placement at commit `54132a2`, the final stages at `a97ce06`, where the
+late ECO and patch stages were off by default). The figures below are
+from its runs (Run Record: Reset Entry at the Ports, section 3).
+
+| Figure | top-4 | Run |
+|---|---|---|
+| Setup, SS | +15.6 ps, `query_data[31]` into `query_ready` | sign-off command, partial |
+| Setup, TT / FF | +90.4 / +118.9 ps | sign-off command, partial |
+| Hold, SS / TT / FF | +6.3 / +9.0 / +7.7 ps | sign-off command, partial |
+| Reset paths, SS | +74.4 ps (`query_ready`), +89.8 ps (`group_valid`), +94.8 ps (`ingest_ready`) | own session on the final database and its SPEF |
+| Slew | 6 pins over 320 ps, at most 398 ps at SS | sign-off command, electrical check failed |
+| Flat timing | all four sessions pass, func SS setup +15.4 ps, hold +6.0 / +7.0 / +27.4 / +7.7 ps at func SS, func FF, shift SS, shift FF | flat-9 |
+| Own cells | 37,066 (6 SLVT, 0.02%) | `scripts/vt_share.py` |
+| Outline and channels | 670.4 x 407.4 um, channels 10.008 um | `scripts/check_top_outline.py` |
+| Scan flush | 36 top chains flushed | `scripts/scan_flush.sh` after commit `5284776` |
+
+top-4 is not signed off. Its sign-off run failed the electrical check on
+six nets that run about 150 um down the channels between partitions, which
+are the misses that the patch stage repairs. The patch stage is therefore
+on again by default from commit `ad8eea1`, and the late ECO stays off, since
+timing closed without it. The layout checks of that run (routing, DRC,
+LVS, IR drop and the level check) had not finished when this status was
+written.
+
+Still open for release 1.1: the top through the patch stage to GDS, its
+sign-off and flat timing, the own checks on that top and the count of its
+hold buffers on scan hops, and then `make signoff` with `--record` and
+`--release` at one commit and `make handoff`. The release note has no
+release 1.1 yet.
 
 Closed since the earlier sign-off of top-route-9:
 
@@ -221,7 +239,9 @@ SLVT share, and the early sign-off of both levels. Other targets:
 `make bench`, `make mutants`, `make coverage`, the flow stages
 (`make bank-place`, `bank-final`, `bank-views`, `top-place`, `top-route`,
 `top-patch`, `top-gds`, `top-views`; `TOP_ECO=0` takes the routed top to
-its final stage without the ECO round), `make flat-timing`, `make slvt-swap-test`,
+its final stage without the ECO round, `TOP_LATE_ECO=1` runs the late ECO
+that release 1.0 used, and `TOP_PATCH=0` skips the patch stage), `make
+flat-timing`, `make slvt-swap-test`,
 `make bank-budgets-report`, which derives the
 partition's budgets from a placed top and checks them against the committed
 ones, `make signoff`, which rebuilds every level to GDS and runs the sign-off
