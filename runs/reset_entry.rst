@@ -154,7 +154,11 @@ modes and at every corner.
 
 Setup read +15.6 ps at SS (``query_data[31]`` into ``query_ready``), +90.4
 ps at TT and +118.9 ps at FF, and hold +6.3 / +9.0 / +7.7 ps at SS / TT /
-FF. These are the misses that the patch stage repairs on extracted wires
+FF. Every other check that had finished by then passed: lock, size, equiv,
+structure, design, bench, coverage, gatesim, rtl, mutants, grid, lvs,
+macros, placement, parasitics, slack, corners, power, exceptions, clocks,
+constrained, sdc, ir, crossings and routing (6,424 s). DRC had not finished
+when this record was written. The slew misses are those that the patch stage repairs on extracted wires
 (Run Record: Clean Rebuild, section 5), so it is on again by default from
 commit ``ad8eea1``. The late ECO stays off, since timing closed without it.
 
@@ -177,7 +181,7 @@ The routed top is drawn in pge_top_reset.png beside this record
 
 - The patch stage has not run on top-4, and no top with the reset repair
   is signed off.
-- The sign-off run of top-4 is recorded above as far as it had run when
-  this record was written. Its layout checks are given in the README's
-  status with the commit that adds them.
+- The DRC check of top-4's sign-off run had not finished when this record
+  was written, and the run was not recorded (runs/signoff.csv keeps
+  release 1.0's top figures).
 - The top's hold buffers on scan hops were not counted on top-4.

@@ -163,9 +163,9 @@ top-4 is not signed off. Its sign-off run failed the electrical check on
 six nets that run about 150 um down the channels between partitions, which
 are the misses that the patch stage repairs. The patch stage is therefore
 on again by default from commit `ad8eea1`, and the late ECO stays off, since
-timing closed without it. The layout checks of that run (routing, DRC,
-LVS, IR drop and the level check) had not finished when this status was
-written.
+timing closed without it. Every other check of that run that had finished
+passed, routing, LVS and IR drop included. Its DRC check had not finished
+when this status was written.
 
 Still open for release 1.1: the top through the patch stage to GDS, its
 sign-off and flat timing, the own checks on that top and the count of its
