@@ -158,9 +158,10 @@ FF. Every other check that had finished by then passed: lock, size, equiv,
 structure, design, bench, coverage, gatesim, rtl, mutants, grid, lvs,
 macros, placement, parasitics, slack, corners, power, exceptions, clocks,
 constrained, sdc, ir, crossings and routing (6,424 s). DRC had not finished
-when this record was written. The slew misses are those that the patch stage repairs on extracted wires
-(Run Record: Clean Rebuild, section 5), so it is on again by default from
-commit ``ad8eea1``. The late ECO stays off, since timing closed without it.
+when this record was written. The slew misses are those that the patch
+stage repairs on extracted wires (Run Record: Clean Rebuild, section 5), so
+it is on again by default from commit ``ad8eea1``. The late ECO stays off,
+since timing closed without it.
 
 Flat timing of this top with bank-11 (flat-9, Run Record: Flat Timing of
 Both Levels) passed in all four sessions. Among the own checks, the
