@@ -157,8 +157,15 @@ ps at TT and +118.9 ps at FF, and hold +6.3 / +9.0 / +7.7 ps at SS / TT /
 FF. Every other check that had finished by then passed: lock, size, equiv,
 structure, design, bench, coverage, gatesim, rtl, mutants, grid, lvs,
 macros, placement, parasitics, slack, corners, power, exceptions, clocks,
-constrained, sdc, ir, crossings and routing (6,424 s). DRC had not finished
-when this record was written. The slew misses are those that the patch
+constrained, sdc, ir, crossings, routing, drc (on 558 of 2,788 windows)
+and levels. The run took 7,523 s and ended as follows.
+
+.. code-block:: text
+
+   SIGNOFF FAIL pge_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Power at TT read 368.27 mW and the own cell area 5,925.2 um². The slew
+misses are those that the patch
 stage repairs on extracted wires (Run Record: Clean Rebuild, section 5), so
 it is on again by default from commit ``ad8eea1``. The late ECO stays off,
 since timing closed without it.
@@ -182,7 +189,6 @@ The routed top is drawn in pge_top_reset.png beside this record
 
 - The patch stage has not run on top-4, and no top with the reset repair
   is signed off.
-- The DRC check of top-4's sign-off run had not finished when this record
-  was written, and the run was not recorded (runs/signoff.csv keeps
-  release 1.0's top figures).
+- The figures that top-4's failed sign-off run wrote to runs/signoff.csv
+  were not kept, so that file holds release 1.0's top figures.
 - The top's hold buffers on scan hops were not counted on top-4.

@@ -99,7 +99,7 @@ top-4         pge_top   reset      ECO, repaired     +4.0     0        +13.9    
 bank-11       pge_bank  freeze     sign-off, record  +28.9    0        +7.7      0     0       6,548      scan_hold.rst
 top-4         pge_top   reset      GDS, flow         +15.2    0        +7.7      0     0                  reset_entry.rst
 flat-9        both      reset      flat, extracted   +15.4    0        +7.0                               flat_timing.rst
-top-4         pge_top   reset      sign-off, fail    +15.6    0        +7.7      0     0                  reset_entry.rst
+top-4         pge_top   reset      sign-off, fail    +15.6    0        +7.7      0     0       5,925      reset_entry.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ======  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst

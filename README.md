@@ -149,11 +149,12 @@ from its runs (Run Record: Reset Entry at the Ports, section 3).
 
 | Figure | top-4 | Run |
 |---|---|---|
-| Setup, SS | +15.6 ps, `query_data[31]` into `query_ready` | sign-off command, partial |
-| Setup, TT / FF | +90.4 / +118.9 ps | sign-off command, partial |
-| Hold, SS / TT / FF | +6.3 / +9.0 / +7.7 ps | sign-off command, partial |
+| Setup, SS | +15.6 ps, `query_data[31]` into `query_ready` | sign-off command |
+| Setup, TT / FF | +90.4 / +118.9 ps | sign-off command |
+| Hold, SS / TT / FF | +6.3 / +9.0 / +7.7 ps | sign-off command |
 | Reset paths, SS | +74.4 ps (`query_ready`), +89.8 ps (`group_valid`), +94.8 ps (`ingest_ready`) | own session on the final database and its SPEF |
 | Slew | 6 pins over 320 ps, at most 398 ps at SS | sign-off command, electrical check failed |
+| Sign-off | SIGNOFF FAIL, 28 checks passed, electrical failed | sign-off command, 7,523 s on 10 jobs |
 | Flat timing | all four sessions pass, func SS setup +15.4 ps, hold +6.0 / +7.0 / +27.4 / +7.7 ps at func SS, func FF, shift SS, shift FF | flat-9 |
 | Own cells | 37,066 (6 SLVT, 0.02%) | `scripts/vt_share.py` |
 | Outline and channels | 670.4 x 407.4 um, channels 10.008 um | `scripts/check_top_outline.py` |
@@ -163,9 +164,10 @@ top-4 is not signed off. Its sign-off run failed the electrical check on
 six nets that run about 150 um down the channels between partitions, which
 are the misses that the patch stage repairs. The patch stage is therefore
 on again by default from commit `ad8eea1`, and the late ECO stays off, since
-timing closed without it. Every other check of that run that had finished
-passed, routing, LVS and IR drop included. Its DRC check had not finished
-when this status was written.
+timing closed without it. The run ended with `SIGNOFF FAIL pge_top (not
+signed off): 28 passed; failed: electrical`, so every other check passed,
+routing, DRC, LVS, IR drop and the level check included. Its figures were
+not kept in runs/signoff.csv.
 
 Still open for release 1.1: the top through the patch stage to GDS, its
 sign-off and flat timing, the own checks on that top and the count of its
