@@ -45,7 +45,8 @@ proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation]]
+    lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+      [$inst getLocation]]
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -166,6 +167,26 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Patch: $new_insts new cells"
+
+# A routed database with nothing to patch is taken as it is, since routing
+# every net again costs over an hour and moves slack by a few ps.
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {SIGNAL CLOCK}
+      && (![dict exists $before $name] || [dict get $before $name] ne [net_signature $net])} {
+    incr changed
+  }
+}
+if {$moved == 0 && $new_insts == 0 && $changed == 0} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "Patch: routed database is clean, nothing to patch"
+  save_stage 13_patch
+  report_check_types -max_slew -max_capacitance -violators > $build/reports/13_patch_electrical.rpt
+  exit
+}
 join_query_region
 detailed_placement
 foreach inst $locked {
