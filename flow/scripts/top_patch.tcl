@@ -148,6 +148,46 @@ puts "Registers moved from branch nets: $moved"
 # wires.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *SEQ_SLVT*/* BUFx*_ASAP7_75t_SL}]
+
+# Repair reads its own estimate of a changed net, and in top-5 it kept four
+# scan and query nets of about 150 um down the channels under the limit by
+# that estimate, while their extraction read 326 to 374 ps. Each load pin
+# over the limit on the extracted wires therefore gets a repeater halfway
+# along its way, in the channel, where the long leg of the route runs: at
+# the x of whichever end lies nearer the die's north or south edge.
+set violators $build/reports/13_patch_violators.rpt
+report_check_types -max_slew -violators > $violators
+set stream [open $violators]
+set slew_pins [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} [read $stream]]
+close $stream
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set repeaters 0
+foreach {line name} $slew_pins {
+  set load [$block findITerm $name]
+  if {$load eq "NULL" || [$load getNet] eq "NULL" || [$load isOutputSignal]} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [[$load getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$load getAvgXY] found load_x load_y
+  set x [expr {abs($driver_y - $die_middle) > abs($load_y - $die_middle) ? $driver_x : $load_x}]
+  set y [expr {($driver_y + $load_y) / 2}]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [sta::find_pin $name] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name slew_repeater -net_name slew_repeater_net
+  incr repeaters
+  puts [format "Slew repeater for %s at (%.1f, %.1f)" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+puts "Slew repeaters: $repeaters"
+
 repair_design -slew_margin 10 -cap_margin 10
 report_state "Patched, before routing"
 
@@ -178,7 +218,7 @@ foreach net [$block getNets] {
     incr changed
   }
 }
-if {$moved == 0 && $new_insts == 0 && $changed == 0} {
+if {$moved == 0 && $repeaters == 0 && $new_insts == 0 && $changed == 0} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
