@@ -293,6 +293,34 @@ proc report_swaps {kind result} {
 report_swaps hold  [swap_hold_misses  $top_corners 20 3.0 10.0]
 report_swaps setup [swap_setup_misses $top_corners 40 10.0 15.0]
 report_swaps hold  [swap_hold_misses  $top_corners 20 3.0 10.0]
+
+# Slew that the patch stage's second routing left over the limit: in top-6
+# one load pin read 323.6 ps at SS after it. The driver of each such net
+# gets its SLVT twin, which has the same footprint and needs no new wire.
+set violators $build/reports/6_final_violators.rpt
+report_check_types -max_slew -violators > $violators
+set stream [open $violators]
+set slew_pins [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} [read $stream]]
+close $stream
+set slew_swaps 0
+foreach {line name} $slew_pins {
+  set load [$block findITerm $name]
+  if {$load eq "NULL" || [$load getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$load getNet] getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [swap_candidate [$driver getName]]} {
+      set twin [regsub {_ASAP7_75t_L$} [[$driver getMaster] getName] _ASAP7_75t_SL]
+      replace_cell [sta::find_instance [$driver getName]] $twin
+      incr slew_swaps
+      puts "Slew: driver [$driver getName] of $name swapped to $twin"
+    }
+  }
+}
+puts [format "After %d slew swaps: %d slew violations, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+  $slew_swaps [sta::max_slew_violation_count] [worst_slack -corner slow -max] \
+  [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
 file delete $build/6_final_swap.spef
 
 set stream [open $build/6_final.swaps w]
