@@ -181,14 +181,128 @@ the port's net under another name. The reader now follows an assign of one
 net to another (commit ``5284776``), and an assign with an expression still
 stops it. All 36 chains of the top then flushed.
 
-The routed top is drawn in pge_top_reset.png beside this record
-(``scripts/layout_png.py`` on top-4's final database).
+The same flow was built again from synthesis on a new machine (partition
+bank-12, top-5, commit ``f5cfd8e``, 4 and 8 threads as before). bank-12
+gave bank-11's figures (47,259 cells, +28.9 ps setup at SS, +7.7 ps hold
+at FF), and the sign-off command's whole run of it (``make signoff`` with
+``--record``, 7 jobs, 796 s) gave SIGNOFF PASS with 28 checks and left
+runs/signoff.csv unchanged. top-5 repeated top-4 at every stage up to the
+ECO: -34.9 ps and -1.8 ps at the tree, -22.2 ps (TNS -265.1 ps) and +9.4 ps
+at global route, and +4.0 ps and +13.9 ps after the ECO's repair. The ECO
+log reads as follows.
+
+.. code-block:: text
+
+   Routed, slow: setup 13.2 ps, hold 0.7 ps
+   Routed, fast: setup 113.5 ps, hold -10.7 ps
+   Routed: 35 slew and load violations
+   Repaired, slow: setup 4.0 ps, hold 29.3 ps
+   Repaired, fast: setup 113.5 ps, hold 13.9 ps
+   Repaired: 2 slew and load violations
+
+The patch stage then ran for the first time on this top. Its repair found
+8 slew violations on the extracted wires and added 3 buffers, but four of
+the pins stayed over the limit after its second routing:
+
+.. code-block:: text
+
+   Late ECO, extracted: setup -17.4 ps at SS, hold -0.1 ps at SS and 6.4 ps at FF, 6 slew violations
+   Patched and routed, extracted: setup -19.4 ps at SS, hold 0.9 ps at SS and 6.9 ps at FF, 4 slew violations
+
+   output23631/A                         320.00  374.20  -54.20 (VIOLATED)
+   place23323/A                          320.00  371.09  -51.09 (VIOLATED)
+
+Each of the six nets is a scan or query wire of about 150 um between a
+buffer in the spine and one at the north or south die edge, and runs down
+a channel. A BUFx12f drives ``output23628/A`` from (171.4, 156.3) to
+(167.7, 0.0), for example. Repair judges a net by its own estimate once the
+net has changed, and that estimate kept these nets under the limit. The
+make run was stopped before the top's sign-off step.
+
+Commit ``d713394`` gives each load pin over the limit on the extracted wires
+a BUFx4f halfway along its net, in the channel, before repair runs on the
+rest. top-6 took the patch stage again from top-5's ECO database with six
+such repeaters and one repair buffer. Its second routing left one new pin
+over the limit, ``place23320/A`` at 323.6 ps, and commit ``97e3245`` lets the
+final stage swap the driver of such a net to its SLVT twin, which keeps the
+footprint and the wires.
+
+=============================  ==============  ==============  ==============
+Figure                         top-4           top-5           top-6
+=============================  ==============  ==============  ==============
+Slew pins over 320 ps, patch   not run         4, at most      1, 323.6 ps
+                                               374.2 ps
+Setup at SS before swaps       -17.4 ps        -22.1 ps        -18.8 ps
+Final stage, setup at SS       +15.2 ps        +11.4 ps        +13.9 ps
+Final stage, hold SS / FF      +6.2 / +7.7 ps  +3.3 / +8.6 ps  +6.9 / +7.6 ps
+SLVT swaps, setup / hold       6 / 0           6 / 0           6 / 1, and 1
+                                                               for slew
+Slew pins, final stage         6               4               0
+=============================  ==============  ==============  ==============
+
+.. code-block:: text
+
+   Slew: driver wire26633 of place23320/A swapped to BUFx3_ASAP7_75t_SL
+   After 1 slew swaps: 0 slew violations, setup 13.9 ps at SS, hold 6.9 ps at SS and 7.6 ps at FF
+
+The top's stages took 40 s (synthesis), 506 s (global placement), 423 s
+(tree), 1,949 s (global route), 2,152 s (detailed route), 2,373 s (ECO),
+1,863 s (top-6's patch stage) and 244 s (final) on this machine. top-6 is
+drawn in pge_top_reset.png beside this record (``scripts/layout_png.py`` on
+its final database).
+
+Flat timing of top-6 with bank-12 (flat-10, ``make flat-timing``) passed in
+all four sessions, with no unannotated driver:
+
+.. code-block:: text
+
+   func   slow   setup     15.1 ps  hold      5.8 ps  tns        0.0 /      0.0 ps  crossing    147.4 /     17.9 ps  unannotated 0  PASS
+   func   fast   setup    119.1 ps  hold      7.0 ps  tns        0.0 /      0.0 ps  crossing    418.9 /     11.8 ps  unannotated 0  PASS
+   shift  slow   setup   9028.9 ps  hold     29.2 ps  tns        0.0 /      0.0 ps  crossing   9147.4 /     66.6 ps  unannotated 0  PASS
+   shift  fast   setup   9390.0 ps  hold      8.2 ps  tns        0.0 /      0.0 ps  crossing   9445.2 /     19.5 ps  unannotated 0  PASS
+
+The routed floorplan check of bank-12, the outline check of top-6 and the
+scan flush of all 4 partition and 36 top chains passed. ``scripts/scan_hops.tcl``
+on top-6's final database with its SPEF counted 398 buffers on the top's
+7,359 scan hops (345 of them on hops under one clock gate), against 10,129
+in release 1.0. The same script read 8 hops below 0 ps of hold, at worst
+-24.0 ps, where the final stage read +7.6 ps at FF and flat timing +8.2 ps
+in the shift mode at FF. That difference was not traced.
+
+The SLVT share check read 0.02% at the top (7 of 37,073 cells, with one
+RVT cell from the final stage's hold swap) and 0.34% in the partition. The
+four-state reset run and the bank latency script (8 cycles at every bank)
+passed.
+
+The sign-off command's whole run of top-6 (``make signoff-top-run
+SIGNOFF_ARGS=--record``, 12 jobs, commit ``cdb646c``, the partition's run
+of the same day in its folder) was stopped after about 3,400 s, at the end
+of the working session, before drc, routing, clocks, levels and the other
+late checks had ended. It gave no verdict and recorded no figure. Every
+check that had ended passed, the electrical check among them:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 3117 s
+   PASS  electrical   13 of 13 items passed, 3340 s
+   PASS  slack        30 of 30 items passed, 3343 s
+
+   place23320/A                            0.320000    0.313265    0.006735 (MET)
+
+Its timing reports read setup +15.1 / +90.9 / +119.0 ps and hold +5.8 /
++9.0 / +8.2 ps at SS / TT / FF, the same in both modes, and the worst slew
+313.3 ps at SS. The other checks that ended were lock, size, equiv, bench,
+structure, design, coverage, gatesim, rtl, crossings, mutants, placement,
+grid, power, macros, lvs, parasitics and corners.
 
 4 Not Run
 =========
 
-- The patch stage has not run on top-4, and no top with the reset repair
-  is signed off.
 - The figures that top-4's failed sign-off run wrote to runs/signoff.csv
-  were not kept, so that file holds release 1.0's top figures.
-- The top's hold buffers on scan hops were not counted on top-4.
+  were not kept.
+- No top with the reset repair is signed off. top-6's sign-off run was
+  stopped before its verdict (section 3).
+- ``make signoff`` with ``--release`` and ``make handoff`` have not run on
+  top-6.
+- The reset paths were not read again on top-6 in a session of their own.
+  No reset path is among the worst paths of its final stage or of flat-10.

@@ -100,6 +100,16 @@ bank-11       pge_bank  freeze     sign-off, record  +28.9    0        +7.7     
 top-4         pge_top   reset      GDS, flow         +15.2    0        +7.7      0     0                  reset_entry.rst
 flat-9        both      reset      flat, extracted   +15.4    0        +7.0                               flat_timing.rst
 top-4         pge_top   reset      sign-off, fail    +15.6    0        +7.7      0     0       5,925      reset_entry.rst
+bank-12       pge_bank  freeze     GDS, sign-off     +28.9    0        +7.7      0     0       6,548      reset_entry.rst
+top-5         pge_top   reset      CTS               -34.9             -1.8                               reset_entry.rst
+top-5         pge_top   reset      global route      -22.2    -265     +9.4      0                        reset_entry.rst
+top-5         pge_top   reset      ECO, repaired     +4.0     0        +13.9                              reset_entry.rst
+top-5         pge_top   reset      patch, extracted  -19.4             +6.9      0     0                  reset_entry.rst
+top-5         pge_top   reset      GDS, flow         +11.4    0        +8.6      0     0                  reset_entry.rst
+top-6         pge_top   reset      patch, extracted  -16.7             +5.4      0     0                  reset_entry.rst
+top-6         pge_top   reset      GDS, flow         +13.9    0        +7.6      0     0                  reset_entry.rst
+flat-10       both      reset      flat, extracted   +15.1    0        +7.0                               reset_entry.rst
+top-6         pge_top   reset      sign-off, halted  +15.1    0        +8.2      0                        reset_entry.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ======  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst

@@ -142,38 +142,40 @@ The partition's sign-off ran again on bank-11 at commit `54132a2` with
 checks. It wrote the partition's figures to runs/signoff.csv, whose top
 rows are still release 1.0's.
 
-The top with the reset repair was built from placement to GDS as top-4
-(placement at commit `54132a2`, the final stages at `a97ce06`, where the
-late ECO and patch stages were off by default). The figures below are
-from its runs (Run Record: Reset Entry at the Ports, section 3).
+The top with the reset repair was built from synthesis to GDS again on a
+new machine, together with the partition (bank-12, which repeated bank-11's
+figures, and top-5 and top-6; Run Record: Reset Entry at the Ports, section
+3). top-5 (commit `f5cfd8e`) repeated top-4 up to the ECO stage, and its
+patch stage left four pins over the 320 ps slew limit. Commit `d713394`
+puts a repeater halfway along each net over the limit on extracted wires
+in the patch stage, and commit `97e3245` swaps the driver of a net that is
+still over the limit to its SLVT twin in the final stage. top-6 took both
+from top-5's ECO database. The figures below are from top-6 and its own
+checks, with the partition bank-12.
 
-| Figure | top-4 | Run |
+| Figure | top-6 | Run |
 |---|---|---|
-| Setup, SS | +15.6 ps, `query_data[31]` into `query_ready` | sign-off command |
-| Setup, TT / FF | +90.4 / +118.9 ps | sign-off command |
-| Hold, SS / TT / FF | +6.3 / +9.0 / +7.7 ps | sign-off command |
-| Reset paths, SS | +74.4 ps (`query_ready`), +89.8 ps (`group_valid`), +94.8 ps (`ingest_ready`) | own session on the final database and its SPEF |
-| Slew | 6 pins over 320 ps, at most 398 ps at SS | sign-off command, electrical check failed |
-| Sign-off | SIGNOFF FAIL, 28 checks passed, electrical failed | sign-off command, 7,523 s on 10 jobs |
-| Flat timing | all four sessions pass, func SS setup +15.4 ps, hold +6.0 / +7.0 / +27.4 / +7.7 ps at func SS, func FF, shift SS, shift FF | flat-9 |
-| Own cells | 37,066 (6 SLVT, 0.02%) | `scripts/vt_share.py` |
-| Outline and channels | 670.4 x 407.4 um, channels 10.008 um | `scripts/check_top_outline.py` |
-| Scan flush | 36 top chains flushed | `scripts/scan_flush.sh` after commit `5284776` |
+| Setup, SS | +13.9 ps | final stage, own extraction |
+| Hold, SS / FF | +6.9 / +7.6 ps | final stage, own extraction |
+| Slew | 0 pins over 320 ps | final stage, own extraction |
+| Flat timing | all four sessions pass, func SS setup +15.1 ps, hold +5.8 / +7.0 / +29.2 / +8.2 ps at func SS, func FF, shift SS, shift FF | flat-10 (`make flat-timing`) |
+| Outline and channels | 670.4 x 407.4 um, channels 10.008 um | `make top-outline-check` |
+| Scan flush | 4 partition and 36 top chains flushed | `make scan-flush-final` |
+| Buffers on the top's scan hops | 398 of 7,359 hops (release 1.0: 10,129) | `scripts/scan_hops.tcl` on the final database and its SPEF |
+| Partition sign-off | SIGNOFF PASS, 28 checks, figures equal to those recorded | sign-off command on bank-12 with `--record`, commit `f5cfd8e`, 796 s |
+| Top sign-off | stopped after about 3,400 s, no verdict; the 22 checks that had ended passed, electrical (worst slew 313.3 ps) and slack (setup +15.1 / +90.9 / +119.0 ps, hold +5.8 / +9.0 / +8.2 ps at SS / TT / FF) among them | sign-off command with `--record`, commit `cdb646c`, 12 jobs |
+| Own checks | flat timing, routed floorplan, outline, scan flush, SLVT share (top 0.02%, partition 0.34%), four-state, bank latency (8 cycles), SLVT swap test: all pass | the steps of `make signoff`, run one by one beside the top's sign-off |
 
-top-4 is not signed off. Its sign-off run failed the electrical check on
-six nets that run about 150 um down the channels between partitions, which
-are the misses that the patch stage repairs. The patch stage is therefore
-on again by default from commit `ad8eea1`, and the late ECO stays off, since
-timing closed without it. The run ended with `SIGNOFF FAIL pge_top (not
-signed off): 28 passed; failed: electrical`, so every other check passed,
-routing, DRC, LVS, IR drop and the level check included. Its figures were
-not kept in runs/signoff.csv.
+top-6 is not signed off. Its sign-off run was stopped before drc, routing,
+clocks, levels and the other late checks had ended, so it gave no verdict
+and its figures are not in runs/signoff.csv. The scan hop script read 8
+hops of top-6 below 0 ps of hold (at worst -24.0 ps), where the final stage
+and flat timing read no hold miss; that difference was not traced.
 
-Still open for release 1.1: the top through the patch stage to GDS, its
-sign-off and flat timing, the own checks on that top and the count of its
-hold buffers on scan hops, and then `make signoff` with `--record` and
-`--release` at one commit and `make handoff`. The release note has no
-release 1.1 yet.
+Still open for release 1.1: a whole sign-off run of the top that ends in
+SIGNOFF PASS, then `make signoff` with `--record` and `--release` at one
+commit and `make handoff`. The release note has no release 1.1 yet.
+
 
 Closed since the earlier sign-off of top-route-9:
 
