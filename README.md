@@ -82,7 +82,7 @@ Record: Scan Hold Buffers, Run Record: Reset Entry at the Ports):
   `make mutants` passes with the same three survivors. The placement stage
   moves those three registers, with the gates that feed only them, onto the
   way between the reset pin and their port. The top built with them
-  (top-4) meets timing on these paths, and it is not signed off (below).
+  (top-4, then top-6) meets timing on these paths, and it is not signed off (below).
 
 - The cause, read from release 1.0's partition flow run again (hold-ref) and
   from the top's tree stage (topj): the chains were stitched by location
