@@ -28,13 +28,37 @@ if {[info exists ::env(HOPS_ROUTE)] && $::env(HOPS_ROUTE)} {
   global_route
   estimate_parasitics -global_routing
 }
+set out $::env(HOPS_OUT)
+file mkdir $out
 if {[info exists ::env(HOPS_SPEF)]} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(HOPS_SPEF)
   }
+
+  # A database read back from DEF keeps hierarchical names that the SPEF's
+  # names no longer find, and the nets left without parasitics read hold
+  # misses that are not there. Stop on any loaded driver left unannotated.
+  report_parasitic_annotation -report_unannotated > $out/unannotated.txt
+  set stream [open $out/unannotated.txt]
+  set listing [split [read $stream] "\n"]
+  close $stream
+  set unannotated 0
+  foreach line $listing {
+    set pin_name [string trim $line]
+    if {$pin_name eq "" || [string match Found* $pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+      incr unannotated
+    }
+  }
+  if {$unannotated} {
+    puts "Error: $unannotated loaded drivers without parasitics, see $out/unannotated.txt"
+    exit 1
+  }
 }
-set out $::env(HOPS_OUT)
-file mkdir $out
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
