@@ -6,6 +6,9 @@ SHELL        := /bin/bash
 export TMPDIR := /tmp
 BUILD        := build
 SIGNOFF_CORES ?= 8
+# Jobs of the partition's sign-off run, which make signoff starts beside the
+# top's flow (TOP_THREADS of its own)
+SIGNOFF_BANK_CORES ?= $(SIGNOFF_CORES)
 # Extra arguments for the sign-off runs of make signoff, such as --record
 SIGNOFF_ARGS ?=
 TOP_OUTLINE_STAGE ?= 6_final
@@ -93,7 +96,7 @@ SIGNOFF_STEPS := flat-timing bank-routed-check top-outline-check scan-flush-fina
                  vt-share-final four-state latency slvt-swap-test
 
 signoff-bank: bank-views bank-final
-	signoff run signoff/pge_bank.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pge_bank -j $(SIGNOFF_CORES)
+	signoff run signoff/pge_bank.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pge_bank -j $(SIGNOFF_BANK_CORES)
 
 # The level check reads the partition's own run, which signoff-bank makes
 signoff-top: top-gds top-bumps

@@ -188,17 +188,17 @@ H2   Hold repair padded every endpoint to  medium    Functional paths are repair
      one leaf holds. 3,116 buffers went
      to such hops.
 
-H3   The top's ECO set 10 ps more hold     medium    The extra uncertainty is applied      top run of release 1.1
-     uncertainty on the clock pins of the            with the scan inputs and the paths    (planned)
-     registers that capture from a                   from the top's own registers and
-     partition, which covers every check             ports left out, which are repaired
-     of those flops, scan inputs too. The            afterwards to their own margins.
+H3   The top's ECO set 10 ps more hold     medium    The extra uncertainty is applied      top-5's ECO stage (top-6's
+     uncertainty on the clock pins of the            with the scan inputs and the paths    database): 666 hold buffers
+     registers that capture from a                   from the top's own registers and      against rebuild-3's 5,864,
+     partition, which covers every check             ports left out, which are repaired    398 buffers on the top's
+     of those flops, scan inputs too. The            afterwards to their own margins.      scan hops in top-6
      stage added 5,864 hold buffers in
      rebuild-3.
 
-H4   The tree stage took the clock pin's   low       The trunk's stages are no register    top tree stage of release
-     net for the root of a register tree             tree roots.                           1.1 (planned)
-     and put five delay buffers between
+H4   The tree stage took the clock pin's   low       The trunk's stages are no register    top-6: the ``clk`` pin
+     net for the root of a register tree             tree roots.                           drives the first trunk
+     and put five delay buffers between              buffer directly
      the pin and the trunk.
 
 H5   Hold repair had only BUFx2-class      low       None. Freed for hold repair, the      hold-hb against hold-1:

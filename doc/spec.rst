@@ -242,12 +242,21 @@ holds 2.21 times the planned cells. Of its 497,370 cells, 111,794 (22%) are
 hold buffers, and 88,417 of those sit on scan inputs.
 
 The figures above are release 1.0's. Release 1.1 orders the chains along the
-clock tree and repairs hold by path class (sections 8 and 11). Its routed
-partition (hold-3) holds 47,288 cells, of which 2,563 are hold buffers and
-938 sit on scan inputs, with 6,548 um² of cells on the smaller outline of
-section 5.1. Its top has been taken to global route only, on the views of an
-earlier partition run (topj: 35,666 own cells, 944 hold buffers and 38
-buffers on scan hops), so release 1.1's engine totals are not yet known.
+clock tree and repairs hold by path class (sections 8 and 11), and its totals
+are listed below (partition bank-12, top top-6, both routed).
+
+================  =======  =============  ============  ==================
+Cells             Plan     Routed         Hold buffers  Buffers on scan
+                                                        hops
+================  =======  =============  ============  ==================
+Partition         26,000   47,259         2,573         910
+Eight partitions  208,000  378,072        20,584        7,280
+Top, own cells    17,000   37,073         1,590         398
+Engine            225,000  415,145        22,174        7,678
+================  =======  =============  ============  ==================
+
+The routed engine of release 1.1 holds 1.85 times the planned cells, and 5%
+of its cells are hold buffers, against 22% in release 1.0.
 
 2 Operation
 ===========
