@@ -30,8 +30,9 @@ FLAT_BANK_NETLIST ?= build/flow/pge_bank/6_final.v
 FLAT_BANK_SPEF    ?= build/flow/pge_bank/6_final.spef
 FLAT_MODES        ?= func shift
 FLAT_CORNERS      ?= slow fast
+RESET_DIR         := $(BUDGET_DIR)/reset
 
-.PHONY: bank-budgets bank-budgets-report flat-timing FORCE
+.PHONY: bank-budgets bank-budgets-report flat-timing reset-paths FORCE
 FORCE:
 
 bank-budgets: constraints/pge_bank.budgets.sdc
@@ -103,4 +104,27 @@ flat-timing:
 	  done; \
 	done; \
 	echo "flat-timing: $$failed of $$sessions sessions failed"; \
+	[ $$failed -eq 0 ]
+
+# ------------------------------------------------------------------------------
+# Reset paths
+# ------------------------------------------------------------------------------
+
+# Every path from rst_n, flat, in the functional mode at both corners, one
+# session a corner. The target fails if any path from the pin misses, or if
+# none ends at one of the port registers that clear on the pin.
+reset-paths:
+	@mkdir -p $(RESET_DIR)
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  FLAT_MODE=func FLAT_CORNER=$$corner FLAT_REPORTS=$(RESET_DIR) \
+	  RESET_REPORT=$(RESET_DIR)/func_$${corner}_reset.txt \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) \
+	    sta -no_init -no_splash -exit -threads $(BUDGET_THREADS) scripts/reset_paths.tcl \
+	    > $(RESET_DIR)/func_$$corner.log 2>&1 || failed=$$((failed + 1)); \
+	  grep -h -E "^(FAIL|reset )" $(RESET_DIR)/func_$$corner.log \
+	    || tail -3 $(RESET_DIR)/func_$$corner.log; \
+	done; \
+	echo "reset-paths: $$failed of $(words $(FLAT_CORNERS)) sessions failed"; \
 	[ $$failed -eq 0 ]
