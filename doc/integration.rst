@@ -9,7 +9,7 @@ Point Grouping Engine: Integration Notes
 1 Design
 ========
 
-The engine is delivered as one hard block, ``pge_top``, 670.4 um by 416.6 um
+The engine is delivered as one hard block, ``pge_top``, 670.4 um by 407.4 um
 in ASAP7, with eight copies of the hardened partition ``pge_bank`` inside it.
 It has one clock, one synchronous reset, three valid and ready streams and 36
 scan chains. Its ports and their behaviour are given in Point Grouping Engine:
@@ -75,7 +75,9 @@ stay within the 30 ps setup and 8 ps hold uncertainty of the constraints.
 register clocked by ``clk`` and holds it low for at least 16 cycles. The
 ports close at the first edge that samples it low and open again as given in
 Interface, section 9. A beat may be offered in the first cycle after reset
-and is taken when ready rises.
+and is taken when ready rises. Its input budget is 500 ps after the mean clock
+arrival, in both modes, and within it ``rst_n`` reaches the block's first
+reset register and the three port registers that clear on it.
 Reset returns the engine to EMPTY and drops each frame, query and row held in
 it, so the next frame must start with a frame start (Interface, sections 2 and
 9).
@@ -117,25 +119,25 @@ counted from the bumps to the cells and shared as 0.5% in the partitions and
 The SoC places bumps for each rail on a 50 um pitch over the whole block, each
 on a 16 um pad over the top's M9 supply straps. The grid inside the block runs
 from those straps down through M8 and M7 to each partition's M6 supply pins. A
-partition draws 44.9 mW at TT for the workload (whole sign-off run of the
-partition, rebuild-5), so the eight draw about 360 mW. The partition's first
+partition draws 45.0 mW at TT for the workload (whole sign-off run of the
+partition, release-1.1), so the eight draw about 360 mW. The partition's first
 whole run (bank_full) read the same total and put 27.9 mW of it in the five
 SRAMs. The table below gives the engine's power at TT for the same
-workload, from the whole sign-off run of the top in rebuild-5. It is an
+workload, from the whole sign-off run of the top in release-1.1. It is an
 estimate, since the SRAMs have a typical view only and their power is the
 specification's fixed figure.
 
 =========================================  ==========
 Group                                      Power, mW
 =========================================  ==========
-Eight partitions, as hardened blocks       359.6
-Top's own cells                            8.4
+Eight partitions, as hardened blocks       360.0
+Top's own cells                            8.3
 Of which the clock network                 3.6
-Of which leakage                           0.08
-Engine                                     368.0
+Of which leakage                           0.07
+Engine                                     368.3
 =========================================  ==========
 
-The same run reads a static IR drop of 2.27% on each rail in the top, with
+The same run reads a static IR drop of 2.35% on VDD and 2.44% on VSS in the top, with
 the partitions' currents included, against its share of 2.5%.
 
 6 Scan
@@ -146,7 +148,7 @@ The block has full scan with 36 chains on ``scan_in[35:0]`` and
 enables all clock gates. Capture runs in the functional mode with ``scan_en``
 at 0. The chains are mapped as below, with the lengths that the scan flush
 traced through the final databases of both levels (``make scan-flush-final``
-on rebuild-4).
+in release-1.1).
 
 ===============  ==========================  ========================
 Chains           Owner                       Flops a chain
@@ -187,9 +189,10 @@ the south edge for chains 16 to 31 (Specification, section 5.3).
 8 Open Items
 ============
 
-The items still open at release 1.0 are listed in the README and in Point
-Grouping Engine: Release 1.0. For integration, note that the SRAMs have only a
-typical view, so every timing and power figure through a macro is an
-estimate, and that the partition's committed port budgets are exceeded by
-three maxima in the placed top (Specification, section 11), while flat
-timing of the routed design passes at both corners in both modes.
+The items still open at release 1.1 are listed in the README and in Point
+Grouping Engine: Release Note, section 1.4. For integration, note that the
+SRAMs have only a typical view, so every timing and power figure through a
+macro is an estimate, and that one of the partition's 28 committed port
+budgets, the load input's maximum, is exceeded by 1.7 ps in the placed top
+(Specification, section 11), while flat timing of the routed design passes
+at both corners in both modes.

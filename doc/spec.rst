@@ -243,7 +243,9 @@ hold buffers, and 88,417 of those sit on scan inputs.
 
 The figures above are release 1.0's. Release 1.1 orders the chains along the
 clock tree and repairs hold by path class (sections 8 and 11), and its totals
-are listed below (partition bank-12, top top-6, both routed).
+are listed below (partition bank-12, top top-6, both routed, which the
+release run release-1.1 built again as bank-13 and top-7 with the same
+figures).
 
 ================  =======  =============  ============  ==================
 Cells             Plan     Routed         Hold buffers  Buffers on scan

@@ -267,7 +267,7 @@ on top-6's final database with its SPEF counted 398 buffers on the top's
 7,359 scan hops (345 of them on hops under one clock gate), against 10,129
 in release 1.0. The same script read 8 hops below 0 ps of hold, at worst
 -24.0 ps, where the final stage read +7.6 ps at FF and flat timing +8.2 ps
-in the shift mode at FF. That difference was not traced.
+in the shift mode at FF. Section 4 traces that difference.
 
 The SLVT share check read 0.02% at the top (7 of 37,073 cells, with one
 RVT cell from the final stage's hold swap) and 0.34% in the partition. The
@@ -295,14 +295,177 @@ Its timing reports read setup +15.1 / +90.9 / +119.0 ps and hold +5.8 /
 structure, design, coverage, gatesim, rtl, crossings, mutants, placement,
 grid, power, macros, lvs, parasitics and corners.
 
-4 Not Run
-=========
+4 Sign-off
+==========
 
-- The figures that top-4's failed sign-off run wrote to runs/signoff.csv
-  were not kept.
-- No top with the reset repair is signed off. top-6's sign-off run was
-  stopped before its verdict (section 3).
-- ``make signoff`` with ``--release`` and ``make handoff`` have not run on
-  top-6.
-- The reset paths were not read again on top-6 in a session of their own.
-  No reset path is among the worst paths of its final stage or of flat-10.
+4.1 The top's whole run
+-----------------------
+
+The sign-off command's whole run of top-6 ran again, to its end, at commit
+``8c39b08`` (``make signoff-top-run SIGNOFF_ARGS=--record``, 12 jobs, the
+partition's run of bank-12 in its folder). It gave SIGNOFF PASS with 29
+checks in about 3,830 s; drc ended at 3,341 s and routing, the last check,
+at 3,825 s. Its figures were those of the stopped run (section 3): setup
++15.1 ps and hold +5.8 ps at SS, worst slew 313.3 ps. It wrote the top's
+16 figures to runs/signoff.csv, committed at ``717e118`` with the
+specification's release 1.1 totals.
+
+4.2 Scan hop probe
+------------------
+
+``scripts/scan_hops.tcl`` read 8 of top-6's scan hops below 0 ps of hold
+(section 3), where the final stage, flat-10 and the sign-off run read none.
+The probe reads the final database, which the relink step reads back from
+DEF, and the final stage's SPEF. The SPEF's names no longer find that
+database's hierarchical instances and nets (STA-1648 and STA-1650 on
+read_spef), so 51,794 loaded drivers were left without parasitics, and an
+extraction in the probe's own session left the same. The probe's hold
+figures were therefore read on unloaded wires.
+
+Commit ``d3f907d`` makes the probe count loaded drivers without parasitics
+after read_spef and exit 1 on any. On bank-12's final database and SPEF it
+passes, with 910 buffers on 7,699 scan hops and hold +32.6 / +7.7 ps at SS
+/ FF, as the sign-off run reads. On top-6's relinked database it fails with
+51,794 unannotated drivers, so it gives no hold figure for the top. Its
+count of 398 buffers on the top's 7,359 hops is structural and stands. The
+top's shift-mode hold comes from the sign-off run and from flat-10 (+8.2 ps
+at FF).
+
+4.3 Port budgets on the top's placement
+---------------------------------------
+
+``make bank-budgets-report`` on top-6's placed database, with bank-12's
+views, passed 27 of the 28 budgets. The load input's maximum measured
+431.7 ps against its budget of 430 ps (-1.7 ps), at ``u_bank_7/load_valid``
+at SS. The path leaves the decoder's ``load_valid[7]`` register, an SDFHx1
+whose QN gives 129.3 ps, through an INVx2 and two BUFx3 to the partition's
+pin. The same target on top-7's placed database (section 4.4, with
+bank-13's views, ``BUDGET_DIR`` of its own) gave the same table: 27 of 28,
+the load input -1.7 ps, every other budget with 37.6 ps or more to spare.
+Flat timing of the routed design passes every crossing, and the budget
+stays open (section 5).
+
+4.4 Release run
+---------------
+
+The release run, release-1.1, is ``make signoff SIGNOFF_ARGS=--release
+SIGNOFF_CORES=12 SIGNOFF_BANK_CORES=7`` at commit ``717e118`` on a new
+machine with an empty build folder. It built the partition from synthesis
+to its views (bank-13, 4 threads, 8 for detailed routing) and the top from
+synthesis to GDS (top-7, 8 threads), ran the sign-off command at both
+levels with the release bars and the record check, and ran the own checks
+beside the top's sign-off run.
+
+bank-13 repeated bank-12: 47,259 cells, 2,573 hold buffers, 914 buffers on
+scan inputs, setup +28.9 ps at SS and hold +32.6 / +7.7 ps at SS / FF in its
+final stage. Its stages took 52 s (synthesis), 661 s (global route), 2,167
+s (detailed route), 72 s (final) and 125 s (views, one session a corner).
+top-7 repeated top-5 up to the ECO stage and top-6 after it, at every
+figure the stages print: -34.9 ps of setup at SS and -1.8 ps of hold at FF
+at the tree, -22.2 ps (TNS -265.1 ps) and +9.4 ps at global route, +4.0 ps
+and +13.9 ps after the ECO's repair, and the patch and final stages as
+follows.
+
+.. code-block:: text
+
+   Patched and routed, extracted: setup -16.7 ps at SS, hold -1.4 ps at SS and 5.4 ps at FF, 1 slew violations
+   After 1 slew swaps: 0 slew violations, setup 13.9 ps at SS, hold 6.9 ps at SS and 7.6 ps at FF
+
+Its stages took 52 s (synthesis), 490 s (global placement), 477 s (tree),
+1,951 s (global route), 1,753 s (detailed route), 1,947 s (ECO), 1,912 s
+(patch), 261 s (final), 39 s (relink) and 42 s (GDS). The placement picture
+of its final database (``scripts/layout_png.py``) is byte-identical to
+pge_top_reset.png, which was drawn from top-6.
+
+The sign-off command gave SIGNOFF PASS at both levels with the release
+bars: the partition with 29 checks (810 s, 7 jobs, beside the top's flow)
+and the top with 30 checks (4,151 s, 12 jobs, routing the last to end, drc
+at 3,439 s). Both record checks passed, with every figure equal to those of
+runs/signoff.csv (17 at the partition, 18 at the top). make signoff ended
+with ``signoff: 13 passed, 0 failed``.
+
+.. code-block:: text
+
+   SIGNOFF PASS pge_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pge_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top read setup +15.1 / +90.9 / +119.0 ps and hold +5.8 / +9.0 / +8.2 ps
+at SS / TT / FF, the same in both modes, worst slew 295.3 ps at TT, port
+skew 44.8 ps at SS, clock slew 51.4 ps at TT, static IR drop 2.35% (VDD) and
+2.44% (VSS), and 368.3 mW at TT for the workload. The partition read setup
++28.9 ps and hold +32.6 / +20.2 / +7.7 ps, port skew 20.0 ps, clock slew
+23.0 ps and IR drop 0.316%.
+
+Flat timing of top-7 with bank-13 (flat-11, the release run's
+``flat-timing`` step) repeated flat-10 in all four sessions:
+
+.. code-block:: text
+
+   func   slow   setup     15.1 ps  hold      5.8 ps  tns        0.0 /      0.0 ps  crossing    147.4 /     17.9 ps  unannotated 0  PASS
+   func   fast   setup    119.1 ps  hold      7.0 ps  tns        0.0 /      0.0 ps  crossing    418.9 /     11.8 ps  unannotated 0  PASS
+   shift  slow   setup   9028.9 ps  hold     29.2 ps  tns        0.0 /      0.0 ps  crossing   9147.4 /     66.6 ps  unannotated 0  PASS
+   shift  fast   setup   9390.0 ps  hold      8.2 ps  tns        0.0 /      0.0 ps  crossing   9445.2 /     19.5 ps  unannotated 0  PASS
+
+The own steps beside the top's sign-off run passed: the routed floorplan
+check of bank-13, the outline check of top-7 (670.356 x 407.430 um,
+channels 10.008 um), the scan flush of all 4 partition chains (1,925 or
+1,926 flops) and 36 top chains (1,840 or 1,841), SLVT share (0.34% in the
+partition, 0.02% at the top, 7 of 37,073 cells), the four-state reset run,
+bank latency (8 cycles at every bank) and the SLVT swap test.
+
+4.5 Reset paths
+---------------
+
+``make reset-paths`` (``scripts/reset_paths.tcl``) reads both levels flat as
+flat timing does, in the functional mode at SS and at FF, one session a
+corner, and lists every path that starts at ``rst_n`` with its slack. The
+pin's budget is its input delay in the top's SDC, 500 ps after the mean
+clock arrival at the top's registers, and every path is timed against it.
+It fails on a negative slack or when no path from ``rst_n`` ends at one of
+the three port registers. On top-7 and bank-13 (``BUDGET_THREADS=2``, a
+build folder of its own) it passed both sessions. Four endpoints are
+reached from the pin, the reset pipeline's first register and the three
+port registers:
+
+======================================  ==========  ==========  ==========  ==========
+Endpoint                                Setup, SS   Setup, FF   Hold, SS    Hold, FF
+======================================  ==========  ==========  ==========  ==========
+``u_group_skid/out_valid``              +60.6 ps    +223.8 ps   +162.3 ps   +102.0 ps
+``query_ready``                         +66.3 ps    +235.5 ps   +157.0 ps   +77.2 ps
+``u_ingest_skid/in_ready``              +68.3 ps    +224.1 ps   +152.5 ps   +94.0 ps
+``u_reset/rst_n_first``                 +176.8 ps   +285.3 ps   +77.1 ps    +47.4 ps
+======================================  ==========  ==========  ==========  ==========
+
+With a pattern that names no register in place of the ingest and output
+registers, SS only, the same target failed, as it should:
+
+.. code-block:: text
+
+   make reset-paths FLAT_CORNERS=slow RESET_PORT_REGISTERS='*no_such_register* *query_ready*'
+
+   FAIL: no max path from rst_n ends at *no_such_register*
+   FAIL: no min path from rst_n ends at *no_such_register*
+   reset-paths: 1 of 1 sessions failed
+
+5 Open
+======
+
+- The partition's committed port budgets: on the placed top of top-6 and
+  top-7, 27 of 28 pass; the load input's maximum reads 431.7 ps against
+  430 ps (-1.7 ps) at ``u_bank_7/load_valid``. Flat timing of the routed
+  design passes every crossing (flat-11).
+- Three mutants survive the sign-off bench, two of them on the MAC array's
+  reset values (Run Record: Mutant Runs, section 5); no formal check was
+  run on them.
+- The scan hop probe (``scripts/scan_hops.tcl``) cannot time the top's
+  relinked final database, whose SPEF names no longer match (section 4.2);
+  it fails there, and the top's shift hold comes from sign-off and flat
+  timing.
+- ``make handoff`` stopped at release-1.1's end, since the top's views and
+  the main build's budgets report had not been built by ``make signoff``;
+  those two targets were started after it and the hand-off set of release
+  1.1 was not built in this record.
+- DRC at the top is sampled by the sign-off command, and the SRAMs have a
+  typical view only, so figures through a macro are estimates.
+- The partition's clock tree spread was left as it is.
+

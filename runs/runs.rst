@@ -110,6 +110,16 @@ top-6         pge_top   reset      patch, extracted  -16.7             +5.4     
 top-6         pge_top   reset      GDS, flow         +13.9    0        +7.6      0     0                  reset_entry.rst
 flat-10       both      reset      flat, extracted   +15.1    0        +7.0                               reset_entry.rst
 top-6         pge_top   reset      sign-off, halted  +15.1    0        +8.2      0                        reset_entry.rst
+top-6         pge_top   reset      sign-off, record  +15.1    0        +8.2      0     0       5,926      reset_entry.rst
+bank-13       pge_bank  freeze     GDS, extracted    +28.9    0        +7.7      0     0       6,548      reset_entry.rst
+top-7         pge_top   reset      CTS               -34.9             -1.8                               reset_entry.rst
+top-7         pge_top   reset      global route      -22.2    -265     +9.4      0                        reset_entry.rst
+top-7         pge_top   reset      ECO, repaired     +4.0     0        +13.9                              reset_entry.rst
+top-7         pge_top   reset      patch, extracted  -16.7             +5.4      0     0                  reset_entry.rst
+top-7         pge_top   reset      GDS, flow         +13.9    0        +7.6      0     0                  reset_entry.rst
+flat-11       both      reset      flat, extracted   +15.1    0        +7.0                               reset_entry.rst
+release-1.1   pge_bank  freeze     GDS, release      +28.9    0        +7.7      0     0       6,548      reset_entry.rst
+release-1.1   pge_top   reset      GDS, release      +15.1    0        +8.2      0     0       5,926      reset_entry.rst
 ============  ========  =========  ================  =======  =======  ========  ====  ======  =========  ==================
 
 The testbench's mutant runs are recorded in mutants.rst. Hold is the worst

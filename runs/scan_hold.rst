@@ -577,10 +577,7 @@ been seen to take from a block, and flat timing has not yet measured it.
 =========
 
 - The top with the partition's views was built again with the reset repair
-  (Run Record: Reset Entry at the Ports). Its later stages, its sign-off
-  run, flat timing of both levels and the top's own checks are listed
-  there.
-- ``make signoff`` with ``--record`` and ``--release`` at one commit, and
-  ``make handoff``, have not run for release 1.1.
+  and signed off as release 1.1 (Run Record: Reset Entry at the Ports,
+  section 4).
 - The partition's tree spread was not narrowed (section 2.4), and no flat
   timing has measured the 4 to 6 ps that the hold margins allow for.
