@@ -31,9 +31,13 @@ Run Record: Reset Entry at the Ports, section 4.4).
 ------------
 
 The hand-off set holds the same files as release 1.0's (section 2.2), built
-from release 1.1's databases. ``make handoff`` stopped at the end of release-1.1, since the top's
-views and the main build's budgets report are not built by ``make
-signoff``; the hand-off set of release 1.1 is not built in this note.
+from release 1.1's databases. ``make handoff`` stopped at the end of release-1.1, since ``make
+signoff`` builds neither the top's views nor the main build's budgets
+report. After ``make top-views`` (224 s) and ``make bank-budgets-report``
+(27 of 28, section 1.4) on the same build, ``make handoff`` built the set
+at commit ``4bb86a0``, whose flow inputs equal the release commit's: 65
+files, 1,217,041,686 bytes, work tree clean, in build/handoff with its
+MANIFEST.
 
 1.3 Results
 -----------
@@ -67,7 +71,8 @@ Top die                               670.4 x 407.4 um            670.4 x 416.6 
 - Three mutants survive the sign-off bench, two on the MAC array's reset
   values (Run Record: Mutant Runs, section 5).
 - The scan hop probe cannot time the top's relinked final database.
-- The hand-off set of release 1.1 is not built (section 1.2).
+- ``make signoff`` does not build the top's views and the budgets report
+  that ``make handoff`` reads; they were built by hand (section 1.2).
 - DRC is sampled at the top, and the SRAMs have a typical view only, so
   figures through a macro are estimates.
 

@@ -462,9 +462,10 @@ registers, SS only, the same target failed, as it should:
   it fails there, and the top's shift hold comes from sign-off and flat
   timing.
 - ``make handoff`` stopped at release-1.1's end, since the top's views and
-  the main build's budgets report had not been built by ``make signoff``;
-  those two targets were started after it and the hand-off set of release
-  1.1 was not built in this record.
+  the main build's budgets report are not built by ``make signoff``. After
+  ``make top-views`` (224 s) and ``make bank-budgets-report`` (27 of 28) on
+  the same build, ``make handoff`` built the set at commit ``4bb86a0``: 65
+  files, 1,217,041,686 bytes, work tree clean.
 - DRC at the top is sampled by the sign-off command, and the SRAMs have a
   typical view only, so figures through a macro are estimates.
 - The partition's clock tree spread was left as it is.

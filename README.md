@@ -103,9 +103,11 @@ Record: Reset Entry at the Ports):
 - Three mutants survive the sign-off bench, two of them on the MAC array's
   reset values; no effect at the ports was found on reading, and no formal
   check was run (Run Record: Mutant Runs, section 5).
-- The hand-off set of release 1.1 is not built: `make handoff` stopped at
-  the end of release-1.1, since `make signoff` builds neither the top's
-  views (`make top-views`) nor the main build's budgets report.
+- `make signoff` builds neither the top's views nor the main build's
+  budgets report, so `make handoff` stopped at the end of release-1.1.
+  After `make top-views` and `make bank-budgets-report` on the same build
+  it built the hand-off set at commit `4bb86a0` (flow inputs equal to
+  `717e118`'s): 65 files, 1.22 GB, with its MANIFEST.
 - The scan hop probe (`scripts/scan_hops.tcl`) cannot time the top's
   relinked final database, whose SPEF names no longer match, and fails
   there; the top's shift hold comes from sign-off and flat timing.
